@@ -26,26 +26,26 @@ in ``_n``.
 
 .. table:: Signal pins
 
-   =================  ====  =========  =====================================================
-   Pin                Dir   Clock      Function
-   =================  ====  =========  =====================================================
-   ``clk``            in    own        Core clock, 87.5 MHz, from the demodulator
-   ``din[15:0]``      in    clk        Raw phase sample, two's complement
-   ``din_valid``      in    clk        Sample valid
-   ``pulse_start``    in    clk        First raw sample of a pulse (with ``din_valid``)
-   ``rst_n``          in    async      Chip reset
-   ``spi_sck``        in    own        SPI clock, at most 10 MHz, mode 0
-   ``spi_cs_n``       in    spi_sck    SPI chip select
-   ``spi_mosi``       in    spi_sck    SPI data in
-   ``spi_miso``       out   spi_sck    SPI data out, driven low when not sending
-   ``out_clk``        out   own        Forwarded clock, ``clk`` divided by two
-   ``out_valid``      out   out_clk    Word on ``out_data`` is valid
-   ``out_type``       out   out_clk    0 for a tap word, 1 for an event word
-   ``out_data[15:0]`` out   out_clk    Tap or event word
-   ``alarm``          out   out_clk    At least one confirmed track is open
-   ``test_mode``      in    static     0 in operation, 1 for scan
-   ``scan_en``        in    static     0 in operation, 1 for scan shift
-   =================  ====  =========  =====================================================
+   ==================  ====  =========  =====================================================
+   Pin                 Dir   Clock      Function
+   ==================  ====  =========  =====================================================
+   ``clk``             in    own        Core clock, 87.5 MHz, from the demodulator
+   ``din[15:0]``       in    clk        Raw phase sample, two's complement
+   ``din_valid``       in    clk        Sample valid
+   ``pulse_start``     in    clk        First raw sample of a pulse (with ``din_valid``)
+   ``rst_n``           in    async      Chip reset
+   ``spi_sck``         in    own        SPI clock, at most 10 MHz, mode 0
+   ``spi_cs_n``        in    spi_sck    SPI chip select
+   ``spi_mosi``        in    spi_sck    SPI data in
+   ``spi_miso``        out   spi_sck    SPI data out, driven low when not sending
+   ``out_clk``         out   own        Forwarded clock, ``clk`` divided by two
+   ``out_valid``       out   out_clk    Word on ``out_data`` is valid
+   ``out_type``        out   out_clk    0 for a tap word, 1 for an event word
+   ``out_data[15:0]``  out   out_clk    Tap or event word
+   ``alarm``           out   out_clk    At least one confirmed track is open
+   ``test_mode``       in    static     0 in operation, 1 for scan
+   ``scan_en``         in    static     0 in operation, 1 for scan shift
+   ==================  ====  =========  =====================================================
 
 In scan shift (``test_mode`` and ``scan_en`` at 1) ``din[k]`` is the scan input
 and ``out_data[k]`` the scan output of chain k, for 16 chains clocked by
@@ -131,7 +131,7 @@ The band values use the updated states. With four bands,
 b(k) = wrap16(y(k-1) - y(k)). With three bands, b(k) = wrap21(y(k-1) - y(k)) >>> 5.
 b(k) always lies in -32,768 to 32,767.
 
-The rounded update stops moving when |D| is below 2^(s-1), so a section can
+The rounded update stops moving when abs(D) is below 2^(s-1), so a section can
 settle up to 2^(s-1) LSB of its own format away from its input. The shift limits
 keep that within 16 LSB of strain in both formats, below a quiet channel's noise
 of about 20 LSB rms.
@@ -197,7 +197,7 @@ band is flagged when Lg > sat16u(M + ((K x P) >>> 2)). Then, with shifts
 a = ``DET_SHIFT[3:0]`` and b = ``DET_SHIFT[7:4]`` clamped to 1 to 12,
 
 * M' = sat16u(M + ((Lg - M + 2^(a-1)) >>> a)),
-* P' = sat16u(P + ((|Lg - M| - P + 2^(b-1)) >>> b)),
+* P' = sat16u(P + ((abs(Lg - M) - P + 2^(b-1)) >>> b)),
 
 where both use the old M. M' and P' are written back. The channel's signature
 is the set of flagged bands (bit k - 1 for band k). While fewer than ``WARMUP``
@@ -243,8 +243,9 @@ The merge of a frame with R runs, whose previous frame had Q runs, ends
 within 16 (R + Q) + 400 cycles of that frame's last raw sample. A frame
 whose last pulse starts while the merge of the previous grouped frame is still
 running is not grouped: its signatures are ignored, ``GROUP_SKIPS`` adds one
-and the kept runs stay as they were. With ``FRAME_LEN`` of 2 or more, or with
-fewer than 8 runs per frame at 10 kHz, this never happens. ``alarm`` is 1 while
+and the kept runs stay as they were. This never happens while 16 (R + Q) + 400
+is less than the number of cycles from a frame's last raw sample to the start
+of the next frame's last pulse. ``alarm`` is 1 while
 at least one open track is confirmed, and it changes only at the end of a
 merge.
 

@@ -1,0 +1,49 @@
+{
+  "top": "anguilla_chip",
+  "files": [
+    "rtl/anguilla_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/pad_in.sv",
+    "rtl/pad_out.sv",
+    "rtl/sram_2048x64.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_64x64.sv",
+    "rtl/clock_reset.sv",
+    "rtl/spi_slave.sv",
+    "rtl/control_regs.sv",
+    "rtl/input_capture.sv",
+    "rtl/strain.sv",
+    "rtl/band_filter.sv",
+    "rtl/bus_station.sv",
+    "rtl/detector.sv",
+    "rtl/grouping.sv",
+    "rtl/event_queue.sv",
+    "rtl/output_stage.sv",
+    "rtl/anguilla_core.sv",
+    "rtl/anguilla_chip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 11.428, "target_ns": 11.428},
+    {"port": "spi_sck", "period_ns": 100.0, "target_ns": 100.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "anguilla_tb",
+    "files": ["tb/anguilla_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 20,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/anguilla.py",
+  "macros": ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

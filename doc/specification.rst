@@ -1,0 +1,348 @@
+.. ============================================================================
+.. specification.rst  Anguilla-DAS design specification
+.. ============================================================================
+
+==================================
+Anguilla-DAS design specification
+==================================
+
+Anguilla-DAS is a distributed acoustic sensing event processor for perimeter
+fences, built flat in IHP SG13G2 with the kit's standard cells, SRAMs and I/O
+cells. It takes one 16-bit phase sample per core cycle from the optical
+demodulator, forms 2,048 channels of 4.7 m (9.6 km of fence), splits each
+channel's strain into bands, tests band energies against a learned background,
+groups flagged channels into tracks and reports them. The high-passed strain
+of every channel leaves on a 16-bit source-synchronous port at a fixed latency,
+and track events share that port.
+
+The sign-off level is ``anguilla`` (top module ``anguilla_chip``, core
+``anguilla_core``). Pins, registers and the bit-true processing are given in
+the interface specification (doc/interface.rst). This document gives the
+implementation: clocks, pads, units, memories, floorplan and budgets.
+
+1. Clocks and modes
+===================
+
+1.1 Clocks
+----------
+
+The constraints name the clocks as in the table below.
+
+.. table:: Clocks
+
+   ============  ==================================  ==============  ==================================
+   Clock         Source                              Period          Use
+   ============  ==================================  ==============  ==================================
+   ``clk``       pad ``clk``, northwest corner       11.428 ns       core
+   ``clk_half``  clock gate on ``clk``, enable is    22.856 ns       pad registers of the host port
+                 the phase register
+   ``out_clk``   phase register resampled on the     22.856 ns       forwarded to the host
+                 falling edge of ``clk``
+   ``spi_sck``   pad ``spi_sck``                     100 ns          SPI slave, asynchronous to ``clk``
+   ============  ==================================  ==============  ==================================
+
+A phase register toggles every core cycle. ``clk_half`` comes from a
+latch-based gate (``sg13g2_slgcp_1``) whose enable is the phase, the derived
+clock of *Synchronous Derived Clock for Low-Power Sequential Circuits*, so it
+has no glitch and no skew beyond the gate's own delay. In the constraints
+``clk_half`` is a generated clock with edges {1 2 5} of ``clk`` at the gate's
+output, and ``out_clk`` a generated clock on its port with edges {4 6 8}. A word
+launched on a rising edge of ``clk_half`` is therefore captured by the host's
+``out_clk`` rise 1.5 core periods (17.14 ns) later. Against the host's 10 ns
+setup and 2 ns hold this leaves 7.14 ns of setup and 3.71 ns of hold margin
+before pad skew and derating. A core clock duty cycle between 45% and 55%
+moves both by up to 0.57 ns.
+
+The output phase is aligned to the tap words. A tap word launches exactly
+eight core cycles after its channel's last raw sample. The output stage learns
+of it seven cycles ahead, and where the phase disagrees it holds the phase
+register for one cycle while ``out_clk`` is low. That stretches one low phase
+of ``out_clk`` and one gap of ``clk_half`` to three core cycles. Because
+``out_clk`` is the phase register itself, resampled, it cannot lose step with
+``clk_half``, and because a stretch only lengthens a period, the regular
+waveforms in the constraints stay conservative.
+
+The detector and grouping run on gated branches of ``clk`` that are enabled
+only while they have work. These are not constraint clocks of their own.
+
+1.2 Modes
+---------
+
+In ``func`` the clocks above run, and ``test_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1, ``clk`` runs at 20 MHz (50 ns), every clock gate is
+forced on by its test enable, the SPI registers take ``clk`` through a test
+clock mux and the reset synchronizers pass ``rst_n`` straight through. Only
+``clk`` is a clock in ``shift``. The 16 scan chains run from ``din[k]`` to
+``out_data[k]``. Each starts at the capture register of ``din[k]`` and ends at
+the pad register of ``out_data[k]``, so no scan multiplexer is needed at the
+pads.
+
+1.3 Clock tree targets
+----------------------
+
+Insertion delay from the ``clk`` pad is at most 3.5 ns and skew at most
+0.6 ns over every register and SRAM clock pin at each corner. A placed trunk
+runs from the northwest pad down the west ring to channel 1 and east to its
+centre, with the tree builder working below its taps.
+
+2. Pads
+=======
+
+The pads are numbered counterclockwise from pin 1 at the north end of the west
+side, in the previous part's order. Signal inputs use ``sg13g2_IOPadIn``,
+outputs the kit's output pads sized for a 10 pF board load. Core supplies use
+``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``, I/O supplies
+``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``.
+
+.. table:: Pad order
+
+   ======  =========  ===========================================================================
+   Side    Pins       Order along the numbering
+   ======  =========  ===========================================================================
+   West    1 to 17    ``clk``, ``din[15]`` to ``din[0]``
+   South   18 to 34   VDD, VSS, IOVDD, IOVSS, VDD, VSS, IOVDD, IOVSS, ``out_data[5]``,
+                      ``out_data[4]``, ``out_data[3]``, VDD, VSS, ``out_data[2]``, ``out_data[1]``,
+                      ``out_data[0]``, ``alarm``
+   East    35 to 51   ``out_clk``, ``out_valid``, ``out_type``, IOVDD, IOVSS, ``out_data[15]`` to
+                      ``out_data[11]``, IOVDD, IOVSS, ``out_data[10]`` to ``out_data[6]``
+   North   52 to 68   VSS, VDD, ``scan_en``, ``test_mode``, ``rst_n``, VSS, VDD, IOVSS, IOVDD,
+                      ``spi_miso``, ``spi_mosi``, ``spi_cs_n``, ``spi_sck``, VSS, VDD,
+                      ``pulse_start``, ``din_valid``
+   ======  =========  ===========================================================================
+
+This gives 46 signal pads, six core supply pairs (three north, three south) and
+five I/O supply pairs.
+
+3. Units and pipeline
+=====================
+
+3.1 Units
+---------
+
+Every per-channel unit works in a four-cycle slot, one channel sample per slot,
+and each 2048-word SRAM gets one read and one write per slot. The units are
+listed below, one module each.
+
+.. table:: Units
+
+   ===============  ==================  ===================  ===============================================
+   Unit             Module              Clock                Work
+   ===============  ==================  ===================  ===============================================
+   Input capture    ``input_capture``   ``clk``              registers ``din``, ``din_valid``,
+                                                             ``pulse_start`` beside their pads
+   Strain           ``strain``          ``clk``              pulse acceptance, gauge difference, channel
+                                                             sum, channel, pulse and frame counters
+   Bands            ``band_filter``     ``clk``              filter sections, tap, squares, energy sums
+   Detector         ``detector``        gated ``clk``        log energy against mean and spread, updates
+   Grouping         ``grouping``        gated ``clk``        runs, merge, track table, events
+   Event queue      ``event_queue``     ``clk``              64-record FIFO in SRAM, drops when full
+   Output stage     ``output_stage``    ``clk``, pad         slot alignment, event words, phase alignment,
+                                        registers on         pad registers
+                                        ``clk_half``
+   Tap bus          ``bus_station``     ``clk``              stations A and B of the tap bus
+   SPI slave        ``spi_slave``       ``spi_sck``          mode 0 transfers, holding register
+   Registers        ``control_regs``    ``clk``              configuration, status, counters, soft reset
+   Clocks, resets   ``clock_reset``     all                  phase, gates, ``out_clk``, resets, sweep
+   ===============  ==================  ===================  ===============================================
+
+SRAMs, clock gates, synchronizers and pads sit behind wrappers
+(``sram_2048x64``, ``sram_256x32``, ``sram_64x64``, ``clock_gate``,
+``clock_mux``, ``sync_2ff``, ``reset_sync``, ``pad_in``, ``pad_out``). Each
+SRAM wrapper ties the BIST inputs off, sets A_DLY to 1, holds the bit masks
+high and registers the data output beside the macro with no logic in front.
+
+3.2 Tap path
+------------
+
+The tap path has exactly eight register stages from the input pads to the
+output pads. Cycle k is the one in which a channel's last raw sample is at the
+input pins. The latency is judged pad to pad in time, so the word must be
+settled at the output pads within nine periods (102.85 ns) of the sample
+reaching the input pads. Launching at edge k+8 leaves T + 1.0 ns (12.43 ns) for
+clock insertion, the pad register's clock-to-output and the output pad into
+10 pF, which add up to about 8.2 ns at the slow corner.
+
+.. table:: Tap path stages
+
+   ======  ==================================================================
+   Edge    Stage
+   ======  ==================================================================
+   k+1     capture register at the west pads
+   k+2     gauge difference
+   k+3     channel sum
+   k+4     tap, with y(N) read from the filter state at the first raw sample
+   k+5     tap bus station A
+   k+6     tap bus station B
+   k+7     slot alignment in the output stage, on ``clk``
+   k+8     pad register beside the output pads, launched by ``clk_half``
+   ======  ==================================================================
+
+The filter state read for a channel is issued at its first raw sample, so y(N)
+is registered before the sum is ready. Events never take a tap slot, and a tap
+word uses one of the two output words of each slot.
+
+3.3 Frame-rate work
+-------------------
+
+The detector works on the frame's last pulse, channel by channel, from the
+energy codes being written, so the last pulse counts. The flags stream to the
+grouping unit in channel order and form runs on the fly. After the pulse the
+grouping unit merges the runs with the previous frame's, updates the track
+table and writes events. The merge of R runs against Q previous ones ends
+within 16 (R + Q) + 400 cycles, which is under 8,600 cycles at the 256-run
+limit.
+
+4. Memories
+===========
+
+The eight SRAMs are the kit's single-port macros. Their access time at the
+slow corner is about 9.0 ns of the 11.43 ns period, so every data output is
+registered beside the macro.
+
+.. table:: SRAMs
+
+   =================  =================================  ==================================================
+   Instance           Macro                              Contents
+   =================  =================================  ==================================================
+   ``u_state_ram``    RM_IHPSG13_1P_2048x64_c2_bm_bist   filter state, four 16-bit sections per channel
+   ``u_energy_ram``   RM_IHPSG13_1P_2048x64_c2_bm_bist   energy sums, one 16-bit float per band
+   ``u_mean_ram``     RM_IHPSG13_1P_2048x64_c2_bm_bist   background mean, one 5.11 value per band
+   ``u_spread_ram``   RM_IHPSG13_1P_2048x64_c2_bm_bist   background spread, one 5.11 value per band
+   ``u_run_ram0``     RM_IHPSG13_1P_256x32_c2_bm_bist    run list, alternate frames
+   ``u_run_ram1``     RM_IHPSG13_1P_256x32_c2_bm_bist    run list, alternate frames
+   ``u_track_ram``    RM_IHPSG13_1P_64x64_c2_bm_bist     track table
+   ``u_event_ram``    RM_IHPSG13_1P_64x64_c2_bm_bist     event queue, one record per entry
+   =================  =================================  ==================================================
+
+A run word holds start [10:0], end [21:11], signature [25:22] and track
+[31:26]. A run that holds no track is stored with signature 0, which no flagged
+run can have, so no run of the next frame inherits through it. After either
+reset the core writes every word of every SRAM in a sweep of 2,048 cycles, so
+the design does not depend on the SRAMs' power-up contents.
+
+5. Floorplan and bus plan
+=========================
+
+5.1 Outline
+-----------
+
+The core is square, and its side is fixed at RTL freeze so that cells and
+macros fill 52% of it. The die adds on each side the core ring (about 17 um),
+the I/O cells (180 um), the bond pads (70 um) and the seal ring offset
+(70 um). The figures of the current outline are in the README.
+
+5.2 Regions
+-----------
+
+No SRAM is turned by 90 degrees, so its Metal4 supply pins stay vertical under
+Metal5 straps, and each SRAM's pins face the logic that uses it. Coordinates
+are in um from the core's lower left corner for a 2.29 mm core, and move with
+the outline.
+
+.. table:: Floorplan regions
+
+   ==============  ================================  =====================================================
+   Region          Place                             Holds
+   ==============  ================================  =====================================================
+   Ring channel    100 um inside each core edge      pad registers, pad wiring, clock trunk, scan wiring
+   North row       y 1563 to 2190                    ``u_state_ram`` at x 100, ``u_energy_ram`` at x 944,
+                                                     both R0 with pins down
+   Channel 1       y 1167 to 1563, x 100 to 1729     strain at the west end, bands under the north row,
+                                                     detector above the middle row
+   Middle row      y 540 to 1167                     ``u_mean_ram`` at x 100, ``u_spread_ram`` at x 944,
+                                                     both MX with pins up
+   Central gap     x 884 to 944, y 540 to 1563       flag bus and clock branch to the south strip
+   South strip     y 100 to 540, full width          grouping with the run lists and track table, then
+                                                     the event queue and output stage at the east end
+   East column     x 1769 to 2190, y 540 to 2190     SPI slave and registers at the north end, tap bus
+   ==============  ================================  =====================================================
+
+5.3 Bus plan
+------------
+
+Every named bus stays in channels and rings, so no bus crosses an SRAM.
+Metal5 over the SRAMs is kept for the macro grid's straps and local routes.
+Each bus stage must show a routed slack of at least 10% of the period
+(1.14 ns) from extracted parasitics at the slow corner.
+
+.. table:: Long buses
+
+   ==============  ======  ==============================================  ========================  ==================
+   Bus             Bits    Route                                           Layers                    Stations
+   ==============  ======  ==============================================  ========================  ==================
+   Sample input    18      west pads, along the west ring, into channel 1  Metal4 N-S, Metal3 E-W    capture registers
+   Tap             17      bands, east along channel 1, south in the       Metal3, Metal5 E-W,       A at the east end
+                           east column, to the output stage                Metal4 N-S                of channel 1, B at
+                                                                                                     the southeast
+   Energy          64      energy read register to detector                Metal4                    none (0.4 mm)
+   Flags           16      detector, down the central gap, to grouping     Metal4                    none
+   Output          19      output stage to the pad registers               Metal3, Metal4            pad registers
+   Configuration   ~250    registers in the east column to every unit      Metal3, Metal4            none
+   ==============  ======  ==============================================  ========================  ==================
+
+5.4 Power
+---------
+
+The grid takes VDD and VSS from the six core supply pairs on the north and
+south sides. A core ring inside the pad cells and straps on TopMetal1
+(vertical) and TopMetal2 (horizontal) carry the current, Metal1 follow-pins
+feed the rows, and a macro grid of Metal5 straps over each SRAM joins its
+VDD!, VDDARRAY! and VSS! pins to TopMetal1. Signals use Metal2 to Metal5.
+Static IR drop must stay within 3% of each rail. The die gets a seal ring and
+metal fill.
+
+6. Timing budgets
+=================
+
+Setup is judged at the slow corner (1.08 V, 125 C) and hold at the slow and
+fast corners, with 350 ps and 50 ps of uncertainty and 5% derating. The
+budgets that follow from the constraints are listed below.
+
+.. table:: Budgets
+
+   ===========================  =====================================  ==============================================
+   Interface                    Constraint                             Budget
+   ===========================  =====================================  ==============================================
+   ``din``, ``din_valid``,      valid 1.0 to 4.6 ns after ``clk`` at   7.83 ns window; capture registers near the mean
+   ``pulse_start``              its pad                                clock arrival (about 3 ns), so hold needs about
+                                                                       2.4 ns of data delay at the slow corner
+   Output port                  10 ns setup, 2 ns hold at the host     7.14 ns setup and 3.71 ns hold before pad skew
+                                against ``out_clk``, 10 pF
+   SPI                          40 ns input, 35 ns output delay        inputs sampled on the rise 50 ns after the
+                                                                       launching fall; MISO launched on the fall
+   SRAM read                    9.0 ns access at the slow corner       about 1.1 ns for the register beside the macro
+   SRAM inputs                  hold up to 1.4 ns at the slow corner   hold repair on address, data and enables; bit
+                                                                       masks tied high
+   Tap latency                  nine periods pad to pad                launch at k+8; insertion, clock-to-output and
+                                                                       pad at most 12.43 ns
+   Bus stages                   10% of the period                      1.14 ns routed slack
+   ===========================  =====================================  ==============================================
+
+7. Resets
+=========
+
+``rst_n`` is asynchronous, asserted at once in every domain and released
+through a two-register synchronizer on ``clk``. In the SPI slave, ``spi_cs_n``
+high resets only the bit counter and shift register, and only while
+``test_mode`` is 0. The holding register of a finished write is reset only by
+``rst_n``, so a write lands exactly once however soon chip select rises. An
+armed flag, cleared by ``rst_n`` and set while ``spi_cs_n`` is high, keeps the
+slave in reset until the next falling ``spi_cs_n``, so a transfer cut by
+``rst_n`` is ignored to its end. A soft reset resets the processing units at
+once and the output stage at the next record boundary, then starts the memory
+sweep. The interface specification, section 7, gives the minimum lengths and
+the effect of each reset alone.
+
+8. Size, test and verification
+==============================
+
+The planned size is about 31,000 cells, with a locked ceiling of 62,000. The
+sizing parameter ``NUM_BANDS`` (3 or 4) is chosen at the first synthesis to
+come nearest that size. The count and its breakdown by unit are in the README.
+
+Scan uses 16 chains of scan flops stitched by location. The self-checking
+testbench runs the specification's cases at the chip's pins, and its workload
+run prints ``FIGURE channel_samples_per_kcycle`` (at least 250) and
+``FIGURE tap_latency_cycles`` (8 for every channel, at most 9). A routed
+gate-level simulation with delays at the slow and fast corners measures the tap
+latency pad to pad in ns, which must not exceed 102.85 ns.
