@@ -105,7 +105,8 @@ to 8, channels 0 to 2 for G from 9 to 12 and channels 0 to 3 for G from 13 to
 with s = 0. No sample of an earlier pulse ever enters a difference.
 
 Strain, filter state and tap are modular. A static phase offset of any size,
-with wrapping, gives the same bands and taps as a small one.
+with wrapping, gives the same bands and taps as a small one once the sections
+have settled, within the stall of 3.2.
 
 3.2 Band filter
 ---------------
@@ -121,9 +122,9 @@ the new value of the one before:
    ==========  =================================  =========  ==========================================
    NUM_BANDS   Section state                      Shift      Update of section k
    ==========  =================================  =========  ==========================================
-   4           16-bit, modulo 2^16, no fraction   1 to 5     y(k) = wrap16(y(k) + ((D + 2^(s-1)) >>> s)),
+   4           16-bit, modulo 2^16, no fraction   1 to 2     y(k) = wrap16(y(k) + ((D + 2^(s-1)) >>> s)),
                                                              D = wrap16(y(k-1) - y(k))
-   3           21-bit, 16 integer and 5 fraction  1 to 10    y(k) = wrap21(y(k) + ((D + 2^(s-1)) >>> s)),
+   3           21-bit, 16 integer and 5 fraction  1 to 6     y(k) = wrap21(y(k) + ((D + 2^(s-1)) >>> s)),
                bits, modulo 2^21                             D = wrap21(y(k-1) - y(k)), with y(0) = 32 s(c)
    ==========  =================================  =========  ==========================================
 
@@ -131,10 +132,16 @@ The band values use the updated states. With four bands,
 b(k) = wrap16(y(k-1) - y(k)). With three bands, b(k) = wrap21(y(k-1) - y(k)) >>> 5.
 b(k) always lies in -32,768 to 32,767.
 
-The rounded update stops moving when abs(D) is below 2^(s-1), so a section can
-settle up to 2^(s-1) LSB of its own format away from its input. The shift limits
-keep that within 16 LSB of strain in both formats, below a quiet channel's noise
-of about 20 LSB rms.
+The rounded update stops moving while D lies between -2^(s-1) and
+2^(s-1) - 1, so a section can settle up to 2^(s-1) LSB of its own format away
+from its input. That offset shows as a DC term in the deep bands of a quiet
+channel, which carry only a few LSB, so the shift ranges come from the format
+study of the reference model (doc/model.rst). Every band energy stays within
+1 dB of a double-precision filter for shifts of 1 and 2 with four bands and
+for shifts up to 6 with three. At a 10 kHz pulse rate the lowest corner is
+therefore about 400 Hz with four bands and about 25 Hz with three. A shift
+above the range is taken as the largest, and 0 as 1. With three bands
+``SHIFT[15:12]`` is stored but not used.
 
 3.3 Tap
 -------
@@ -164,7 +171,7 @@ R comes from a 16-bit linear feedback shift register, state L, which is set to
 0xACE1 by ``rst_n`` and by a soft reset. Every energy update (each band of each
 channel of each accepted pulse, in channel order and then band order, forced
 channels included) uses the state before it and then steps it once to
-{L[14:0], L[15] ^ L[13] ^ L[12] ^ L[10]}. R = L >>> (16 - r) for r up to 16,
+{L[14:0], L[15] ^ L[13] ^ L[12] ^ L[10]}. L is unsigned: R = floor(L / 2^(16 - r)) for r up to 16,
 and R = L x 2^(r - 16) for larger r.
 
 Round to nearest would lose every square below half a mantissa step, so a long
@@ -201,8 +208,11 @@ a = ``DET_SHIFT[3:0]`` and b = ``DET_SHIFT[7:4]`` clamped to 1 to 12,
 
 where both use the old M. M' and P' are written back. The channel's signature
 is the set of flagged bands (bit k - 1 for band k). While fewer than ``WARMUP``
-frames have ended since the last memory sweep, every signature is forced to 0,
-though M and P still learn.
+frames have ended since the last memory sweep (a count that stops at 255),
+every signature is forced to 0, though M and P still learn. ``WARMUP``,
+``CONFIRM`` and the ``CLASS`` table are read while the frame's last pulse and
+its merge run. A write to them in that time may reach some channels or runs of
+the frame and not others, so the host writes them between frames.
 
 3.6 Grouping
 ------------
@@ -225,7 +235,8 @@ frame are taken in channel order, and each does exactly one of these:
    minus the old (saturated to -128 to 127), its signature the run's, its hits
    rise by one (saturating at 255) and its class is ``CLASS`` entry
    [signature]. A track that reaches ``CONFIRM`` hits becomes confirmed and
-   gives a CONFIRM event. An already confirmed track gives an UPDATE event.
+   gives a CONFIRM event. An already confirmed track gives an UPDATE event,
+   and any other inherit gives none.
 2. **Open.** Otherwise the lowest free entry opens a track with the run's
    extent, speed 0, hits 1 and its class, and gives an OPEN event. With
    ``CONFIRM`` at 0 or 1 it is confirmed at once and a CONFIRM event follows.
@@ -240,9 +251,9 @@ state, and its entry becomes free. Entries freed this way can only be used
 from the next frame on. The centroid is (start + end) >>> 1.
 
 The merge of a frame with R runs, whose previous frame had Q runs, ends
-within 16 (R + Q) + 400 cycles of that frame's last raw sample. A frame
-whose last pulse starts while the merge of the previous grouped frame is still
-running is not grouped: its signatures are ignored, ``GROUP_SKIPS`` adds one
+within 16 (R + Q) + 400 cycles of that frame's last raw sample. A frame is
+not grouped when the merge of the previous grouped frame is still running 32
+cycles after the start of its last pulse: its signatures are ignored, ``GROUP_SKIPS`` adds one
 and the kept runs stay as they were. This never happens while 16 (R + Q) + 400
 is less than the number of cycles from a frame's last raw sample to the start
 of the next frame's last pulse. ``alarm`` is 1 while
@@ -357,10 +368,10 @@ start of each accepted pulse, ``FRAME_LEN`` at the start of each frame.
    0x00     ID              RO      0xDA54     0xDA50 + NUM_BANDS
    0x01     CTRL            RW      0x0001     [0] ENABLE, [1] SOFT_RESET (write 1 to start, reads
                                                1 until the sweep has ended)
-   0x02     STATUS          RO      0x0000     [0] READY, [1] GROUPING_BUSY, [2] QUEUE_EMPTY
+   0x02     STATUS          RO      live       [0] READY, [1] GROUPING_BUSY, [2] QUEUE_EMPTY
    0x03     GAUGE           RW      0x0003     [3:0] G - 1 (latched)
    0x04     FRAME_LEN       RW      0x0064     [15:0] pulses per frame (latched at frame start)
-   0x05     SHIFT           RW      0x4321     [3:0] s(1), [7:4] s(2), [11:8] s(3), [15:12] s(4)
+   0x05     SHIFT           RW      0x2211     [3:0] s(1), [7:4] s(2), [11:8] s(3), [15:12] s(4)
                                                (latched)
    0x06     DET_K           RW      0x000C     [3:0] K in quarters (latched)
    0x07     DET_SHIFT       RW      0x0087     [3:0] mean shift a, [7:4] spread shift b (latched)
@@ -383,7 +394,8 @@ start of each accepted pulse, ``FRAME_LEN`` at the start of each frame.
    0x18     TRACKS_OPEN     RO      0x0000     [6:0] open tracks
    =======  ==============  ======  =========  ===================================================
 
-RC counters count up to 0xFFFF and stay there. Writing any value clears one.
+STATUS shows the present state, so it reads 0x0005 once a sweep has ended
+with the queue empty. RC counters count up to 0xFFFF and stay there. Writing any value clears one.
 PULSE_DROPS and PULSE_ERRORS are kept through a soft reset, the other counters
 and FRAME_COUNT, PULSE_COUNT and TRACKS_OPEN are cleared by it. The class
 entry for signature n is in register 0x0C + (n >>> 2), bits [4(n mod 4)+3 :
