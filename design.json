@@ -16,9 +16,11 @@
     "rtl/control_regs.sv",
     "rtl/input_capture.sv",
     "rtl/strain.sv",
+    "rtl/energy_accumulator.sv",
     "rtl/band_filter.sv",
     "rtl/bus_station.sv",
     "rtl/detector.sv",
+    "rtl/priority_encoder.sv",
     "rtl/grouping.sv",
     "rtl/event_queue.sv",
     "rtl/output_stage.sv",
@@ -27,23 +29,56 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 11.428, "target_ns": 11.428},
-    {"port": "spi_sck", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 11.428,
+      "target_ns": 11.428
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "anguilla_tb",
-    "files": ["tb/anguilla_tb.sv"],
+    "files": [
+      "tb/anguilla_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 20,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/anguilla.py",
-  "macros": ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

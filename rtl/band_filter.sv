@@ -1,0 +1,450 @@
+// ============================================================================
+// band_filter.sv  Band sections, tap and band energies
+// ============================================================================
+
+module band_filter
+  import anguilla_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        sweep_active,
+  input  logic [10:0] sweep_addr,
+
+  input  logic        pulse_begin,
+  input  logic        pulse_first_of_frame,
+  input  logic        pulse_last_of_frame,
+  input  logic [15:0] cfg_shift,
+
+  input  logic        chan_start,
+  input  logic [10:0] chan_index,
+  input  logic        strain_valid,
+  input  logic [15:0] strain_value,
+  input  logic [10:0] strain_channel,
+
+  output logic        tap_valid,
+  output logic [15:0] tap_data,
+
+  output logic        energy_valid,
+  output logic [1:0]  energy_band,
+  output logic [15:0] energy_code,
+  output logic [10:0] energy_channel,
+  output logic        energy_last,
+
+  output logic        state_ram_enable,
+  output logic        state_ram_write,
+  output logic [10:0] state_ram_addr,
+  output logic [63:0] state_ram_wdata,
+  input  logic [63:0] state_ram_rdata,
+
+  output logic        energy_ram_enable,
+  output logic        energy_ram_write,
+  output logic [10:0] energy_ram_addr,
+  output logic [63:0] energy_ram_wdata,
+  input  logic [63:0] energy_ram_rdata
+);
+
+  localparam int N          = NUM_BANDS;
+  localparam int W          = STATE_BITS;
+  localparam int SHIFT_BITS = $clog2(SHIFT_MAX);
+
+  typedef logic [W-1:0] state_t;
+
+  // ==========================================================================
+  // Pulse settings
+  // ==========================================================================
+
+  // Settings are taken at acceptance and move into one of two banks when
+  // channel 0 enters the sections. Each channel carries its bank, because
+  // the last channels of a pulse are still in the sections when the next
+  // pulse enters.
+  logic [SHIFT_BITS-1:0] shift_pulse_q [N];
+  logic                  first_pulse_q;
+  logic                  last_pulse_q;
+  logic [SHIFT_BITS-1:0] shift_bank_q  [2][N];
+  logic                  first_bank_q  [2];
+  logic                  last_bank_q   [2];
+  logic                  bank_q;
+  logic                  pulse_entry;
+  logic                  entry_bank;
+  logic [SHIFT_BITS-1:0] entry_shift;
+
+  function automatic logic [SHIFT_BITS-1:0] clamp_shift(input logic [3:0] nibble);
+    if (nibble == 4'd0) begin
+      return '0;
+    end else if (nibble > 4'(SHIFT_MAX)) begin
+      return SHIFT_BITS'(SHIFT_MAX - 1);
+    end else begin
+      return SHIFT_BITS'(nibble - 4'd1);
+    end
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int band = 0; band < N; band++) begin
+        shift_pulse_q[band] <= '0;
+      end
+      first_pulse_q <= 1'b0;
+      last_pulse_q  <= 1'b0;
+    end else if (pulse_begin) begin
+      for (int band = 0; band < N; band++) begin
+        shift_pulse_q[band] <= clamp_shift(cfg_shift[4*band +: 4]);
+      end
+      first_pulse_q <= pulse_first_of_frame;
+      last_pulse_q  <= pulse_last_of_frame;
+    end
+  end
+
+  assign pulse_entry = strain_valid & (strain_channel == 11'd0);
+  assign entry_bank  = pulse_entry ? ~bank_q : bank_q;
+  assign entry_shift = pulse_entry ? shift_pulse_q[0] : shift_bank_q[bank_q][0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_q <= 1'b0;
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int band = 0; band < N; band++) begin
+          shift_bank_q[bank][band] <= '0;
+        end
+        first_bank_q[bank] <= 1'b0;
+        last_bank_q[bank]  <= 1'b0;
+      end
+    end else if (pulse_entry) begin
+      bank_q                <= ~bank_q;
+      shift_bank_q[~bank_q] <= shift_pulse_q;
+      first_bank_q[~bank_q] <= first_pulse_q;
+      last_bank_q[~bank_q]  <= last_pulse_q;
+    end
+  end
+
+  // ==========================================================================
+  // Memory reads
+  // ==========================================================================
+
+  logic [1:0]  read_delay_q;
+  logic [63:0] state_read_q;
+
+  // Read data is valid in the second cycle after the request only.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_delay_q <= '0;
+    end else begin
+      read_delay_q <= {read_delay_q[0], chan_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_delay_q[1]) begin
+      state_read_q <= state_ram_rdata;
+    end
+  end
+
+  // ==========================================================================
+  // Tap
+  // ==========================================================================
+
+  state_t      last_state_old;
+  logic [15:0] previous_output;
+
+  assign last_state_old  = state_read_q[W*(N-1) +: W];
+  assign previous_output = 16'(last_state_old >>> STATE_FRACTION);
+
+  always_ff @(posedge clk) begin
+    tap_data <= strain_value - previous_output;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_valid <= 1'b0;
+    end else begin
+      tap_valid <= strain_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Section cascade
+  // ==========================================================================
+
+  // Each section takes two stages, the difference and the update, so that
+  // no stage holds two carry chains. Stage 2j-1 forms the quotient of
+  // section j, stage 2j its new state. Every stage holds y(0) and the new or
+  // old y(1) to y(N) of one channel, for four cycles.
+  localparam int STAGES     = 2 * N;
+  localparam int ENTRY_BITS = $clog2(N + 1);
+
+  state_t      stage_state_q   [1:STAGES][0:N];
+  logic        stage_valid_q   [1:STAGES];
+  logic [10:0] stage_channel_q [1:STAGES];
+  logic        stage_bank_q    [1:STAGES];
+  state_t      quotient_q      [1:N];
+
+  state_t      entry_state [0:N];
+
+  always_comb begin
+    entry_state[0] = state_t'($signed(strain_value)) << STATE_FRACTION;
+    for (int band = 1; band <= N; band++) begin
+      entry_state[band] = state_read_q[W*(band-1) +: W];
+    end
+  end
+
+  for (genvar section = 1; section <= N; section++) begin : g_section
+    localparam int DIFF   = 2 * section - 1;
+    localparam int UPDATE = 2 * section;
+
+    state_t                previous;
+    state_t                current;
+    logic [SHIFT_BITS-1:0] shift_less_one;
+    logic                  diff_step;
+    state_t                difference;
+    state_t                step;
+
+    // Difference and quotient
+    if (section == 1) begin : g_entry
+      assign previous       = entry_state[0];
+      assign current        = entry_state[1];
+      assign shift_less_one = entry_shift;
+      assign diff_step      = strain_valid;
+    end else begin : g_inner
+      assign previous       = stage_state_q[DIFF-1][section-1];
+      assign current        = stage_state_q[DIFF-1][section];
+      assign shift_less_one = shift_bank_q[stage_bank_q[DIFF-1]][section-1];
+      assign diff_step      = stage_valid_q[DIFF-1];
+    end
+
+    assign difference = previous - current;
+
+    always_ff @(posedge clk) begin
+      if (diff_step) begin
+        quotient_q[section] <= state_t'($signed(difference) >>> shift_less_one);
+        for (int entry = 0; entry <= N; entry++) begin
+          if (section == 1) begin
+            stage_state_q[DIFF][entry] <= entry_state[entry];
+          end else begin
+            stage_state_q[DIFF][entry] <= stage_state_q[DIFF-1][entry];
+          end
+        end
+        if (section == 1) begin
+          stage_channel_q[DIFF] <= strain_channel;
+          stage_bank_q[DIFF]    <= entry_bank;
+        end else begin
+          stage_channel_q[DIFF] <= stage_channel_q[DIFF-1];
+          stage_bank_q[DIFF]    <= stage_bank_q[DIFF-1];
+        end
+      end
+    end
+
+    // Update: (D + 2^(s-1)) >>> s is taken as q >>> 1 plus the last bit of
+    // q = D >>> (s-1), so the rounding needs no adder of its own.
+    assign step = state_t'($signed(quotient_q[section]) >>> 1);
+
+    always_ff @(posedge clk) begin
+      if (stage_valid_q[DIFF]) begin
+        for (int entry = 0; entry <= N; entry++) begin
+          if (entry == section) begin
+            stage_state_q[UPDATE][entry] <= stage_state_q[DIFF][entry] + step
+                                          + state_t'(quotient_q[section][0]);
+          end else begin
+            stage_state_q[UPDATE][entry] <= stage_state_q[DIFF][entry];
+          end
+        end
+        stage_channel_q[UPDATE] <= stage_channel_q[DIFF];
+        stage_bank_q[UPDATE]    <= stage_bank_q[DIFF];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_valid_q[DIFF]   <= 1'b0;
+        stage_valid_q[UPDATE] <= 1'b0;
+      end else begin
+        stage_valid_q[DIFF]   <= diff_step;
+        stage_valid_q[UPDATE] <= stage_valid_q[DIFF];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Band values
+  // ==========================================================================
+
+  // The last stage holds every new state of a channel for four cycles, and
+  // the bands leave it one per cycle in band order.
+  logic [1:0]  emit_count_q;
+  logic        emit_step;
+  logic [1:0]  emit_band;
+  state_t      band_upper;
+  state_t      band_lower;
+  state_t      band_difference;
+
+  assign emit_step = stage_valid_q[STAGES] | (emit_count_q != 2'd0);
+  assign emit_band = stage_valid_q[STAGES] ? 2'd0 : emit_count_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_count_q <= '0;
+    end else if (emit_step) begin
+      emit_count_q <= (emit_band == 2'(N - 1)) ? 2'd0 : emit_band + 2'd1;
+    end
+  end
+
+  assign band_upper      = stage_state_q[STAGES][ENTRY_BITS'(emit_band)];
+  assign band_lower      = stage_state_q[STAGES][ENTRY_BITS'(emit_band) + ENTRY_BITS'(1)];
+  assign band_difference = band_upper - band_lower;
+
+  // Old energies, zero at the first pulse of a frame
+  logic [63:0] old_codes_q;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid_q[STAGES-1]) begin
+      old_codes_q <= first_bank_q[stage_bank_q[STAGES-1]] ? 64'd0 : energy_ram_rdata;
+    end
+  end
+
+  logic        band_valid_q;
+  logic [1:0]  band_index_q;
+  logic [10:0] band_channel_q;
+  logic        band_last_q;
+  logic [15:0] band_value_q;
+  logic [15:0] band_old_code_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_valid_q <= 1'b0;
+    end else begin
+      band_valid_q <= emit_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    band_index_q    <= emit_band;
+    band_channel_q  <= stage_channel_q[STAGES];
+    band_last_q     <= last_bank_q[stage_bank_q[STAGES]];
+    band_value_q    <= 16'($signed(band_difference) >>> STATE_FRACTION);
+    band_old_code_q <= old_codes_q[16*emit_band +: 16];
+  end
+
+  // ==========================================================================
+  // Energy update
+  // ==========================================================================
+
+  energy_accumulator u_accumulator (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (band_valid_q),
+    .in_band     (band_index_q),
+    .in_channel  (band_channel_q),
+    .in_last     (band_last_q),
+    .in_value    (band_value_q),
+    .in_old_code (band_old_code_q),
+    .out_valid   (energy_valid),
+    .out_band    (energy_band),
+    .out_channel (energy_channel),
+    .out_last    (energy_last),
+    .out_code    (energy_code)
+  );
+
+  localparam int COLLECT_BITS = $clog2(N - 1);
+
+  logic [15:0] code_collect_q [N-1];
+  logic [63:0] energy_write_data;
+
+  always_ff @(posedge clk) begin
+    if (energy_valid && energy_band != 2'(N - 1)) begin
+      code_collect_q[COLLECT_BITS'(energy_band)] <= energy_code;
+    end
+  end
+
+  always_comb begin
+    energy_write_data = '0;
+    for (int band = 0; band < N - 1; band++) begin
+      energy_write_data[16*band +: 16] = code_collect_q[band];
+    end
+    energy_write_data[16*(N-1) +: 16] = energy_code;
+  end
+
+  // ==========================================================================
+  // Memory ports
+  // ==========================================================================
+
+  // The energy read for the band values is issued so that its data arrive
+  // as the channel enters the last stage.
+  logic        energy_read;
+  logic [10:0] energy_read_addr;
+
+  assign energy_read      = stage_valid_q[STAGES-3];
+  assign energy_read_addr = stage_channel_q[STAGES-3];
+
+  // A write waits one cycle when a read falls on it. Reads and writes of
+  // one pulse never meet, but a short gap between pulses moves the reads of
+  // the next pulse against the writes still draining.
+  logic        state_pending_q;
+  logic        energy_pending_q;
+  logic [10:0] energy_write_addr_q;
+  logic [63:0] energy_write_data_q;
+  logic        energy_complete;
+  logic [63:0] state_write_data;
+
+  assign energy_complete = energy_valid & (energy_band == 2'(N - 1));
+
+  always_comb begin
+    state_write_data = '0;
+    for (int band = 1; band <= N; band++) begin
+      state_write_data[W*(band-1) +: W] = stage_state_q[STAGES][band];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (energy_complete) begin
+      energy_write_addr_q <= energy_channel;
+      energy_write_data_q <= energy_write_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_pending_q  <= 1'b0;
+      energy_pending_q <= 1'b0;
+    end else begin
+      if (stage_valid_q[STAGES]) begin
+        state_pending_q <= chan_start;
+      end else if (!chan_start) begin
+        state_pending_q <= 1'b0;
+      end
+      if (energy_complete) begin
+        energy_pending_q <= 1'b1;
+      end else if (!energy_read) begin
+        energy_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  // Port selection
+  logic state_write_now;
+  logic energy_write_now;
+
+  assign state_write_now  = (stage_valid_q[STAGES] | state_pending_q) & ~chan_start;
+  assign energy_write_now = energy_pending_q & ~energy_read;
+
+  always_comb begin
+    if (sweep_active) begin
+      state_ram_enable  = 1'b1;
+      state_ram_write   = 1'b1;
+      state_ram_addr    = sweep_addr;
+      state_ram_wdata   = '0;
+      energy_ram_enable = 1'b1;
+      energy_ram_write  = 1'b1;
+      energy_ram_addr   = sweep_addr;
+      energy_ram_wdata  = '0;
+    end else begin
+      state_ram_enable  = chan_start | state_write_now;
+      state_ram_write   = ~chan_start;
+      state_ram_addr    = chan_start ? chan_index : stage_channel_q[STAGES];
+      state_ram_wdata   = state_write_data;
+      energy_ram_enable = energy_read | energy_write_now;
+      energy_ram_write  = ~energy_read;
+      energy_ram_addr   = energy_read ? energy_read_addr : energy_write_addr_q;
+      energy_ram_wdata  = energy_write_data_q;
+    end
+  end
+
+endmodule

@@ -1,0 +1,16 @@
+// ============================================================================
+// pad_in.sv  Signal input pad
+// ============================================================================
+
+module pad_in (
+  input  logic pad,
+  output logic p2c
+);
+
+  (* keep *)
+  sg13g2_IOPadIn u_cell (
+    .pad (pad),
+    .p2c (p2c)
+  );
+
+endmodule
