@@ -1,0 +1,5 @@
+# ============================================================================
+# rows.tcl  Row cuts around the SRAM halos
+# ============================================================================
+
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
