@@ -1,0 +1,88 @@
+# ============================================================================
+# sim.mk  Scan shift and four-state reset simulations with poppy
+# ============================================================================
+
+SIM_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_DIR      ?= build/dftsim
+SIM_SEED     ?= 1
+SIM_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+LAYOUT_DIR   ?= build/anguilla
+SCAN_DEF     ?= $(LAYOUT_DIR)/placed.def
+
+SCAN_DIR     = $(SIM_DIR)/scan
+XPROP_DIR    = $(SIM_DIR)/xprop
+
+# Kit primitives, pads and SRAMs, the SRAMs in their functional form
+SIM_MACROS   = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(SIM_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
+               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+
+# Four states, no timing checks, at most two minutes a run
+SIM_RUN      = timeout 120 poppy sim --threads 4 --build-threads 4 --seed $(SIM_SEED) \
+               -nospecify +define+FUNCTIONAL
+
+SCAN_SIM     = $(SIM_RUN) --timescale 1ns/10ps --top scan_tb -f $(SCAN_DIR)/chains.f \
+               $(SCAN_DIR)/sg13g2_stdcell.v $(SIM_MACROS) tests/scan/scan_tb.sv
+XPROP_SIM    = $(SIM_RUN) --timescale 1ns/1ps --top xprop_tb \
+               $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_MACROS)
+
+SCAN_CASES   = scan_cut_chain scan_open_lockup
+
+.PHONY: scan-sim xprop-sim
+
+# ----------------------------------------------------------------------------
+# Scan shift on the placed netlist
+# ----------------------------------------------------------------------------
+
+# The chain lengths come from the DEF. The trace must refuse a DEF with an
+# open chain, and every bad copy of the netlist must fail the bench.
+scan-sim: $(SCAN_DEF) tests/scan/scan_netlist.tcl tests/scan/scan_tb.sv tests/scan/clock_to_q.sed \
+          $(foreach name,$(SCAN_CASES) scan_open_def,tests/cases/$(name).sed)
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_DIR)/placed.v SCAN_CHAINS=$(SCAN_DIR)/chains.f \
+	    openroad -exit -no_init -threads 4 tests/scan/scan_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	    || (tail -20 $(SCAN_DIR)/netlist.log; exit 1)
+	grep -E '^[0-9]+ chains' $(SCAN_DIR)/netlist.log
+	sed -f tests/cases/scan_open_def.sed $(SCAN_DEF) > $(SCAN_DIR)/scan_open_def.def
+	if cmp -s $(SCAN_DEF) $(SCAN_DIR)/scan_open_def.def; then echo "scan_open_def.sed changes nothing"; exit 1; fi
+	if SCAN_DEF=$(SCAN_DIR)/scan_open_def.def SCAN_NETLIST=$(SCAN_DIR)/scan_open_def.v SCAN_CHAINS=$(SCAN_DIR)/scan_open_def.f \
+	    openroad -exit -no_init -threads 4 tests/scan/scan_netlist.tcl > $(SCAN_DIR)/scan_open_def.log 2>&1; then \
+	  echo "chain trace passed the open chain of scan_open_def"; exit 1; fi
+	grep -q 'is open after' $(SCAN_DIR)/scan_open_def.log || (tail -5 $(SCAN_DIR)/scan_open_def.log; exit 1)
+	echo "Bad DEF scan_open_def rejected: $$(grep -o 'chain [0-9]* is open after [0-9]* flops' $(SCAN_DIR)/scan_open_def.log)"
+	sed -f tests/scan/clock_to_q.sed $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v > $(SCAN_DIR)/sg13g2_stdcell.v
+	$(SCAN_SIM) $(SCAN_DIR)/placed.v > $(SCAN_DIR)/scan.log 2>&1 || (tail -40 $(SCAN_DIR)/scan.log; exit 1)
+	grep -Eq '^scan: [0-9]+ passed, 0 failed$$' $(SCAN_DIR)/scan.log || (tail -40 $(SCAN_DIR)/scan.log; exit 1)
+	grep -E '^(chain|[0-9]+ shift cycles|scan:)' $(SCAN_DIR)/scan.log
+	for name in $(SCAN_CASES); do \
+	  sed -f tests/cases/$$name.sed $(SCAN_DIR)/placed.v > $(SCAN_DIR)/$$name.v; \
+	  if cmp -s $(SCAN_DIR)/placed.v $(SCAN_DIR)/$$name.v; then echo "$$name.sed changes nothing"; exit 1; fi; \
+	  if $(SCAN_SIM) $(SCAN_DIR)/$$name.v > $(SCAN_DIR)/$$name.log 2>&1; then \
+	    echo "scan simulation passed the bad netlist $$name"; exit 1; fi; \
+	  grep -Eq '^scan: [0-9]+ passed, [1-9][0-9]* failed$$' $(SCAN_DIR)/$$name.log \
+	    || { echo "$$name did not reach the chain check"; tail -20 $(SCAN_DIR)/$$name.log; exit 1; }; \
+	  echo "Bad netlist $$name rejected: $$(grep -E '^scan:' $(SCAN_DIR)/$$name.log | sed 's/^scan: //; s/passed/chain cases right/; s/failed/wrong/')"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Four-state reset on the RTL
+# ----------------------------------------------------------------------------
+
+# The bad case is an RTL copy in which one register lacks its reset.
+xprop-sim: $(SIM_RTL) tests/xprop/xprop_tb.sv tests/cases/xprop_no_reset.sed
+	rm -rf $(XPROP_DIR)
+	mkdir -p $(XPROP_DIR)/no_reset
+	$(XPROP_SIM) $(SIM_RTL) tests/xprop/xprop_tb.sv > $(XPROP_DIR)/xprop.log 2>&1 || (tail -40 $(XPROP_DIR)/xprop.log; exit 1)
+	grep -Eq '^xprop: [0-9]+ passed, 0 failed$$' $(XPROP_DIR)/xprop.log || (tail -40 $(XPROP_DIR)/xprop.log; exit 1)
+	grep -E 'unknown in|cycles run|^xprop:' $(XPROP_DIR)/xprop.log
+	sed -f tests/cases/xprop_no_reset.sed rtl/spi_slave.sv > $(XPROP_DIR)/no_reset/spi_slave.sv
+	if cmp -s rtl/spi_slave.sv $(XPROP_DIR)/no_reset/spi_slave.sv; then echo "xprop_no_reset.sed changes nothing"; exit 1; fi
+	if $(XPROP_SIM) $(patsubst rtl/spi_slave.sv,$(XPROP_DIR)/no_reset/spi_slave.sv,$(SIM_RTL)) tests/xprop/xprop_tb.sv \
+	    > $(XPROP_DIR)/no_reset.log 2>&1; then echo "four-state simulation passed the RTL without reset"; exit 1; fi
+	grep -Eq '^xprop: [0-9]+ passed, [1-9][0-9]* failed$$' $(XPROP_DIR)/no_reset.log \
+	    || (echo "xprop_no_reset did not reach the output check"; tail -20 $(XPROP_DIR)/no_reset.log; exit 1)
+	echo "RTL without the spi_miso reset rejected: $$(grep -E 'spi_miso unknown in' $(XPROP_DIR)/no_reset.log)"
