@@ -173,8 +173,8 @@ module clock_reset (
     end
   end
 
-  assign rst_proc_n = test_mode ? rst_n : rst_proc_q;
-  assign rst_out_n  = test_mode ? rst_n : rst_out_q;
+  clock_mux u_proc_bypass_mux (.clk0(rst_proc_q), .clk1(rst_n), .select(test_mode), .clk_out(rst_proc_n));
+  clock_mux u_out_bypass_mux (.clk0(rst_out_q), .clk1(rst_n), .select(test_mode), .clk_out(rst_out_n));
 
   // ==========================================================================
   // Memory sweep

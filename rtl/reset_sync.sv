@@ -23,6 +23,6 @@ module reset_sync (
   end
 
   // Scan shift sees rst_n directly
-  assign rst_sync_n = test_mode ? rst_n : stage2_q;
+  clock_mux u_bypass_mux (.clk0(stage2_q), .clk1(rst_n), .select(test_mode), .clk_out(rst_sync_n));
 
 endmodule
