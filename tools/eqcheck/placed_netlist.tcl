@@ -1,0 +1,62 @@
+# ============================================================================
+# placed_netlist.tcl  Netlist of a placed DEF for equivalence
+# ============================================================================
+
+# The flow platform's technology LEF holds the via rules of the power grid.
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram     $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+foreach macro {
+    RM_IHPSG13_1P_2048x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+} {
+    read_lef $sram/lef/$macro.lef
+}
+
+read_def $env(PLACED_DEF)
+set block [ord::get_db_block]
+
+# The checker takes pads for boxes, so scan_en would reach the scan flops as
+# a free value from behind its pad. This copy feeds them from the port
+# itself, and the pad is still compared at its pins.
+set pad         [$block findInst u_pad_scan_en/u_cell]
+set enable_net  [[$pad findITerm p2c] getNet]
+[$pad findITerm p2c] disconnect
+set bypass [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] eqcheck_scan_en_bypass]
+[$bypass findITerm A] connect [[$block findBTerm scan_en] getNet]
+[$bypass findITerm X] connect $enable_net
+
+# Lockup latches feed only scan inputs, which scan_en low shuts out. They
+# have no partner in the RTL, so this copy holds their outputs low.
+set tie_low [[ord::get_db] findMaster sg13g2_tielo]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_dl* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Q] getNet]
+    set scan_only 1
+    foreach load [$net getITerms] {
+        if {$load ne [$inst findITerm Q] && [[$load getMTerm] getName] ne "SCD"} { set scan_only 0 }
+    }
+    if {!$scan_only} continue
+    [$inst findITerm Q] disconnect
+    set tie [odb::dbInst_create $block $tie_low [$inst getName]_held]
+    [$tie findITerm L_LO] connect $net
+    odb::dbInst_destroy $inst
+}
+
+# Bond pads, pad fillers, corners and core fillers have no function
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set name [$master getName]
+        if {[string match bondpad_* $name] || [string match sg13g2_Filler* $name] || $name eq "sg13g2_Corner"
+            || [string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
+            lappend physical $name
+        }
+    }
+}
+write_verilog -remove_cells $physical $env(PLACED_NETLIST)
