@@ -48,6 +48,7 @@
   "bench": {
     "top": "anguilla_tb",
     "files": [
+      "tb/anguilla_host.sv",
       "tb/anguilla_tb.sv"
     ],
     "inc": [],
@@ -56,8 +57,20 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=stretch +seed=2",
+      "+test=resets +seed=13 +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=softreset +seed=4",
+      "+test=lastpulse +seed=5",
+      "+test=tracks +seed=6",
+      "+test=overflow +seed=7",
+      "+test=threshold +seed=12",
+      "+test=registers +seed=8",
+      "+test=spi_select +seed=9",
+      "+test=spi_reset +seed=10",
+      "+test=testmode +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/anguilla.py",
