@@ -20,7 +20,12 @@ module spi_slave (
   logic        chip_selected;
   logic        arm_clk;
   logic        armed_q;
-  logic        transfer_rst_n;
+  logic        start_q;
+  logic        seen_q;
+  logic        first_bit;
+  logic        sampling;
+  logic [5:0]  bit_count;
+  logic [7:0]  command;
   logic [5:0]  bit_count_q;
   logic [14:0] shift_q;
   logic [7:0]  command_q;
@@ -46,39 +51,53 @@ module spi_slave (
     .clk_out (arm_clk)
   );
 
+  // Each falling edge of chip select also flips start_q, which tells the
+  // first sampling edge of the transfer to restart the bit counter.
   always_ff @(posedge arm_clk or negedge rst_n) begin
     if (!rst_n) begin
       armed_q <= 1'b0;
+      start_q <= 1'b0;
     end else begin
       armed_q <= 1'b1;
+      start_q <= ~start_q;
     end
   end
-
-  // Chip select and the armed flag act only outside test_mode, so scan shift
-  // never holds these flops in reset.
-  assign transfer_rst_n = rst_n & (test_mode | (chip_selected & armed_q));
 
   // ==========================================================================
   // Bit counter and shift register
   // ==========================================================================
 
-  assign command_edge = (bit_count_q == 6'd7);
-  assign write_edge   = (bit_count_q == 6'd23) & ~command_q[7];
+  // Chip select restarts the counter at the first edge of a transfer
+  // instead of resetting it while high. A reset held by chip select since
+  // power-up has no edge, and simulators then leave these flops at their
+  // start values. Only rst_n resets them, so scan shift is never held.
+  assign sampling  = armed_q | test_mode;
+  assign first_bit = seen_q != start_q;
+  assign bit_count = first_bit ? 6'd0 : bit_count_q;
+  assign command   = first_bit ? 8'd0 : command_q;
 
-  always_ff @(posedge spi_clk or negedge transfer_rst_n) begin
-    if (!transfer_rst_n) begin
+  assign command_edge = sampling & (bit_count == 6'd7);
+  assign write_edge   = sampling & (bit_count == 6'd23) & ~command[7];
+
+  always_ff @(posedge spi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_q      <= 1'b0;
       bit_count_q <= '0;
       shift_q     <= '0;
       command_q   <= '0;
-    end else begin
-      if (!bit_count_q[5]) begin
-        bit_count_q <= bit_count_q + 6'd1;
+    end else if (sampling) begin
+      seen_q <= start_q;
+
+      if (!bit_count[5]) begin
+        bit_count_q <= bit_count + 6'd1;
       end
 
       shift_q <= {shift_q[13:0], spi_mosi};
 
       if (command_edge) begin
         command_q <= {shift_q[6:0], spi_mosi};
+      end else begin
+        command_q <= command;
       end
     end
   end
@@ -118,14 +137,15 @@ module spi_slave (
   // was loaded in the core more than seven SCK periods earlier.
   assign read_bits = command_q[7] & (bit_count_q[5:4] == 2'b01);
 
-  always_ff @(negedge spi_clk or negedge transfer_rst_n) begin
-    if (!transfer_rst_n) begin
+  always_ff @(negedge spi_clk or negedge rst_n) begin
+    if (!rst_n) begin
       miso_q <= 1'b0;
     end else begin
       miso_q <= read_bits & rd_data[~bit_count_q[3:0]];
     end
   end
 
-  assign spi_miso = miso_q;
+  // Low outside a transfer and until its first sampling edge
+  assign spi_miso = miso_q & chip_selected & ~first_bit;
 
 endmodule
