@@ -195,6 +195,7 @@ module anguilla_tb;
     logic [31:0] seed;
     logic [15:0] offset;
     int          noise_bits;
+    int          ramp_shift;
     int          ranges;
     int          range_base;
     logic [31:0] checksum;
@@ -231,6 +232,8 @@ module anguilla_tb;
     value = 0;
     if (setting.noise_bits > 0)
       value = int'(hashed & ((32'd1 << setting.noise_bits) - 1)) - (1 << (setting.noise_bits - 1));
+    if (setting.ramp_shift > 0)
+      value += index << setting.ramp_shift;
     return 16'(value + channel_amplitude[index >> 2] + int'(setting.offset));
   endfunction
 
@@ -711,6 +714,7 @@ module anguilla_tb;
           setting.seed       = script[pc];
           setting.offset     = script[pc + 1][15:0];
           setting.noise_bits = int'(script[pc + 1][23:16]);
+          setting.ramp_shift = int'(script[pc + 1][31:24]);
           setting.ranges     = int'(script[pc + 2]);
           pc += 3;
           setting.range_base = pc;

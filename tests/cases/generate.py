@@ -75,7 +75,7 @@ def mix(seed, index):
     return value.astype(np.int64)
 
 
-def raw_samples(seed, offset, noise_bits, ranges):
+def raw_samples(seed, offset, noise_bits, ranges, ramp=0):
     index = np.arange(SAMPLES)
     channel = index >> 2
     hashed = mix(seed, index)
@@ -92,6 +92,9 @@ def raw_samples(seed, offset, noise_bits, ranges):
         active = (channel >= first) & (channel <= last) & ((channel - first) % stride == 0)
         value = value + np.where(active, sign * alternate * amplitude, 0)
 
+    # A phase ramp along the fibre gives every gauge difference the same
+    # static part, which the channel sum wraps when it reaches 32,768.
+    value = value + ramp * index
     return ((value + offset + 0x8000) & 0xFFFF) - 0x8000
 
 
@@ -190,13 +193,14 @@ class Script:
     # -------------------------------------------------------------------------
 
     def pulse(self, seed, ranges=(), offset=0, noise_bits=5, flags=0, start=None,
-              skipped=False):
+              skipped=False, ramp_shift=0):
         """Drive one pulse at the current time (or 'start' after the last write)."""
         if start is not None:
             flags |= PULSE_ANCHORED
         begin = self.time
 
-        samples = raw_samples(seed, offset, noise_bits, ranges)
+        ramp = (1 << ramp_shift) if ramp_shift else 0
+        samples = raw_samples(seed, offset, noise_bits, ranges, ramp)
         valid = np.ones(SAMPLES, dtype=bool)
         restart = np.zeros(SAMPLES, dtype=bool)
         if flags & PULSE_GAPS:
@@ -222,7 +226,8 @@ class Script:
                 self.apply_skip(before, result)
 
         checksum = tap_checksum(result.taps) if result is not None else 0
-        extra = [seed, ((noise_bits & 0xFF) << 16) | (offset & 0xFFFF), len(ranges)]
+        extra = [seed, (ramp_shift << 24) | ((noise_bits & 0xFF) << 16) | (offset & 0xFFFF),
+                 len(ranges)]
         for first, last, stride, amplitude in ranges:
             extra += [(first << 16) | last, (stride << 16) | amplitude]
         extra.append(checksum)
@@ -644,7 +649,9 @@ def registers():
     script.write("SHIFT", 0xFFFF)
     script.write("FRAME_LEN", 1)
     script.at(100 + PULSE_PERIOD)
-    script.pulse(8001, ranges, offset=0x1234, flags=PULSE_RESTART)
+    # G = 16 forces channels 0 to 3, and a ramp of 512 per sample gives
+    # gauge differences of 8,192, so every channel sum wraps at 32,768.
+    script.pulse(8001, ranges, offset=0x1234, flags=PULSE_RESTART, ramp_shift=9)
     script.at(3000 + PULSE_PERIOD)
     script.write("GAUGE", 7)
     script.write("SHIFT", 0x5A3C)
