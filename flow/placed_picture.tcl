@@ -25,7 +25,7 @@ proc ::draw_placed { } {
   }
 
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr {$height / 1200.0}] $::env(PLACED_PNG)
+  save_image -resolution [expr {$height / 640.0}] $::env(PLACED_PNG)
 }
 
 gui::show ::draw_placed false

@@ -1,0 +1,27 @@
+.. ============================================================================
+.. README.rst  Table of implementation runs
+.. ============================================================================
+
+===================
+Anguilla-DAS runs
+===================
+
+Every run of the flow that decided something is listed below, failed ones
+too, with the commit it ran on. Slack is at the slow corner with 5% derates
+and uncertainty, hold at the fast corner. Placement runs have ideal clocks,
+so their hold is not judged and their output-port paths miss the forwarded
+clock's latency. A record of each run follows in this folder.
+
+.. table:: Runs
+
+   ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
+   Run   Commit       Stage       WNS func/shift (ns)  TNS func (ns)      Hold (ns)  Overflow  DRC count  Area (mm2)   Record
+   ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
+   R1    9776322 (1)  synthesis   -1.39 / -            -                  -          -         -          0.399 cells  001-trial-synthesis
+   R2    9776322 (1)  placement   -0.050 / -2.427      -0.088             -          -         -          8.60 die     002-first-placement
+   R3    efe622f      crossings   -                    -                  -          -         -          -            003-reset-bypass
+   R4    710077f      placement   -0.085 / +7.623      -0.085             -          -         -          8.60 die     004-placement
+   ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
+
+(1) The RTL of the run, before the reset bypass and SPI changes that
+followed it.
