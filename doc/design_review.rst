@@ -36,23 +36,24 @@ The first review found the faults below.
                                                               only while ``out_clk`` is low             2.5T after a stretch)
    DR-4   serious   ``rst_n`` released mid-transfer           Armed flag cleared by ``rst_n``, set      ``spi_reset``
                     misframes the SPI slave                   while ``spi_cs_n`` is high
-   DR-5   serious   Chip select clears a finished write       Holding register reset only by            ``spi_cs``
+   DR-5   serious   Chip select clears a finished write       Holding register reset only by            ``spi_select``
                     before the core takes it                  ``rst_n``
-   DR-6   serious   Soft reset mid-record misframes the       Output stage resets only at a record      ``soft_reset``
+   DR-6   serious   Soft reset mid-record misframes the       Output stage resets only at a record      ``softreset``
                     host                                      boundary
-   DR-7   serious   16-bit sections stall 430 to 511 LSB      Rounded updates, shift range limited to   tests/model/test_formats.py
-                    from their input                          1 to 5 with four bands, 5 fraction bits
-                                                              with three
+   DR-7   serious   16-bit sections stall 430 to 511 LSB      Rounded updates, shifts limited to 1 and  tests/model/test_formats.py
+                    from their input                          2 with four bands (1 to 6 with three,
+                                                              which have 5 fraction bits)
    DR-8   serious   16-bit scaled energy loses bands under    16-bit float energy (5-bit exponent,      tests/model/test_formats.py
                     512 LSB                                   11-bit mantissa), stochastic rounding
    DR-9   serious   Floored 8.8 updates bias mean and spread  5.11 log, mean and spread, rounded and    tests/model/test_formats.py
                                                               saturated updates, shifts up to 12
-   DR-10  minor     Detector read the energy before the last  Detector takes the accumulator's write    ``last_pulse``
+   DR-10  minor     Detector read the energy before the last  Detector takes the accumulator's write    ``lastpulse``
                     pulse was added                           data
-   DR-11  minor     A run without a track passes a stale      Such a run is stored with signature 0     ``track_full``
+   DR-11  minor     A run without a track passes a stale      Such a run is stored with signature 0     ``tracks``
                     track number on
-   DR-12  minor     Chip select held scan flops in reset in   Chip-select reset gated by ``test_mode``  scan shift simulation (not yet run)
-                    shift mode                                low
+   DR-12  minor     Chip select held scan flops in reset in   Only ``rst_n`` resets the SPI flops, and  scan shift simulation with
+                    shift mode                                a falling chip select restarts the bit    ``spi_cs_n`` at 1, 0 and X
+                                                              counter                                   (tests/scan/); ``testmode``
    DR-13  minor     SRAM input hold understated               1.4 ns budget, bit masks tied high        routed hold report (not yet run)
    DR-14  minor     No room for the core ring on the die      Die derived as core plus pad frame, ring  floorplan check on the placed design
                                                               and clearance
@@ -69,23 +70,23 @@ specification, and worked the cases below.
    =====  ========  ========================================  ========================================  ===================================
    Item   Severity  Failing case                              Fix                                       Covered by
    =====  ========  ========================================  ========================================  ===================================
-   SR-1   serious   The sum of four 16-bit differences needs  Strain, filter state, bands and tap are   model test of a static offset of
-                    18 bits, so a channel with a static       modular (wrapped) in 16 bits, so a        8,192 per difference; ``workload``
-                    offset of 32,768 +/- 50 alternates        static offset drops out                   cases with large offsets
+   SR-1   serious   The sum of four 16-bit differences needs  Strain, filter state, bands and tap are   model test of static differences of
+                    18 bits, so a channel with a static       modular (wrapped) in 16 bits, so a        8,192; ``registers`` (a phase ramp
+                    offset of 32,768 +/- 50 alternates        static offset drops out                   wraps every channel sum)
                     between +/-32,718 and shows full-scale
                     band energy
-   SR-2   serious   At pulse start the gauge delay line       Strain forced to 0 in every channel       model test; ``workload`` cases at
-                    holds samples from the far end of the     holding a raw sample with i < G, tap      G = 16
+   SR-2   serious   At pulse start the gauge delay line       Strain forced to 0 in every channel       model test; ``registers`` (a pulse
+                    holds samples from the far end of the     holding a raw sample with i < G, tap      at G = 16)
                     previous pulse, so channels 0 to 3 see    slot kept
                     activity 9.6 km away
    SR-3   serious   Round-to-nearest float sums stop          Stochastic rounding from a specified      tests/model/test_formats.py
                     growing at 2^25 in a 10,000-pulse frame,  16-bit LFSR, so the model matches
                     hiding an intruder                        bit for bit
-   SR-4   serious   Runs that split and join give one track   Each track is inherited once per frame    ``grouping`` and the model's
+   SR-4   serious   Runs that split and join give one track   Each track is inherited once per frame    ``workload`` and the model's
                     to two runs 150 channels apart, or count  by the first claimant, later claimants    grouping cases
                     two hits in a frame                       open new tracks, unclaimed tracks close
                                                               after the last run
-   SR-5   minor     A one-pulse frame at 10 kHz leaves 559    A frame whose last pulse starts during    ``grouping`` (GROUP_SKIPS)
+   SR-5   minor     A one-pulse frame at 10 kHz leaves 559    A frame whose last pulse starts during    ``overflow`` (GROUP_SKIPS)
                     cycles for a merge that can need 8,600    the previous merge is not grouped and is
                                                               counted
    SR-6   minor     Configuration written during a pulse      Fields are latched at pulse or frame      ``registers``

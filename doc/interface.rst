@@ -424,9 +424,11 @@ holding register is lost, and every register returns to its reset value.
 7.2 Chip select
 ---------------
 
-``spi_cs_n`` high resets only the slave's bit counter and shift register, and
-only while ``test_mode`` is 0. It never clears a finished write or the core's
-registers.
+A falling edge of ``spi_cs_n`` starts a new transfer: the slave's bit counter
+restarts at the transfer's first sampling edge, whatever an earlier transfer
+left in it, and ``spi_miso`` stays 0 until then. Chip select never clears a
+finished write or the core's registers, and it acts only while ``test_mode``
+is 0.
 
 7.3 Soft reset and memory sweep
 -------------------------------

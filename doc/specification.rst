@@ -322,9 +322,10 @@ budgets that follow from the constraints are listed below.
 =========
 
 ``rst_n`` is asynchronous, asserted at once in every domain and released
-through a two-register synchronizer on ``clk``. In the SPI slave, ``spi_cs_n``
-high resets only the bit counter and shift register, and only while
-``test_mode`` is 0. The holding register of a finished write is reset only by
+through a two-register synchronizer on ``clk``. In the SPI slave, a falling
+``spi_cs_n`` restarts the bit counter at the transfer's first sampling edge,
+and only ``rst_n`` resets the slave's registers, so chip select never holds
+scan flops in shift mode. The holding register of a finished write is reset only by
 ``rst_n``, so a write lands exactly once however soon chip select rises. An
 armed flag, cleared by ``rst_n`` and set while ``spi_cs_n`` is high, keeps the
 slave in reset until the next falling ``spi_cs_n``, so a transfer cut by
