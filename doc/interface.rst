@@ -350,7 +350,9 @@ before that bit writes nothing. Bits after the 24th of a write, and after the
 32nd of a read, are ignored. The read value is taken from the register within
 8 core cycles of the eighth rising edge and is stable before the first data
 bit is driven. ``spi_miso`` is driven on the falling edges of ``spi_sck`` and
-is 0 whenever no data bit is being sent. ``spi_cs_n`` must stay high for at
+is 0 whenever no data bit is being sent, except after a read cut short: it
+then keeps its last bit until the first falling edge of ``spi_sck`` in the
+next transfer. ``spi_cs_n`` must stay high for at
 least 100 ns between transfers.
 
 6. Registers
@@ -426,7 +428,7 @@ holding register is lost, and every register returns to its reset value.
 
 A falling edge of ``spi_cs_n`` starts a new transfer: the slave's bit counter
 restarts at the transfer's first sampling edge, whatever an earlier transfer
-left in it, and ``spi_miso`` stays 0 until then. Chip select never clears a
+left in it. Chip select never clears a
 finished write or the core's registers, and it acts only while ``test_mode``
 is 0.
 

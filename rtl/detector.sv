@@ -57,8 +57,8 @@ module detector
   logic [3:0] pulse_mean_shift_q;
   logic [3:0] pulse_spread_shift_q;
   logic [3:0] det_k_q;
-  logic [3:0] mean_shift_q;
-  logic [3:0] spread_shift_q;
+  logic [N-1:0][3:0] mean_shift_q;
+  logic [N-1:0][3:0] spread_shift_q;
   logic       frame_begin;
 
   function automatic logic [3:0] clamp_shift(input logic [3:0] value);
@@ -86,15 +86,25 @@ module detector
   // The next pulse is accepted while the last channels of this one are still
   // in the pipeline, so the settings change only when channel 0 comes in.
   // Channel 2047 has then left the last stage that uses them.
+  // The rounding constants are decoded here, with the shifts, to keep the
+  // decoder out of the step adders' path. Each band has its own copy of the
+  // shifts, so no shift bit drives more than one band's shifters.
+  logic [17:0] mean_round_q;
+  logic [17:0] spread_round_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       det_k_q        <= '0;
-      mean_shift_q   <= 4'd1;
-      spread_shift_q <= 4'd1;
+      mean_shift_q   <= {N{4'd1}};
+      spread_shift_q <= {N{4'd1}};
+      mean_round_q   <= 18'd1;
+      spread_round_q <= 18'd1;
     end else if (frame_begin) begin
       det_k_q        <= pulse_k_q;
-      mean_shift_q   <= pulse_mean_shift_q;
-      spread_shift_q <= pulse_spread_shift_q;
+      mean_shift_q   <= {N{pulse_mean_shift_q}};
+      spread_shift_q <= {N{pulse_spread_shift_q}};
+      mean_round_q   <= 18'd1 << (pulse_mean_shift_q - 4'd1);
+      spread_round_q <= 18'd1 << (pulse_spread_shift_q - 4'd1);
     end
   end
 
@@ -228,11 +238,6 @@ module detector
   // Flags and rounded steps
   // ==========================================================================
 
-  logic [17:0] mean_round;
-  logic [17:0] spread_round;
-
-  assign mean_round   = 18'd1 << (mean_shift_q - 4'd1);
-  assign spread_round = 18'd1 << (spread_shift_q - 4'd1);
 
   logic               step_valid_q;
   logic [10:0]        step_channel_q;
@@ -268,10 +273,10 @@ module detector
         step_mean_q    <= diff_mean_q;
         step_spread_q  <= diff_spread_q;
         for (int band = 0; band < N; band++) begin
-          mean_step_q[band]  <= ($signed({diff_q[band][16], diff_q[band]}) + $signed(mean_round))
-                                >>> mean_shift_q;
+          mean_step_q[band]  <= ($signed({diff_q[band][16], diff_q[band]}) + $signed(mean_round_q))
+                                >>> mean_shift_q[band];
           spread_sum_q[band] <= {1'b0, diff_q[band][16] ? -diff_q[band] : diff_q[band]}
-                                - {2'b00, diff_spread_q[band]} + spread_round;
+                                - {2'b00, diff_spread_q[band]} + spread_round_q;
         end
       end
     end
@@ -348,7 +353,7 @@ module detector
                                                     + mean_step_q[band]);
           write_spread_q[16*band +: 16] <= saturate({2'b00, step_spread_q[band]}
                                                     + 18'($signed(spread_sum_q[band])
-                                                          >>> spread_shift_q));
+                                                          >>> spread_shift_q[band]));
         end
       end else if (write_now) begin
         write_pending_q <= 1'b0;

@@ -145,7 +145,9 @@ module spi_slave (
     end
   end
 
-  // Low outside a transfer and until its first sampling edge
-  assign spi_miso = miso_q & chip_selected & ~first_bit;
+  // A pure register output, since chip select arrives too late in the SPI
+  // period to gate the pad. After a cut read it holds its last bit until
+  // the next transfer's first falling edge.
+  assign spi_miso = miso_q;
 
 endmodule
