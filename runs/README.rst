@@ -21,6 +21,7 @@ clock's latency. A record of each run follows in this folder.
    R2    9776322 (1)  placement   -0.050 / -2.427      -0.088             -          -         -          8.60 die     002-first-placement
    R3    efe622f      crossings   -                    -                  -          -         -          -            003-reset-bypass
    R4    710077f      placement   -0.085 / +7.623      -0.085             -          -         -          8.60 die     004-placement
+   R5    441f4d4      placement   -0.081 / +7.249      -0.157             -          -         -          8.63 die     005-ci-placement
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that

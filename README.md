@@ -20,18 +20,18 @@ south strip.
 The chip is **not signed off**. The RTL, testbench, constraints and the flow
 through global placement run in CI. Clock tree, routing, GDS and the full
 sign-off run are in progress, and every open item stands in
-`signoff/pending`. The figures below come from commit 710077f (run R4 in
-`runs/` and the CI run of the function checks).
+`signoff/pending`. The figures below come from commit 441f4d4 (run R5 in
+`runs/`, the CI run of that commit).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Tap words per 1,000 cycles of `din_valid` | at least 250 | 250 | bench, workload run |
 | Tap latency | 8 cycles, at most 9 | 8 on every channel | bench, workload run |
 | Tap latency pad to pad | at most 102.85 ns | not yet measured | needs the routed netlist |
-| Cells | about 31,000, ceiling 62,000 | 23,729 after synthesis | R1, `make counts` |
-| Placed worst slack, slow corner | at least -0.57 ns | func -0.085 ns, shift +7.623 ns | R4 |
-| Utilization | 52% | 52.6% | R4, floorplan check |
-| Core and die | square core | 2250.7 x 2252.9 um core, 2933.3 um die | R4 |
+| Cells | about 31,000, ceiling 62,000 | 24,036 after synthesis | R5, `make counts` |
+| Placed worst slack, slow corner | at least -0.57 ns | func -0.081 ns, shift +7.249 ns | R5 |
+| Utilization | 52% | 52.6% | R5, floorplan check |
+| Core and die | square core | 2253.1 x 2256.7 um core, 2937.1 um die | R5 |
 | Line and branch coverage | 90% | 99.8% and 99.3% | `make function` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 18 of 20 | `make function` |
 | Clock insertion and skew | 3.5 ns and 0.6 ns | not yet measured | needs the clock tree |
@@ -60,7 +60,7 @@ tests, the sign-off command's lock, design, bench, coverage and mutant
 checks, the four-state reset simulation, synthesis, the flow through global
 placement, equivalence of the placed netlist with the RTL, the early
 sign-off run on the placed DEF, the floorplan and scan check and the scan
-shift simulation. It takes about 6 minutes on four threads.
+shift simulation. It took 8 minutes from a clean checkout on a shared machine.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2
 kit at `$PDK_ROOT`, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator and the
