@@ -1,0 +1,70 @@
+# ============================================================================
+# bus_slack.tcl  Routed stage slack of the planned long buses
+# ============================================================================
+
+set margin [expr {[info exists ::env(BUS_MARGIN_NS)] ? $::env(BUS_MARGIN_NS) : 1.143}]
+
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(BUS_ODB)
+
+set ::clock_tree_built 1
+read_sdc $::env(BUS_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(BUS_SPEF)
+
+# ----------------------------------------------------------------------------
+# Bus stages
+# ----------------------------------------------------------------------------
+
+# Each stage runs from its launching registers (or pins) to its capturing
+# registers, named as the bus plan of the design specification names them.
+set output_pad_registers {u_core/u_output/out_data_q* u_core/u_output/out_valid_q*
+                          u_core/u_output/out_type_q* u_core/u_output/alarm_q*}
+
+set stages [list \
+  [list "sample input"        [get_ports {din* din_valid pulse_start}] [get_cells u_core/u_capture/*]] \
+  [list "tap to station A"    [get_cells u_core/u_band/tap_*]          [get_cells u_core/u_station_a/*]] \
+  [list "tap station A to B"  [get_cells u_core/u_station_a/*]         [get_cells u_core/u_station_b/*]] \
+  [list "tap station B to alignment" [get_cells u_core/u_station_b/*]  [get_cells u_core/u_output/align_*]] \
+  [list "energy"              [get_cells u_core/u_band/u_accumulator/out_*] [get_cells u_core/u_detector/*]] \
+  [list "flags"               [get_cells u_core/u_detector/flag_*]     [get_cells u_core/u_grouping/*]] \
+  [list "output to pad registers" [get_cells u_core/u_output/align_*]  [get_cells $output_pad_registers]] \
+  [list "configuration"       [get_cells u_core/u_regs/*]              [all_registers]] \
+]
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set failures 0
+puts [format "%-28s %6s %6s %10s  %s" "bus stage" "from" "to" "slack (ns)" "verdict"]
+foreach stage $stages {
+  lassign $stage name from to
+  if { [llength $from] == 0 || [llength $to] == 0 } {
+    puts [format "%-28s %6d %6d %10s  FAIL (nothing matched)" $name [llength $from] [llength $to] "-"]
+    incr failures
+    continue
+  }
+
+  set ends [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1 -sort_by_slack]
+  if { [llength $ends] == 0 } {
+    puts [format "%-28s %6d %6d %10s  FAIL (no timed path)" $name [llength $from] [llength $to] "-"]
+    incr failures
+    continue
+  }
+
+  set slack [get_property [lindex $ends 0] slack]
+  set verdict [expr {$slack >= $margin ? "pass" : "FAIL"}]
+  if { $verdict == "FAIL" } {
+    incr failures
+  }
+  puts [format "%-28s %6d %6d %10.3f  %s" $name [llength $from] [llength $to] $slack $verdict]
+}
+
+puts [format "bus stages: %d failed, margin %.3f ns" $failures $margin]
+if { $failures > 0 } {
+  exit 1
+}
+exit 0
