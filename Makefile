@@ -11,6 +11,7 @@ SIGNOFF_OUT    := build/signoff
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
+include tools/checks.mk
 
 .PHONY: ci model-test function early floorplan-check picture
 
