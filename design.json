@@ -68,7 +68,7 @@
       "+test=registers +seed=8",
       "+test=spi_select +seed=9",
       "+test=spi_reset +seed=10",
-      "+test=testmode +seed=11"
+      "+test=frames +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

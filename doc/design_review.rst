@@ -53,7 +53,7 @@ The first review found the faults below.
                     track number on
    DR-12  minor     Chip select held scan flops in reset in   Only ``rst_n`` resets the SPI flops, and  scan shift simulation with
                     shift mode                                a falling chip select restarts the bit    ``spi_cs_n`` at 1, 0 and X
-                                                              counter                                   (tests/scan/); ``testmode``
+                                                              counter                                   (tests/scan/); ``spi_reset``
    DR-13  minor     SRAM input hold understated               1.4 ns budget, bit masks tied high        routed hold report (not yet run)
    DR-14  minor     No room for the core ring on the die      Die derived as core plus pad frame, ring  floorplan check on the placed design
                                                               and clearance

@@ -77,14 +77,18 @@ module anguilla_host (
 
   // Reset acts at once in the chip. A simulation that starts with a
   // derived reset already low sees it only at the next clock edge, so the
-  // outputs are judged from one period after rst_n falls.
-  always @(posedge clk or rst_n or out_clk or out_valid or out_type or out_data or alarm) begin
-    #0.001;
-    if (rst_n === 1'b0 && $realtime > 1.5 && $realtime - reset_fall_time >= period_ns) begin
-      if (out_clk !== 1'b0)
-        fail("out_clk is not low during reset");
-      if ({out_valid, out_type, out_data} !== '0)
-        fail("a word is launched during reset");
+  // outputs are judged from one period after rst_n falls. The watch runs
+  // only while rst_n is low, because each check needs a time step of its own.
+  always @(negedge rst_n) begin
+    while (rst_n !== 1'b1) begin
+      @(posedge clk or rst_n or out_clk or out_valid or out_type or out_data or alarm);
+      #0.001;
+      if (rst_n === 1'b0 && $realtime > 1.5 && $realtime - reset_fall_time >= period_ns) begin
+        if (out_clk !== 1'b0)
+          fail("out_clk is not low during reset");
+        if ({out_valid, out_type, out_data} !== '0)
+          fail("a word is launched during reset");
+      end
     end
   end
 

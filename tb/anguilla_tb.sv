@@ -160,8 +160,12 @@ module anguilla_tb;
     end
   end
 
-  // Leaves the caller just after the clk rise that starts cycle 'target'
+  // Leaves the caller just after the clk rise that starts cycle 'target'.
+  // A long wait sleeps through most of its cycles in one delay, which keeps
+  // the simulation fast.
   task automatic wait_cycle(input int target);
+    if (target - host.cycle > 2)
+      #((target - host.cycle - 2) * period_ns);
     while (host.cycle < target) begin
       @(posedge clk);
       #(SCRIPT_DELAY);
@@ -454,6 +458,7 @@ module anguilla_tb;
   int   spi_anchor     = 0;
   real  spi_phase      = -1.0;
   bit   aim_release    = 1'b0;
+  bit   aim_waiting    = 1'b0;
   event spi_last_edge;
 
   typedef struct {
@@ -529,8 +534,10 @@ module anguilla_tb;
 
       #(SCK_HALF_NS);
       if (spi_option.pause && b == spi_bits - 1) begin
+        aim_waiting = 1'b1;
         wait (aim_release);
         aim_release = 1'b0;
+        aim_waiting = 1'b0;
       end
       spi_sck = 1'b1;
       spi_miso_word = {spi_miso_word[30:0], spi_miso};
@@ -640,6 +647,10 @@ module anguilla_tb;
     in_flight.delete();
     expected_records.delete();
     cut_armed = 1'b0;
+
+    // A pulse cut before its first tap word may have stretched out_clk
+    last_tap_cycle = -1;
+    tap_stretches  = host.stretches;
     if (host.event_words % 4 != 0)
       fail($sformatf("a reset cut a record after %0d of its words", host.event_words % 4));
   endtask
@@ -884,6 +895,13 @@ module anguilla_tb;
     return setting;
   endfunction
 
+  function automatic pulse_setting_t cut_pulse();
+    pulse_setting_t setting;
+    setting = quiet_pulse();
+    setting.flags = PULSE_CUT;
+    return setting;
+  endfunction
+
   // One pulse start at an offset from a reset, with no other traffic
   task automatic trial_start(input bit by_soft_reset, input int offset, output bit accepted);
     int start;
@@ -1045,10 +1063,27 @@ module anguilla_tb;
     fork
       soft_reset_write(option);
       begin
-        // The reference is the first word of this frame's third record
-        while (host.event_words < words_at_start + 9)
+        int words;
+
+        // The reference is the first word of a record, from the frame's third
+        // on, that is launched while the write waits at its last bit.
+        wait (aim_waiting);
+        words = host.event_words;
+        forever begin
           @(host.word_seen);
+          if (host.event_words != words && host.event_words % 4 == 1
+              && host.event_words >= words_at_start + 9)
+            break;
+          words = host.event_words;
+        end
         target = host.launch_cycle + 4 * spacing + offset;
+
+        // Without tap words, a pulse starts three cycles before the release
+        // and is cut before its first tap word. Where that word would need
+        // an out_clk stretch, the stretch falls while the soft reset waits
+        // for the record on the port.
+        if (!with_taps)
+          start_pulse(cut_pulse(), target - 3);
         wait_cycle(target);
         #(random_below(1000) * period_ns / 2000.0);
         aimed_positions[host.event_words % 4]++;
@@ -1268,6 +1303,7 @@ module anguilla_tb;
   task automatic test_mode_checks();
     int functional;
     int bypassed;
+    int pulses_before;
 
     reset_to_out_clk(functional);
     test_mode = 1'b1;
@@ -1283,8 +1319,18 @@ module anguilla_tb;
     spi_cs_n = 1'b1;
     wait_cycles(50);
 
+    // In scan capture the output stage leaves reset with rst_n, so the taps
+    // of a pulse on the reset values reach the port as in operation.
+    scan_en = 1'b0;
+    aligned_reset();
+    wait_cycles(20);
+    flush_after_reset();
+    pulses_before = pulses_checked;
+    run_script("testmode");
+    if (pulses_checked != pulses_before + 1)
+      fail("no complete pulse of tap words in test mode");
+
     test_mode = 1'b0;
-    scan_en   = 1'b0;
     aligned_reset();
     wait_ready(reset_rise_cycle + 3 + READY_CYCLES + 10);
     expect_register(ID, 16'hDA54);
@@ -1341,19 +1387,19 @@ module anguilla_tb;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "workload":   watchdog_cycles = 80000;
-      "stretch":    watchdog_cycles = 70000;
-      "resets":     watchdog_cycles = 200000;
-      "softreset":  watchdog_cycles = 250000;
-      "lastpulse":  watchdog_cycles = 80000;
-      "tracks":     watchdog_cycles = 90000;
-      "overflow":   watchdog_cycles = 60000;
-      "threshold":  watchdog_cycles = 90000;
-      "registers":  watchdog_cycles = 160000;
-      "spi_select": watchdog_cycles = 90000;
-      "spi_reset":  watchdog_cycles = 100000;
-      "testmode":   watchdog_cycles = 20000;
-      default:      fail({"unknown test ", test_name});
+      "workload":    watchdog_cycles = 80000;
+      "stretch":     watchdog_cycles = 70000;
+      "resets":      watchdog_cycles = 200000;
+      "softreset":   watchdog_cycles = 250000;
+      "lastpulse":   watchdog_cycles = 80000;
+      "tracks":      watchdog_cycles = 90000;
+      "overflow":    watchdog_cycles = 60000;
+      "threshold":   watchdog_cycles = 90000;
+      "registers":   watchdog_cycles = 160000;
+      "spi_select":  watchdog_cycles = 90000;
+      "spi_reset":   watchdog_cycles = 130000;
+      "frames":      watchdog_cycles = 1200000;
+      default:       fail({"unknown test ", test_name});
     endcase
     idle_noise = test_name != "workload";
 
@@ -1363,8 +1409,6 @@ module anguilla_tb;
       "spi_reset": begin
         reset_each_bit(1'b0);
         reset_each_bit(1'b1);
-      end
-      "testmode": begin
         test_mode_checks();
       end
       default: begin

@@ -14,7 +14,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model import ADDRESSES, Chip  # noqa: E402
+from model import ADDRESSES, CLOSE, OPEN, Chip  # noqa: E402
 
 CASES = pathlib.Path(__file__).resolve().parent
 
@@ -722,9 +722,68 @@ def traffic():
     script.save()
 
 
+# =============================================================================
+# Frames: track entry 3 closed and reused, then 128 frames counted
+# =============================================================================
+
+def frames():
+    script = Script("frames")
+    detection_setup(script, FRAME_LEN=1, CONFIRM=2)
+
+    # Three targets drift by three channels a frame, and a fourth shows in
+    # the first frame only, so entries 0 to 3 open together. A fifth target
+    # arrives in the frame that closes entry 3. The frames after the sixth
+    # carry no target.
+    def targets(frame):
+        if frame >= 6:
+            return []
+        ranges = [(first + 3 * frame, last + 3 * frame, 1, 300)
+                  for first, last in ((300, 310), (700, 705), (1100, 1110))]
+        if frame == 0:
+            ranges.append((1500, 1503, 1, 300))
+        if frame >= 3:
+            ranges.append((1800 + 3 * (frame - 3), 1805 + 3 * (frame - 3), 1, 300))
+        return ranges
+
+    # Each frame's single pulse starts once the previous merge has surely
+    # ended. FRAME_COUNT needs 128 frames to reach its bit 7.
+    closed_with_open = False
+    start = 100
+    for frame in range(128):
+        start = max(start, script.frame_busy_until + 1)
+        script.at(start)
+        result = script.pulse(11000 + frame, targets(frame))
+        events = {(event.kind, event.track) for event in result.events}
+        if (CLOSE, 3) in events and any(kind == OPEN for kind, _ in events):
+            closed_with_open = True
+        start += SAMPLES
+    assert closed_with_open, "frames: entry 3 never closes in a frame that opens a track"
+
+    script.at(max(start, script.frame_busy_until + 1))
+    script.drain()
+    script.check_counters()
+    script.end()
+    script.save()
+
+
+# =============================================================================
+# Test mode: one pulse in scan capture, straight after a reset
+# =============================================================================
+
+def testmode():
+    # The SPI slave takes clk in test mode, so the pulse runs on the reset
+    # values and starts once the sweep has surely ended.
+    script = Script("testmode")
+    script.at(2100)
+    script.pulse(11500, [(200, 260, 1, 300)])
+    script.at(2100 + SAMPLES + 200)
+    script.end()
+    script.save()
+
+
 def main():
     for build in (workload, stretch, resets, softreset, lastpulse, tracks, overflow,
-                  threshold, registers, traffic):
+                  threshold, registers, traffic, frames, testmode):
         build()
 
 

@@ -33,7 +33,7 @@ sign-off run are in progress, and every open item stands in
 | Utilization | 52% | 52.6% | R5, floorplan check |
 | Core and die | square core | 2253.1 x 2256.7 um core, 2937.1 um die | R5 |
 | Line and branch coverage | 90% | 99.8% and 99.3% | `make function` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 18 of 20 | `make function` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make function` |
 | Clock insertion and skew | 3.5 ns and 0.6 ns | not yet measured | needs the clock tree |
 | Static IR drop | 3% per rail | not yet measured | needs the routed chip |
 
