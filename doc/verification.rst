@@ -1,0 +1,125 @@
+.. ============================================================================
+.. verification.rst  Test plan, coverage and known gaps
+.. ============================================================================
+
+================================
+Anguilla-DAS verification plan
+================================
+
+The chip is verified at its pins by one self-checking testbench
+(``tb/anguilla_tb.sv`` with the host model ``tb/anguilla_host.sv``), written
+from the interface specification. Expected tap words, event records and
+counters come from the bit-true reference model in ``model/`` through
+``tests/cases/generate.py``. The sign-off command runs the bench in Verilator,
+measures coverage and draws mutants. Own scripts cover scan shift, four-state
+reset behaviour, bus slack and tap latency.
+
+1. Testbench runs
+=================
+
+The bench has twelve runs, selected by ``+test=NAME``. The host model runs in
+all of them: it checks the shape of ``out_clk``, 10 ns of setup and 2 ns of
+hold at every capture, that outputs change only at a launch edge and that idle
+words are zero.
+
+.. table:: Runs
+
+   ===============  ==================================================================
+   Run              Content
+   ===============  ==================================================================
+   ``workload``     six pulses at 10 kHz in frames of two, moving, merging and
+                    splitting targets; every tap by value, latency of 8 cycles
+                    asserted on every tap, every event record; the activity for power
+   ``stretch``      pulse spacings of 8,750 to 8,753 cycles; each launch followed by
+                    exactly one ``out_clk`` rise, 1.5 or 2.5 periods later
+   ``resets``       from a random start: first accepted pulse after each reset, a
+                    pulse and an SPI write in the first cycle allowed, ``rst_n`` and
+                    soft reset in mid-traffic, ``rst_n`` in each cycle of a write's
+                    transfer to the core, both resets together
+   ``softreset``    soft reset aimed at each word of a record, with and without tap
+                    words between; every later record decodes
+   ``lastpulse``    a burst only in the last pulse of a four-pulse and a one-pulse
+                    frame, ``FRAME_LEN`` latching and a value of 0
+   ``tracks``       65 runs against the full track table over five frames
+   ``overflow``     510 runs in one frame, 128 events from one merge, a skipped frame
+   ``threshold``    bands held at their detector threshold
+   ``registers``    reset values, masks, read-only and unlisted addresses, latched
+                    fields written mid-pulse, clamping, warm-up, input errors, a pulse
+                    during the sweep, counters through a soft reset, G = 16 with a
+                    phase ramp that wraps every channel sum
+   ``spi_select``   writes with chip select rising 1 ns and 45 ns after the last
+                    sampling edge at 12 SCK phases, cut writes
+   ``spi_reset``    ``rst_n`` at its minimum length at every bit of a write and a
+                    read; test mode: reset bypass, chip select, one pulse
+   ``frames``       128 one-pulse frames with four moving targets, track entry 3
+                    closing, ``FRAME_COUNT`` of 128
+   ===============  ==================================================================
+
+2. Own checks
+=============
+
+Each own check was seen to fail on a bad input, which its make target runs
+every time.
+
+.. table:: Own checks
+
+   ====================  ==============================================  ===================================
+   Check                 Content                                         Bad input
+   ====================  ==============================================  ===================================
+   ``make model-test``   model against literal references, the format    deliberate model faults
+                         study of DR-7 to DR-9                           (``--fault``)
+   ``make xprop-sim``    RTL from X through reset, both sweeps, a        SPI read register without reset
+                         pulse and SPI reads; no unknown control output
+   ``make scan-sim``     16 chains traced from the placed DEF and        open chain, cut chain, open lockup
+                         shifted with ``spi_cs_n`` at 1, 0 and X
+   ``floorplan-check``   pad order and sides, SRAM places and            turned SRAM
+                         orientations, halos, chains, layers, ring
+   ``make bus-slack``    routed stage slack of every planned bus         margin of 20 ns
+   ``make tap-latency``  pad-to-pad tap latency at slow and fast         limit of eight periods
+   ====================  ==============================================  ===================================
+
+3. Coverage and mutants
+=======================
+
+All runs together reach 99.8% of the RTL's lines and 99.3% of its branches.
+The uncovered points are the saturation of the warm-up and hit counters at
+255 and one ``default`` arm in the grouping unit.
+
+The mutant check catches 26 of 30 mutants over all modules and 19 of 20 in
+control logic. The survivors below change nothing at the pins, for the
+reason given with each.
+
+.. table:: Surviving mutants
+
+   ================================================  ===================================================
+   Mutant                                            Reason it is not seen
+   ================================================  ===================================================
+   energy accumulator, leading-one bit 7 stuck at 0  a sum whose top bit is 7 is below 4,096, where no
+                                                     bit is dropped and the position is only compared
+                                                     with 11 and 42
+   ``clk_half`` gate enable stuck at 1               the pad registers' inputs change only at edges
+                                                     where the phase is 0, so extra edges reload the
+                                                     same value; only power differs
+   grouping ``chosen_q`` without reset               every merge writes it before it is read
+   grouping frame-skip term stuck at "idle"          a frame's first flag is channel 0, whose strain is
+                                                     always forced to 0, so the term is never decisive
+   detector ``step_valid_q`` without reset           the detector is clocked during reset and clears it;
+                                                     only with ``clk`` stopped in test mode could one
+                                                     write land before the sweep overwrites it
+   ================================================  ===================================================
+
+4. Known gaps
+=============
+
+These are not reached by any run: saturation of ``RUN_DROPS`` at 0xFFFF, hits
+and warm-up at 255, an SPI write to a counter in the cycle it counts, a read
+of a changing counter, and ``STATUS.GROUPING_BUSY``. A repeated identical
+write cannot show whether it landed once or twice. Whether the event queue
+overflows depends on merge speed, so the overflow run checks the sum of
+delivered and dropped records rather than which records drop. The catch of
+the record-boundary mutant depends on a write reaching the core about five
+cycles after its last SPI edge. The scan shift simulation runs on the placed
+netlist without timing, and capture mode (``scan_en`` 0 with ``test_mode`` 1)
+is tested only by one functional pulse. The tap latency figure is a timing
+measurement on the routed database, not a simulation with back-annotated
+delays.

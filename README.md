@@ -44,6 +44,8 @@ sign-off run are in progress, and every open item stands in
 - `doc/interface.rst`: pins, registers and the bit-true processing.
 - `doc/integration.rst`: notes for the board and the host firmware.
 - `doc/design_review.rst`: review findings and the tests that cover them.
+- `doc/verification.rst`: the test plan, coverage, surviving mutants and
+  known gaps.
 - `doc/model.rst`: the reference model and the study of its number formats.
 - `runs/`: the table of implementation runs and a record of each.
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence
