@@ -13,7 +13,7 @@ include tools/layout.mk
 include tools/sim.mk
 include tools/checks.mk
 
-.PHONY: ci model-test function early floorplan-check picture
+.PHONY: ci model-test function early floorplan-check picture signoff routed-picture
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -53,3 +53,21 @@ floorplan-check: $(LAYOUT_DIR)/placed.def
 picture: placed-picture
 	mkdir -p doc/figures
 	cp $(LAYOUT_DIR)/placed.png doc/figures/placed.png
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# From a clean checkout to GDS, the full sign-off run, then the own checks
+# on the routed chip. Every check runs even when an earlier one fails.
+signoff:
+	$(MAKE) signoff-build; status=$$?; \
+	for check in bus-slack tap-latency scan-sim xprop-sim; do \
+	  $(MAKE) $$check SCAN_DEF=$(LAYOUT_DIR)/final.def || status=1; \
+	done; \
+	exit $$status
+
+routed-picture: $(LAYOUT_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_MAKE) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(abspath flow/placed_picture.tcl) RUN_LOG_NAME_STEM=6_picture \
+	  PLACED_DEF=$(abspath $<) PLACED_PNG=$(abspath doc/figures/routed.png)

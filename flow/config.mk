@@ -70,8 +70,56 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SOURCE)place_checks.tcl
 
 # ----------------------------------------------------------------------------
-# Routing
+# Global and detailed routing
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Placement times at the slow corner alone. From the clock tree on, setup
+# and hold are repaired at the slow and fast corners together.
+ifneq ($(filter do-4% do-5% do-6% cts grt route finish,$(MAKECMDGOALS)),)
+export CORNERS          = slow fast
+endif
+
+# The flow drops SDC_FILE after placement, so the hooks take the
+# constraints of both modes under names of their own.
+export FLOW_SOURCE_DIR  = $(FLOW_SOURCE)
+export FLOW_SDC         = $(FLOW_SOURCE)../constraints/func.sdc
+export FLOW_SHIFT_SDC   = $(FLOW_SOURCE)../constraints/shift.sdc
+
+# Liberty limits every fanout to 8, clock nets too, so leaf clusters hold at
+# most 8 sinks. The skew bound keeps the tree builder from trading skew for
+# slack.
+export CTS_ARGS         = -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                          -max_skew 0.3 -repair_clock_nets -apply_ndr root_only
+export PRE_CTS_TCL      = $(FLOW_SOURCE)clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL     = $(FLOW_SOURCE)post_cts.tcl
+
+# SRAM inputs need about 1 ns of hold at the slow corner, so hold is
+# repaired with a margin.
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SOURCE)route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)post_grt.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_SOURCE)fill_cells.tcl
+
+# Decap cells break Metal1 spacing next to some cells, so the rows are
+# filled with plain fillers alone.
+export FILL_CELLS       = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_SOURCE)final.tcl

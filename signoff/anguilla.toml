@@ -10,7 +10,7 @@ related_clocks = [["spi_sck", "spi_select"]]
 
 [files]
 synth = "build/synth/anguilla_synth.v"
-def   = "build/anguilla/placed.def"
+def   = "build/anguilla/final.def"
 gds   = "build/anguilla/anguilla.gds"
 
 # ----------------------------------------------------------------------------
@@ -178,3 +178,12 @@ reason = "held address and data, taken only after the synchronized request toggl
 scheme = "other"
 from   = ["u_core/u_regs/rd_data"]
 reason = "read data is loaded on the synchronized read request and shifted out at least seven SCK periods later"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The extra rules take over an hour on a die of this size; a release runs
+# without them too.
+[decks]
+extra_rules = false

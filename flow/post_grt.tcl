@@ -1,0 +1,30 @@
+# ============================================================================
+# post_grt.tcl  Limits, hold and antennas on the global routes
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Limits and hold
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts the slow corner with 12% more capacitance than the
+# global routes foretell, so loads and slews keep a 20% margin. The flow's
+# joint repair can also leave hold misses in the shift mode.
+global_route -start_incremental
+repair_design -cap_margin 20 -slew_margin 20
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Diodes are placed with a 30% margin on the ratios, so that the detailed
+# routes, which differ from the global ones, still pass.
+repair_antennas -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+report_worst_slack -max
+report_worst_slack -min

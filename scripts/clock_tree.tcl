@@ -1,0 +1,166 @@
+# ============================================================================
+# clock_tree.tcl  Clock insertion delay and skew of the routed chip
+# ============================================================================
+
+# Each run judges one corner (slow, typ or fast). The flow's environment
+# names the views and the extraction rules.
+set corner      $::env(CLOCK_TREE_CORNER)
+set design      $::env(CLOCK_TREE_DEF)
+set report_file $::env(CLOCK_TREE_REPORT)
+set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 3.5}]
+set skew_limit      [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.6}]
+
+set libraries(slow) $::env(SLOW_LIB_FILES)
+set libraries(typ)  $::env(TYP_LIB_FILES)
+set libraries(fast) $::env(FAST_LIB_FILES)
+if { ![info exists libraries($corner)] } {
+  puts stderr "clock_tree: unknown corner $corner"
+  exit 2
+}
+foreach file [concat $design $libraries($corner) $::env(RCX_RULES)] {
+  if { ![file readable $file] } {
+    puts stderr "clock_tree: cannot read $file"
+    exit 2
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Design and parasitics
+# ----------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+foreach library $libraries($corner) {
+  read_liberty $library
+}
+read_def $design
+
+set spef [file rootname $report_file].spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+
+# ----------------------------------------------------------------------------
+# Measuring clocks
+# ----------------------------------------------------------------------------
+
+# One long clock on each clock port, with the functional mode held, so that
+# every tree delay is read from its own pad without derates or uncertainty.
+# A rising edge at 0 and a falling edge at 500 ns tell the source edge
+# apart. The pads get ideal edges, because the board's driver on the
+# extracted pad pin (1.5 pF) would add a delay of its own, and one that
+# differs by up to 4 ns between the two edges at the slow corner.
+set half 500.0
+foreach port {clk spi_sck spi_cs_n} {
+  create_clock -name $port -period [expr {2 * $half}] -waveform [list 0 $half] [get_ports $port]
+  set_input_transition 0.0 [get_ports $port]
+}
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Arrivals at every register and SRAM clock pin
+# ----------------------------------------------------------------------------
+
+proc edge_delay { arrival half } {
+  if { $arrival >= $half } {
+    return [expr {$arrival - $half}]
+  }
+  return $arrival
+}
+
+set checked 0
+set others {}
+set unclocked {}
+set latest -1.0
+set earliest 1e9
+set latest_pin {}
+set earliest_pin {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set clocks {}
+  foreach clock [get_property $pin clocks] {
+    lappend clocks [get_name $clock]
+  }
+  if { [llength $clocks] == 0 } {
+    lappend unclocked $name
+    continue
+  }
+  if { "clk" ni $clocks } {
+    lappend others "$name ([join $clocks ,])"
+    continue
+  }
+  set late  [edge_delay [get_property $pin arrival_max_rise] $half]
+  set early [edge_delay [get_property $pin arrival_min_rise] $half]
+  if { $late > $latest } {
+    set latest $late
+    set latest_pin $name
+  }
+  if { $early < $earliest } {
+    set earliest $early
+    set earliest_pin $name
+  }
+  incr checked
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+set failures {}
+if { $checked == 0 } {
+  lappend failures "no clock pin is reached by clk"
+} else {
+  set skew [expr {$latest - $earliest}]
+  if { $latest > $insertion_limit } {
+    lappend failures [format "insertion delay %.3f ns over %.3f ns" $latest $insertion_limit]
+  }
+  if { $skew > $skew_limit } {
+    lappend failures [format "skew %.3f ns over %.3f ns" $skew $skew_limit]
+  }
+}
+if { [llength $unclocked] > 0 } {
+  lappend failures "[llength $unclocked] clock pins reached by no clock port"
+}
+
+set out [open $report_file w]
+puts $out "Clock tree of [file tail $design] at the $corner corner"
+puts $out ""
+if { $checked > 0 } {
+  puts $out [format "%-22s %8d" "clock pins on clk" $checked]
+  puts $out [format "%-22s %8.3f ns  %s" "latest insertion" $latest $latest_pin]
+  puts $out [format "%-22s %8.3f ns  %s" "earliest insertion" $earliest $earliest_pin]
+  puts $out [format "%-22s %8.3f ns  limit %.3f ns" "insertion delay" $latest $insertion_limit]
+  puts $out [format "%-22s %8.3f ns  limit %.3f ns" "skew" $skew $skew_limit]
+}
+puts $out ""
+puts $out "Clock pins on other clock ports: [llength $others]"
+foreach item $others {
+  puts $out "  $item"
+}
+puts $out "Clock pins reached by no clock port: [llength $unclocked]"
+foreach item $unclocked {
+  puts $out "  $item"
+}
+puts $out ""
+if { [llength $failures] > 0 } {
+  foreach failure $failures {
+    puts $out "FAIL $failure"
+  }
+} else {
+  puts $out "PASS"
+}
+close $out
+
+puts [format "Clock tree %-4s  insertion %6.3f ns  skew %6.3f ns  %s" $corner $latest \
+  [expr {$checked > 0 ? $skew : 0.0}] [expr {[llength $failures] > 0 ? "FAIL" : "PASS"}]]
+foreach failure $failures {
+  puts "clock_tree: $corner: $failure"
+}
+if { [llength $failures] > 0 } {
+  exit 1
+}
