@@ -1,0 +1,114 @@
+# ============================================================================
+# route.mk  Clock tree, routing and chip GDS with laypnr
+# ============================================================================
+
+ROUTE_CORES      ?= 8
+ROUTE_MAKE        = $(LAYOUT_MAKE) NUM_CORES=$(ROUTE_CORES)
+ROUTE_RUN         = $(LAYOUT_MAKE) run
+KLAYOUT_KIT       = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SIGNOFF_FULL_OUT ?= $(SIGNOFF_OUT)/full
+
+CTS_HOOKS         = flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/modes.tcl
+ROUTE_HOOKS       = flow/route.tcl flow/post_grt.tcl flow/modes.tcl
+DETAIL_HOOKS      = flow/fill_cells.tcl
+
+.PHONY: route cts grt detail-route finish gds clock-tree-check signoff-build
+
+# ----------------------------------------------------------------------------
+# Stage timing
+# ----------------------------------------------------------------------------
+
+# $(1) stage, $(2) database in the results, $(3) parasitics: placement,
+# global_routing or extracted
+define stage_timing
+for mode in func shift; do \
+  sdc=$(abspath $(LAYOUT_SDC)); [ $$mode = shift ] && sdc=$(abspath $(LAYOUT_SHIFT_SDC)); \
+  for corner in slow fast; do \
+    $(ROUTE_RUN) RUN_SCRIPT=$(abspath flow/stage_timing.tcl) RUN_LOG_NAME_STEM=timing_$(1)_$${mode}_$${corner} \
+      TIMING_STAGE=$(1) TIMING_ODB=$(LAYOUT_RESULTS)/$(2) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+      TIMING_SDC=$$sdc TIMING_PARASITICS=$(3) || exit 1; \
+  done; \
+done
+cp $(LAYOUT_REPORTS)/stage_timing.txt $(LAYOUT_DIR)/stage_timing.txt
+endef
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_DIR)/placed.odb $(CTS_HOOKS) flow/config.mk
+	rm -f $(LAYOUT_REPORTS)/stage_timing.txt
+	$(ROUTE_MAKE) do-4_1_cts do-4_cts
+	$(call stage_timing,cts,4_cts.odb,placement)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
+	$(ROUTE_MAKE) do-5_1_grt
+	$(call stage_timing,grt,5_1_grt.odb,global_routing)
+
+detail-route: $(LAYOUT_RESULTS)/5_route.odb
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(DETAIL_HOOKS)
+	$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+finish: $(LAYOUT_DIR)/final.def
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_RESULTS)/5_route.odb flow/final.tcl
+	$(ROUTE_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_DIR)/final.odb
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
+	$(call stage_timing,route,6_final.odb,extracted)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The flow's merge, then the kit's seal ring around the die and the own
+# tiled fill inside it.
+route gds: $(LAYOUT_DIR)/anguilla.gds
+
+$(LAYOUT_DIR)/anguilla.gds: $(LAYOUT_DIR)/final.def flow/gds/fill.py
+	$(ROUTE_MAKE) do-gds
+	die=$$(awk '/^UNITS/ {units = $$4} /^DIEAREA/ {printf "%.3f", $$7 / units; exit}' $<); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz \
+	  -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd input=$(LAYOUT_RESULTS)/6_final.gds \
+	  -rd output=$(LAYOUT_RESULTS)/6_sealed.gds -rd width=$$die -rd height=$$die
+	python3 flow/gds/fill.py --input $(LAYOUT_RESULTS)/6_sealed.gds --output $@ \
+	  --threads $(ROUTE_CORES) | tee $(LAYOUT_DIR)/fill.log
+
+# ----------------------------------------------------------------------------
+# Clock tree check
+# ----------------------------------------------------------------------------
+
+# CLOCK_INSERTION_LIMIT and CLOCK_SKEW_LIMIT on the command line tighten
+# the limits of 3.5 ns and 0.6 ns.
+clock-tree-check: $(LAYOUT_DIR)/final.def
+	status=0; \
+	for corner in slow typ fast; do \
+	  $(ROUTE_RUN) RUN_SCRIPT=$(abspath scripts/clock_tree.tcl) RUN_LOG_NAME_STEM=clock_tree_$$corner \
+	    CLOCK_TREE_CORNER=$$corner CLOCK_TREE_DEF=$(abspath $<) \
+	    CLOCK_TREE_REPORT=$(abspath $(LAYOUT_DIR))/clock_tree_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off build
+# ----------------------------------------------------------------------------
+
+signoff-build:
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) route
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL_OUT)
+	$(MAKE) clock-tree-check
