@@ -73,6 +73,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set net [[$scan_out_pad findITerm c2p] getNet]
     set length 0
     set latch_count 0
+    set inversions 0
     while {1} {
         set iterm [driver_of $net]
         if {$iterm eq "NULL"} {
@@ -94,12 +95,21 @@ for {set k 0} {$k < $chain_count} {incr k} {
             set net [[$inst findITerm D] getNet]
         } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
             set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^sg13g2_inv} $master]} {
+            incr inversions
+            set net [[$inst findITerm A] getNet]
         } else {
             error "chain $k passes [$inst getName] ($master), which is no chain element"
         }
         if {$length > $flop_total} {
             error "chain $k loops"
         }
+    }
+    # Timing repair may split a scan hop into inverter pairs. The shift
+    # check compares bits unchanged, so a chain must invert an even number
+    # of times.
+    if {$inversions % 2} {
+        error "chain $k inverts its data ($inversions inverters)"
     }
     lappend lengths $length
     lappend latches $latch_count
