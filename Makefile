@@ -12,6 +12,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/route.mk
 
 .PHONY: ci model-test function early floorplan-check picture signoff routed-picture
 
@@ -67,7 +68,7 @@ signoff:
 	done; \
 	exit $$status
 
+# KLayout draws the routed chip from the flow's GDS, before fill.
 routed-picture: $(LAYOUT_DIR)/final.def
-	QT_QPA_PLATFORM=offscreen $(LAYOUT_MAKE) run OPENROAD_EXE=$(shell command -v openroad) \
-	  RUN_SCRIPT=$(abspath flow/placed_picture.tcl) RUN_LOG_NAME_STEM=6_picture \
-	  PLACED_DEF=$(abspath $<) PLACED_PNG=$(abspath doc/figures/routed.png)
+	klayout -zz -rd input_gds=$(LAYOUT_RESULTS)/6_final.gds -rd output_png=doc/figures/routed.png \
+	  -rd size=700 -r flow/gds/picture.py
