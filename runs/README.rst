@@ -22,7 +22,11 @@ clock's latency. A record of each run follows in this folder.
    R3    efe622f      crossings   -                    -                  -          -         -          -            003-reset-bypass
    R4    710077f      placement   -0.085 / +7.623      -0.085             -          -         -          8.60 die     004-placement
    R5    441f4d4      placement   -0.081 / +7.249      -0.157             -          -         -          8.63 die     005-ci-placement
+   R6    2e850b7      sign-off    +1.165 / +5.832      0.000              +0.056     639 (2)   0          8.63 die     006-first-full-signoff
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that
 followed it.
+
+(2) Tracks over capacity on 439 global-route edges at the last global
+route; detailed routing then finished with no violation.

@@ -9,33 +9,52 @@ background, groups flagged channels into tracks, and sends the high-passed
 strain of every channel and the track events on a 16-bit port at half the
 core clock. It has eight SRAMs and 68 pads.
 
-<img src="doc/figures/placed.png" width="320" alt="Placed layout of anguilla_chip">
+<img src="doc/figures/routed.png" width="320" alt="Routed layout of anguilla_chip">
 
-The picture shows the placed chip: the pad ring, the four 2048x64 SRAMs in the
-north and middle rows, and the run lists, track table and event queue in the
-south strip.
+The picture shows the routed chip before metal fill: the pad ring, the four
+2048x64 SRAMs in the north and middle rows, and the run lists, track table
+and event queue in the south strip. `doc/figures/placed.png` shows the
+placed cells.
 
 ## Status
 
-The chip is **not signed off**. The RTL, testbench, constraints and the flow
-through global placement run in CI. Clock tree, routing, GDS and the full
-sign-off run are in progress, and every open item stands in
-`signoff/pending`. The figures below come from commit 441f4d4 (run R5 in
-`runs/`, the CI run of that commit).
+The chip is **not signed off**. The first full sign-off run on the routed,
+filled and sealed GDS (run R6, flow of commit 2e850b7, RTL of 441f4d4)
+passed 25 checks, DRC and LVS among them, and failed five, which stand in
+`signoff/pending`: one buffer over its capacitance limit, one gate-level
+run in test mode on the routed netlist, the bond-pad connections on
+TopMetal2 counted against the Metal5 routing limit, unpaired band filter
+registers in the RTL comparison, and the unrecorded run figures. CI runs
+the RTL checks and the flow through global placement on every landing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Tap words per 1,000 cycles of `din_valid` | at least 250 | 250 | bench, workload run |
 | Tap latency | 8 cycles, at most 9 | 8 on every channel | bench, workload run |
-| Tap latency pad to pad | at most 102.85 ns | not yet measured | needs the routed netlist |
+| Tap latency pad to pad | at most 102.85 ns | 101.40 ns slow, 95.07 ns fast | R6, `make tap-latency` (timing, not simulation) |
+| Setup slack, slow corner | at least 0 | func +1.165 ns, shift +5.832 ns | R6, sign-off |
+| Hold slack, slow and fast | at least 0 | +0.247 ns, +0.056 ns | R6, sign-off |
+| Bus stage slack | at least 1.143 ns | 1.824 ns worst (sample input) | R6, `make bus-slack` |
+| Clock insertion and skew | 3.5 ns and 0.6 ns | 2.334 ns and 0.386 ns (slow) | R6, `make clock-tree-check` |
+| Static IR drop | 3% per rail | 0.45% | R6, sign-off |
+| DRC and LVS | clean | 0 markers, LVS clean | R6, sign-off |
 | Cells | about 31,000, ceiling 62,000 | 24,036 after synthesis | R5, `make counts` |
 | Placed worst slack, slow corner | at least -0.57 ns | func -0.081 ns, shift +7.249 ns | R5 |
-| Utilization | 52% | 52.6% | R5, floorplan check |
-| Core and die | square core | 2253.1 x 2256.7 um core, 2937.1 um die | R5 |
+| Utilization | 52% | 52.9% routed | R6 |
+| Core and die | square core | 2253.1 x 2256.7 um core, 2937.1 um die | R6 |
 | Line and branch coverage | 90% | 99.8% and 99.3% | `make function` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make function` |
-| Clock insertion and skew | 3.5 ns and 0.6 ns | not yet measured | needs the clock tree |
-| Static IR drop | 3% per rail | not yet measured | needs the routed chip |
+
+## RTL freeze
+
+The RTL is frozen at commit 441f4d4. Synthesis gives 24,036 cells with
+404,932 um2 of standard cells (about 473,000 um2 once every flop has its
+scan size), and the macros take 2,166,490 um2. At 52% utilization this
+fixes a square core of 2253 um a side (2253.12 x 2256.66 um on the site and
+row grid) and a die of 2937.06 um, with the core ring, I/O cells, bond pads
+and seal ring offset outside the core. The outline is set in
+`flow/config.mk` and held by goals in `signoff/anguilla.toml`. Every later
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Documents
 
@@ -43,6 +62,7 @@ sign-off run are in progress, and every open item stands in
   units, memories, floorplan, bus plan and budgets.
 - `doc/interface.rst`: pins, registers and the bit-true processing.
 - `doc/integration.rst`: notes for the board and the host firmware.
+- `doc/bus_plan.rst`: the long buses, their stations and routed slack.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/verification.rst`: the test plan, coverage, surviving mutants and
   known gaps.
@@ -76,5 +96,8 @@ never committed.
 | `make eqcheck` | equivalence of the placed netlist with the RTL |
 | `make early` | early sign-off of the placed DEF |
 | `make function` | sign-off checks of RTL and testbench |
-| `make picture` | the placed layout picture |
+| `make picture`, `make routed-picture` | the layout pictures |
+| `make route` | clock tree, routing, fill, seal ring and GDS |
+| `make signoff` | the chip from a clean checkout to GDS, the full sign-off run and the own checks |
+| `make bus-slack`, `make tap-latency`, `make clock-tree-check` | own checks on the routed chip |
 | `make model-test` | reference model tests and the format study |
