@@ -43,9 +43,11 @@ export DONT_USE_CELLS   += sg13g2_IOPad*
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is derived from the netlist at 52% until RTL freeze, when
-# CORE_SIDE is set here and stays.
+# The outline was derived from the netlist at 52% (flops at their scan
+# size) until RTL freeze, and is now frozen: a 2253 um side gives a core of
+# 2253.12 x 2256.66 um on the site and row grid.
 export CORE_TARGET_UTILIZATION = 0.52
+export CORE_SIDE        = 2253
 export CORE_RING_SPACE  = 17
 export PRE_FLOORPLAN_TCL  = $(FLOW_SOURCE)outline.tcl
 export FOOTPRINT_TCL      = $(FLOW_SOURCE)pad_ring.tcl

@@ -187,3 +187,20 @@ reason = "read data is loaded on the synchronized read request and shifted out a
 # without them too.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Frozen with the RTL: 52% of the frozen netlist's cells and the macros
+[[goal]]
+figure = "core_width_um"
+max    = 2253.2
+
+[[goal]]
+figure = "core_height_um"
+max    = 2256.7
+
+[[goal]]
+figure = "die_width_um"
+max    = 2937.1
