@@ -73,13 +73,37 @@ together and is judged by the command's own rule, which passed. The
 project's figure of 0.386 ns is the spread of arrivals over every register
 and SRAM clock pin from the ``clk`` pad.
 
-Each failing item stands in ``signoff/pending``. The capacitance miss is
-one repair buffer and needs an ECO round. The top-layer item counts the
-pads' bond connections on TopMetal2, which the hand-off sheet gives to the
-pad straps. The ``rtl`` check does not pair the band filter's
+Setup and hold of each stage, from the flow's own timing runs (estimated
+wires before routing, extracted after), are below. TNS was 0 throughout.
+
+.. table:: Worst slack by stage (ns), setup / hold
+
+   ============  ==============  ==============  ==============  ===============
+   Stage         func slow       func fast       shift slow      shift fast
+   ============  ==============  ==============  ==============  ===============
+   clock tree    1.087 / 0.228   4.169 / 0.100   4.891 / 0.228   10.375 / 0.100
+   global route  1.148 / 0.238   4.308 / 0.097   5.680 / 0.238   10.668 / 0.097
+   detail route  1.169 / 0.223   4.595 / 0.082   2.659 / 0.180   9.540 / 0.068
+   ============  ==============  ==============  ==============  ===============
+
+An earlier run of the same stages missed shift-mode hold by up to 1.69 ns
+after the tree. The shift constraints now join the functional ones in the
+repair at both corners, with a hold-only pass, which gave the figures above.
+
+Two failures were in the layout and the flow was changed before the
+commit named above. The repair after global routing now keeps a 20% margin
+on load and slew, so no buffer ends over its capacitance limit, and the
+final stage moves the 46 port pins from the bond pads' TopMetal2 to their
+own Metal5 shapes, so no signal net is counted above Metal5. The routing,
+electrical, slack, clocks and antenna checks were run again on the changed
+layout and passed (setup slack 1.163 ns, hold 0.055 ns); DRC and LVS were
+not run again on its GDS.
+
+The other failures stand in ``signoff/pending``. The ``rtl`` check does not pair the band filter's
 two-dimensional stage arrays, which synthesis names by flattened index, and
 equivalence with the synthesized netlist passed. The gate-level failure is
-in the test-mode pulse of the ``spi_reset`` run on the routed netlist only:
-``out_clk`` started 10 cycles after ``rst_n`` instead of 3, so the reset
-bypass did not act as in the RTL and the synthesized netlist. It has not
-been diagnosed.
+in the test-mode part of the ``spi_reset`` run on the routed netlist only:
+``out_clk`` started 10 cycles after ``rst_n`` instead of 3. The testbench
+held ``scan_en`` high there, so the scanned netlist shifted its registers
+while the RTL, which has no scan, ran on. With ``scan_en`` low (scan
+capture) the gate-level check passed on the changed layout, 24 of 24 runs.

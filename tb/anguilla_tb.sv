@@ -1306,8 +1306,10 @@ module anguilla_tb;
     int pulses_before;
 
     reset_to_out_clk(functional);
+    // Scan capture, not shift: in the scanned netlist scan_en high would
+    // shift every register and the check would see scan data.
     test_mode = 1'b1;
-    scan_en   = 1'b1;
+    scan_en   = 1'b0;
     wait_cycles(4);
     reset_to_out_clk(bypassed);
     $display("out_clk starts %0d cycles after rst_n in operation, %0d in test mode",

@@ -20,11 +20,12 @@ placed cells.
 
 The chip is **not signed off**. The first full sign-off run on the routed,
 filled and sealed GDS (run R6, flow of commit 2e850b7, RTL of 441f4d4)
-passed 25 checks, DRC and LVS among them, and failed five, which stand in
-`signoff/pending`: one buffer over its capacitance limit, one gate-level
-run in test mode on the routed netlist, the bond-pad connections on
-TopMetal2 counted against the Metal5 routing limit, unpaired band filter
-registers in the RTL comparison, and the unrecorded run figures. CI runs
+passed 25 checks, DRC and LVS among them, and failed five. Three are
+mended and passed again in partial runs on the changed layout (one buffer
+over its capacitance limit, port pins on TopMetal2, and a testbench that
+held `scan_en` high in test mode); DRC and LVS have not been run again on
+that GDS. Two stand in `signoff/pending`: unpaired band filter registers in
+the RTL comparison, and the unrecorded run figures. CI runs
 the RTL checks and the flow through global placement on every landing.
 
 | Target | Limit | Measured | Source |
