@@ -106,9 +106,16 @@ clock-tree-check: $(LAYOUT_DIR)/final.def
 # Sign-off build
 # ----------------------------------------------------------------------------
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run. The clock
+# tree check runs whatever the sign-off verdict, and the target fails if
+# either failed.
+SIGNOFF_FLAGS ?=
+
 signoff-build:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) route
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL_OUT)
-	$(MAKE) clock-tree-check
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) clock-tree-check || status=1; \
+	exit $$status
