@@ -18,7 +18,7 @@ uncertainty.
 
 The buses, their routes and stations are listed below. The slack is the
 worst path of each stage, measured by ``make bus-slack``
-(``scripts/bus_slack.tcl``) on the routed database of run R6. The stations
+(``scripts/bus_slack.tcl``) on the routed database of run R7. The stations
 are the registers named in the table, and the only repeaters are those
 that timing repair placed.
 
@@ -27,18 +27,18 @@ that timing repair placed.
    ==============  ===========================================  ===============  ===========================  =======  ==========
    Bus             Route                                        Layers           Stage                        Sources  Slack (ns)
    ==============  ===========================================  ===============  ===========================  =======  ==========
-   Sample input    west pads along the west ring into channel   Metal4 N-S,      pads to capture registers    19       1.824
+   Sample input    west pads along the west ring into channel   Metal4 N-S,      pads to capture registers    19       1.828
                    1                                            Metal3 E-W
-   Tap             band filter east along channel 1, south in   Metal3, Metal5   tap register to station A    23       9.441
+   Tap             band filter east along channel 1, south in   Metal3, Metal5   tap register to station A    23       9.397
                    the east column, to the output stage         E-W, Metal4 N-S
-   Tap                                                                           station A to station B       18       9.546
-   Tap                                                                           station B to alignment       21       7.517
-   Energy          accumulator output to detector across        Metal4           accumulator to detector      37       9.095
+   Tap                                                                           station A to station B       18       9.513
+   Tap                                                                           station B to alignment       21       7.521
+   Energy          accumulator output to detector across        Metal4           accumulator to detector      37       8.970
                    channel 1
-   Flags           detector down the central gap to grouping    Metal4           detector to grouping         16       8.898
-   Output          output stage to the pad registers along the  Metal3, Metal4   alignment to pad registers   19       9.828
+   Flags           detector down the central gap to grouping    Metal4           detector to grouping         16       8.854
+   Output          output stage to the pad registers along the  Metal3, Metal4   alignment to pad registers   19       9.860
                    south and east rings
-   Configuration   registers to every unit                      Metal3, Metal4   registers to every register  1382     4.587
+   Configuration   registers to every unit                      Metal3, Metal4   registers to every register  1382     4.605
    ==============  ===========================================  ===============  ===========================  =======  ==========
 
 Every stage meets 1.143 ns. The sample input is the tightest, because the
@@ -50,6 +50,6 @@ matched.
 =========
 
 The layers in the table are the plan. The router chose the layers of each
-net within Metal2 to Metal5, and run R6 used 389 mm of Metal2, 594 mm of
+net within Metal2 to Metal5, and run R7 used 389 mm of Metal2, 595 mm of
 Metal3, 357 mm of Metal4 and 399 mm of Metal5. The bus-by-bus layer use
 has not been read out of the routed database.

@@ -118,8 +118,14 @@ write cannot show whether it landed once or twice. Whether the event queue
 overflows depends on merge speed, so the overflow run checks the sum of
 delivered and dropped records rather than which records drop. The catch of
 the record-boundary mutant depends on a write reaching the core about five
-cycles after its last SPI edge. The scan shift simulation runs on the placed
-netlist without timing, and capture mode (``scan_en`` 0 with ``test_mode`` 1)
+cycles after its last SPI edge. The scan shift simulation runs without
+timing, on the placed netlist in CI and on the routed one in
+``make signoff``, and capture mode (``scan_en`` 0 with ``test_mode`` 1)
 is tested only by one functional pulse. The tap latency figure is a timing
 measurement on the routed database, not a simulation with back-annotated
-delays.
+delays. The sign-off's comparison of the final netlist with the RTL pairs
+the band filter's registers, and the SRAM inputs they feed, only through
+its 64 random runs of 20,000 cycles, because synthesis names the bits of
+the filter's two-dimensional stage arrays otherwise than the sign-off's
+RTL reading; the equivalence check of the flow (``make eqcheck``) proves
+those registers by name.
