@@ -13,6 +13,7 @@ include tools/layout.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/route.mk
+include tools/handoff.mk
 
 .PHONY: ci model-test function early floorplan-check picture signoff routed-picture
 
