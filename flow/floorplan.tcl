@@ -67,3 +67,9 @@ if { $macro_count != [llength $placed] } {
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] scan_replace.tcl]
+
+# ----------------------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] regions.tcl]
