@@ -257,6 +257,12 @@ the outline.
    East column     x 1769 to 2190, y 540 to 2190     SPI slave and registers at the north end, tap bus
    ==============  ================================  =====================================================
 
+The SRAMs are placed by ``flow/floorplan.tcl``. Inclusive placement regions
+(``flow/regions.tcl``), taken from the placed SRAMs, hold the SPI slave and
+the registers at the north end of the east column, tap station A in the
+last 200 um of channel 1 and tap station B in the lowest 200 um of the east
+column. The other units are placed freely around their SRAMs and pads.
+
 5.3 Bus plan
 ------------
 

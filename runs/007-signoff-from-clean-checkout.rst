@@ -146,3 +146,31 @@ The stage timing of the flow was that of R6 (table in record 006).
   the gate (the kit's deck counts a diode that only a higher metal joins),
   ran on R6's GDS in 63 minutes with 0 markers. The sign-off's own antenna
   check passed in both runs.
+- The stricter antenna deck also ran on R7's GDS, in 73 minutes: 0 markers
+  over its 31 rules.
+
+5. Release run
+==============
+
+With ``signoff/pending`` removed and ``runs/signoff.csv`` committed (commit
+ef6a9ba), ``signoff run signoff/anguilla.toml --release`` read R7's layout
+from the project's folder, where the lock check compares the limits with
+the locked copy. It took 75 minutes.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 80 s
+   PASS  slack        39 of 39 items passed, 226 s
+   PASS  gatesim      24 of 24 items passed, 565 s
+   PASS  routing      5 of 5 items passed, 609 s
+   PASS  rtl          7 of 7 items passed, 2759 s
+           note: not a full proof: 167 of 15720 compare points rest on 20000 random cycles
+   PASS  lvs          23 of 23 items passed, 3305 s
+   PASS  drc          3 of 3 items passed, 4520 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS anguilla: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other check of the list in section 2 passed as well, with the same
+figures.
