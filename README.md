@@ -18,33 +18,38 @@ placed cells.
 
 ## Status
 
-The chip is **not signed off**. The first full sign-off run on the routed,
-filled and sealed GDS (run R6, flow of commit 2e850b7, RTL of 441f4d4)
-passed 25 checks, DRC and LVS among them, and failed five. Three are
-mended and passed again in partial runs on the changed layout (one buffer
-over its capacitance limit, port pins on TopMetal2, and a testbench that
-held `scan_en` high in test mode); DRC and LVS have not been run again on
-that GDS. Two stand in `signoff/pending`: unpaired band filter registers in
-the RTL comparison, and the unrecorded run figures. CI runs
-the RTL checks and the flow through global placement on every landing.
+The layout of run R7 is **signed off** at its targets. `make signoff` built it from a
+clean checkout of commit 586d94d (run R7: RTL of 441f4d4, synthesis,
+placement, scan, clock tree, routing, fill, seal ring and GDS in about ten
+minutes, then the full sign-off run and the own checks, 74 minutes in all).
+Every check of the design passed in that run. The release run
+(`signoff run signoff/anguilla.toml --release`) on R7's layout, with the
+configuration of commit ef6a9ba, ended **SIGNOFF PASS**: 30 checks passed,
+none open, and `signoff/pending` has no rows. The figures below come from
+R7. Commit ee4387c then added placement regions that put the SPI slave,
+the registers and the tap stations where the floorplan plans them; its
+full run (R8) is not yet recorded here, so the layout of the current flow
+is not yet signed off. CI runs the RTL checks and the flow through global
+placement on every landing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Tap words per 1,000 cycles of `din_valid` | at least 250 | 250 | bench, workload run |
 | Tap latency | 8 cycles, at most 9 | 8 on every channel | bench, workload run |
-| Tap latency pad to pad | at most 102.85 ns | 101.40 ns slow, 95.07 ns fast | R6, `make tap-latency` (timing, not simulation) |
-| Setup slack, slow corner | at least 0 | func +1.165 ns, shift +5.832 ns | R6, sign-off |
-| Hold slack, slow and fast | at least 0 | +0.247 ns, +0.056 ns | R6, sign-off |
-| Bus stage slack | at least 1.143 ns | 1.824 ns worst (sample input) | R6, `make bus-slack` |
-| Clock insertion and skew | 3.5 ns and 0.6 ns | 2.334 ns and 0.386 ns (slow) | R6, `make clock-tree-check` |
-| Static IR drop | 3% per rail | 0.45% | R6, sign-off |
-| DRC and LVS | clean | 0 markers, LVS clean | R6, sign-off |
+| Tap latency pad to pad | at most 102.85 ns | 101.47 ns slow, 95.10 ns fast | R7, `make tap-latency` (timing, not simulation) |
+| Setup slack, slow corner | at least 0 | func +1.163 ns, shift +5.816 ns | R7, sign-off |
+| Hold slack, slow and fast | at least 0 | +0.247 ns, +0.055 ns (both into SRAM inputs) | R7, sign-off |
+| Bus stage slack | at least 1.143 ns | 1.828 ns worst (sample input) | R7, `make bus-slack` |
+| Clock insertion and skew | 3.5 ns and 0.6 ns | 2.356 ns and 0.386 ns (slow) | R7, `make clock-tree-check` |
+| Static IR drop | 3% per rail | 0.45% | R7, sign-off |
+| DRC and LVS | clean | 0 markers, LVS clean | R7, sign-off |
 | Cells | about 31,000, ceiling 62,000 | 24,036 after synthesis | R5, `make counts` |
 | Placed worst slack, slow corner | at least -0.57 ns | func -0.081 ns, shift +7.249 ns | R5 |
-| Utilization | 52% | 52.9% routed | R6 |
-| Core and die | square core | 2253.1 x 2256.7 um core, 2937.1 um die | R6 |
+| Utilization | 52% | 52.9% routed | R7 |
+| Core and die | square core | 2253.1 x 2256.7 um core, 2937.1 um die | R7 |
 | Line and branch coverage | 90% | 99.8% and 99.3% | `make function` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make function` |
+| Power, workload run | none given | 54.9 mW at the typical corner (23.9 mW in pads) | R7, sign-off |
 
 ## RTL freeze
 
