@@ -52,9 +52,15 @@ floorplan-check: $(LAYOUT_DIR)/placed.def
 	if python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/rotated_sram.def > $(LAYOUT_DIR)/rotated_sram.log; then \
 	  echo "floorplan check passed a turned SRAM"; exit 1; fi
 
-picture: placed-picture
+# The placed cells as dots in the colour of their unit, over the SRAMs and
+# pads; the legend is in doc/specification.rst, section 5.2.
+PICTURE_LEFS = $(foreach m,2048x64 256x32 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef) \
+               $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_io.lef bondpad_70x70.lef sg13g2_stdcell.lef)
+
+picture: $(LAYOUT_DIR)/placed.def
 	mkdir -p doc/figures
-	cp $(LAYOUT_DIR)/placed.png doc/figures/placed.png
+	python3 scripts/placement_map.py --def $(LAYOUT_DIR)/placed.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --out doc/figures/placed.png
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -263,6 +263,12 @@ the registers at the north end of the east column, tap station A in the
 last 200 um of channel 1 and tap station B in the lowest 200 um of the east
 column. The other units are placed freely around their SRAMs and pads.
 
+``doc/figures/placed.png`` (``make picture``) shows the placed cells as dots
+over the SRAMs and pads in grey: strain orange, band filter yellow,
+detector green, grouping blue, event queue violet, output stage magenta,
+tap stations red, SPI slave and registers cyan, capture and clock cells
+white, and scan, clock tree and repair cells outside the units in grey.
+
 5.3 Bus plan
 ------------
 

@@ -11,10 +11,11 @@ core clock. It has eight SRAMs and 68 pads.
 
 <img src="doc/figures/routed.png" width="320" alt="Routed layout of anguilla_chip">
 
-The picture shows the routed chip of run R7 before metal fill: the pad ring, the four
-2048x64 SRAMs in the north and middle rows, and the run lists, track table
-and event queue in the south strip. `doc/figures/placed.png` shows the
-placed cells.
+The picture shows the routed chip of run R8 before metal fill: the pad
+ring, the four 2048x64 SRAMs in the north and middle rows, and the run
+lists, track table and event queue in the south strip.
+`doc/figures/placed.png` shows R8's placed cells coloured by unit, with
+the SPI slave and registers at the north end of the east column.
 
 ## Status
 
