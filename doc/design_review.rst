@@ -24,8 +24,8 @@ The first review found the faults below.
    Item   Severity  Failing case                              Fix                                       Covered by
    =====  ========  ========================================  ========================================  ===================================
    DR-1   serious   Tap launched at edge k+9 reaches the      Eight register stages, launch at k+8,     ``workload`` (latency of 8 cycles
-                    pads 105.8 to 110.0 ns after the sample,  one tap station fewer; 12.43 ns budget    asserted for every channel); run R7:
-                    over the 102.85 ns limit                  for insertion, clock-to-output and pad    101.47 ns slow, 95.10 ns fast pad to
+                    pads 105.8 to 110.0 ns after the sample,  one tap station fewer; 12.43 ns budget    asserted for every channel); run R8:
+                    over the 102.85 ns limit                  for insertion, clock-to-output and pad    101.33 ns slow, 95.04 ns fast pad to
                                                                                                         pad (routed timing)
    DR-2   serious   Alignment and pad register both on        Alignment and event selection on          ``stretch`` (exact launch cycle of
                     ``clk_half`` launch a word two cycles     ``clk``, only pad registers on            every tap word, 8,751-cycle pulse
@@ -54,8 +54,8 @@ The first review found the faults below.
    DR-12  minor     Chip select held scan flops in reset in   Only ``rst_n`` resets the SPI flops, and  scan shift simulation with
                     shift mode                                a falling chip select restarts the bit    ``spi_cs_n`` at 1, 0 and X
                                                               counter                                   (tests/scan/); ``spi_reset``
-   DR-13  minor     SRAM input hold understated               1.4 ns budget, bit masks tied high,       run R7: hold +0.247 ns slow and
-                                                              hold repaired with 0.1 ns margin          +0.055 ns fast over every endpoint
+   DR-13  minor     SRAM input hold understated               1.4 ns budget, bit masks tied high,       run R8: hold +0.200 ns slow and
+                                                              hold repaired with 0.1 ns margin          +0.042 ns fast over every endpoint
    DR-14  minor     No room for the core ring on the die      Die derived as core plus pad frame, ring  floorplan check on the placed design
                                                               and clearance
    =====  ========  ========================================  ========================================  ===================================

@@ -24,6 +24,7 @@ clock's latency. A record of each run follows in this folder.
    R5    441f4d4      placement   -0.081 / +7.249      -0.157             -          -         -          8.63 die     005-ci-placement
    R6    2e850b7      sign-off    +1.165 / +5.832      0.000              +0.056     639 (2)   0          8.63 die     006-first-full-signoff
    R7    586d94d      sign-off    +1.163 / +5.816      0.000              +0.055     639 (2)   0          8.63 die     007-signoff-from-clean-checkout
+   R8    ee4387c      sign-off    +1.177 / +5.481      0.000              +0.042     1         0          8.63 die     008-placement-regions
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that
@@ -32,6 +33,6 @@ followed it.
 (2) Tracks over capacity on 439 global-route edges at the last global
 route; detailed routing then finished with no violation.
 
-``runs/signoff.csv`` holds the main figures of R7 as the sign-off command
+``runs/signoff.csv`` holds the main figures of R8 as the sign-off command
 wrote them (``make signoff SIGNOFF_FLAGS=--record``); its ``record`` check
 compares every later run with them.

@@ -19,38 +19,38 @@ the SPI slave and registers at the north end of the east column.
 
 ## Status
 
-The layout of run R7 is **signed off** at its targets. `make signoff` built it from a
-clean checkout of commit 586d94d (run R7: RTL of 441f4d4, synthesis,
-placement, scan, clock tree, routing, fill, seal ring and GDS in about ten
-minutes, then the full sign-off run and the own checks, 74 minutes in all).
-Every check of the design passed in that run. The release run
-(`signoff run signoff/anguilla.toml --release`) on R7's layout, with the
-configuration of commit ef6a9ba, ended **SIGNOFF PASS**: 30 checks passed,
-none open, and `signoff/pending` has no rows. The figures below come from
-R7. Commit ee4387c then added placement regions that put the SPI slave,
-the registers and the tap stations where the floorplan plans them; its
-full run (R8) is not yet recorded here, so the layout of the current flow
-is not yet signed off. CI runs the RTL checks and the flow through global
-placement on every landing.
+`make signoff` built the chip from a clean checkout of commit ee4387c
+(run R8: RTL of 441f4d4; synthesis, placement with the floorplan's
+regions, scan, clock tree, routing, fill, seal ring and GDS in about ten
+minutes, then the full sign-off run and the own checks, 82 minutes in
+all). Every check passed and the run ended SIGNOFF PASS, with the lock
+not compared in the clone's folder. The release run on R8's layout from
+the project's folder has not finished yet, so R8 is not yet called signed
+off here. The layout of R7, the same flow without the placement regions,
+**is signed off**: its release run (`signoff run signoff/anguilla.toml
+--release`, configuration of commit ef6a9ba) ended SIGNOFF PASS with 30
+checks passed and none open. The figures below come from R8; the record
+of each run is in `runs/`. CI runs the RTL checks and the flow through
+global placement on every landing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Tap words per 1,000 cycles of `din_valid` | at least 250 | 250 | bench, workload run |
 | Tap latency | 8 cycles, at most 9 | 8 on every channel | bench, workload run |
-| Tap latency pad to pad | at most 102.85 ns | 101.47 ns slow, 95.10 ns fast | R7, `make tap-latency` (timing, not simulation) |
-| Setup slack, slow corner | at least 0 | func +1.163 ns, shift +5.816 ns | R7, sign-off |
-| Hold slack, slow and fast | at least 0 | +0.247 ns, +0.055 ns (both into SRAM inputs) | R7, sign-off |
-| Bus stage slack | at least 1.143 ns | 1.828 ns worst (sample input) | R7, `make bus-slack` |
-| Clock insertion and skew | 3.5 ns and 0.6 ns | 2.356 ns and 0.386 ns (slow) | R7, `make clock-tree-check` |
-| Static IR drop | 3% per rail | 0.45% | R7, sign-off |
-| DRC and LVS | clean | 0 markers, LVS clean | R7, sign-off |
-| Cells | about 31,000, ceiling 62,000 | 24,036 after synthesis | R5, `make counts` |
-| Placed worst slack, slow corner | at least -0.57 ns | func -0.081 ns, shift +7.249 ns | R5 |
-| Utilization | 52% | 52.9% routed | R7 |
-| Core and die | square core | 2253.1 x 2256.7 um core, 2937.1 um die | R7 |
+| Tap latency pad to pad | at most 102.85 ns | 101.33 ns slow, 95.04 ns fast | R8, `make tap-latency` (timing, not simulation) |
+| Setup slack, slow corner | at least 0 | func +1.177 ns, shift +5.481 ns | R8, sign-off |
+| Hold slack, slow and fast | at least 0 | +0.200 ns, +0.042 ns (both into SRAM inputs) | R8, sign-off |
+| Bus stage slack | at least 1.143 ns | 2.126 ns sample input, 3.595 ns configuration (worst) | R8, `make bus-slack` |
+| Clock insertion and skew | 3.5 ns and 0.6 ns | 2.589 ns and 0.359 ns (slow) | R8, `make clock-tree-check` |
+| Static IR drop | 3% per rail | 0.45% | R8, sign-off |
+| DRC and LVS | clean | 0 markers, LVS clean | R8, sign-off |
+| Cells | about 31,000, ceiling 62,000 | 24,036 after synthesis | R5 to R8, `make counts` |
+| Placed worst slack, slow corner | at least -0.57 ns | func +0.035 ns, shift +7.084 ns | R8 |
+| Utilization | 52% | 52.9% routed | R8 |
+| Core and die | square core | 2253.1 x 2256.7 um core, 2937.1 um die | R8 |
 | Line and branch coverage | 90% | 99.8% and 99.3% | `make function` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make function` |
-| Power, workload run | none given | 54.9 mW at the typical corner (23.9 mW in pads) | R7, sign-off |
+| Power, workload run | none given | 55.2 mW at the typical corner (23.9 mW in pads) | R8, sign-off |
 
 ## RTL freeze
 
