@@ -105,7 +105,7 @@ never committed.
 | `make function` | sign-off checks of RTL and testbench |
 | `make picture`, `make routed-picture` | the layout pictures |
 | `make route` | clock tree, routing, fill, seal ring and GDS |
-| `make signoff` | the chip from a clean checkout to GDS, the full sign-off run and the own checks |
+| `make signoff` | the chip from a clean checkout to GDS, the full sign-off run and the own checks (about 80 minutes); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make bus-slack`, `make tap-latency`, `make clock-tree-check` | own checks on the routed chip |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, LEF abstract, netlists with and without supplies, SPEF, SDC of both modes, a Liberty model at each corner and the pad list |
 | `make model-test` | reference model tests and the format study |
