@@ -138,3 +138,25 @@ station A to B 9.502, station B to alignment 7.258, energy 9.352, flags
    global route  1.184 / 0.223   4.709 / 0.100   5.362 / 0.223   10.671 / 0.100
    detail route  1.176 / 0.161   4.730 / 0.069   2.350 / 0.161   9.468 / 0.069
    ============  ==============  ==============  ==============  ===============
+
+5. Release run
+==============
+
+With R8's figures in ``runs/signoff.csv`` (commit bde3421),
+``signoff run signoff/anguilla.toml --release`` read R8's layout from
+the project's folder, where the lock compares the limits with the locked
+copy. It took 73 minutes.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        39 of 39 items passed
+   PASS  gatesim      24 of 24 items passed, 938 s
+   PASS  ir           2 of 2 items passed, 2268 s
+   PASS  rtl          7 of 7 items passed, 2782 s
+   PASS  lvs          23 of 23 items passed, 3358 s
+   PASS  drc          3 of 3 items passed, 4370 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS anguilla: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other check of the list in section 3 passed as well.

@@ -19,19 +19,18 @@ the SPI slave and registers at the north end of the east column.
 
 ## Status
 
-`make signoff` built the chip from a clean checkout of commit ee4387c
-(run R8: RTL of 441f4d4; synthesis, placement with the floorplan's
-regions, scan, clock tree, routing, fill, seal ring and GDS in about ten
-minutes, then the full sign-off run and the own checks, 82 minutes in
-all). Every check passed and the run ended SIGNOFF PASS, with the lock
-not compared in the clone's folder. The release run on R8's layout from
-the project's folder has not finished yet, so R8 is not yet called signed
-off here. The layout of R7, the same flow without the placement regions,
-**is signed off**: its release run (`signoff run signoff/anguilla.toml
---release`, configuration of commit ef6a9ba) ended SIGNOFF PASS with 30
-checks passed and none open. The figures below come from R8; the record
-of each run is in `runs/`. CI runs the RTL checks and the flow through
-global placement on every landing.
+The chip is **signed off** at its targets, with the layout of run R8.
+`make signoff` built it from a clean checkout of commit ee4387c (RTL of
+441f4d4; synthesis, placement with the floorplan's regions, scan, clock
+tree, routing, fill, seal ring and GDS in about ten minutes, then the full
+sign-off run and the own checks, 82 minutes in all), and every check
+passed. The release run (`signoff run signoff/anguilla.toml --release`)
+on that layout, with the figures recorded in `runs/signoff.csv` (commit
+bde3421), ended **SIGNOFF PASS**: 30 checks passed, none open, and
+`signoff/pending` has no rows. The figures below come from R8; the record
+of each run is in `runs/`. R7, the same flow without the placement
+regions, was signed off the same way. CI runs the RTL checks and the flow
+through global placement on every landing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
