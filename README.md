@@ -27,10 +27,24 @@ sign-off run and the own checks, 82 minutes in all), and every check
 passed. The release run (`signoff run signoff/anguilla.toml --release`)
 on that layout, with the figures recorded in `runs/signoff.csv` (commit
 bde3421), ended **SIGNOFF PASS**: 30 checks passed, none open, and
-`signoff/pending` has no rows. The figures below come from R8; the record
+there is no `signoff/pending`. The figures below come from R8; the record
 of each run is in `runs/`. R7, the same flow without the placement
 regions, was signed off the same way. CI runs the RTL checks and the flow
 through global placement on every landing.
+
+Still open, outside the sign-off command's checks:
+
+- The pad-to-pad tap latency is measured by timing analysis on the routed
+  database with extracted parasitics, not by a gate-level simulation with
+  back-annotated delays.
+- The flow's own stage timing cuts the scan-data pins in func
+  (`flow/scan_timing.tcl`), while sign-off times them under the bounds in
+  `constraints/func.sdc`.
+- The hand-off Liberty models leave out exceptions with `-through` or
+  `-to`, which makes them conservative, and the SPEF comes from the kit's
+  nominal extraction rules.
+- The outline is held by goals in `signoff/anguilla.toml`, not yet by the
+  locked limits.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
