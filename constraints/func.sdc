@@ -29,6 +29,13 @@ create_generated_clock -name clk_half -source [get_ports clk] -edges {1 2 5} \
 create_generated_clock -name out_clk -source [get_ports clk] -edges {4 6 8} \
     [get_ports out_clk]
 
+# The board keeps the duty cycle of clk between 45% and 55%. The falling
+# edge is given 0.571 ns (5% of the period) of source latency either way,
+# so that half-cycle transfers and out_clk are timed at both limits.
+set duty_spread [expr {0.05 * $core_period}]
+set_clock_latency -source -fall -early [expr {-$duty_spread}] [get_clocks clk]
+set_clock_latency -source -fall -late  $duty_spread [get_clocks clk]
+
 # ============================================================================
 # Clock spi_sck
 # ============================================================================
@@ -61,7 +68,11 @@ set_timing_derate -late  1.05 -net_delay
 # Board
 # ============================================================================
 
+# The board's clock driver is modelled as sg13g2_buf_8, an edge of about
+# 1.5 ns at the clk pad at the slow corner, and every other input as
+# sg13g2_buf_4.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set_load 10.0 [all_outputs]
 
 # ============================================================================

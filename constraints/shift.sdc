@@ -31,7 +31,10 @@ set_timing_derate -late  1.05 -net_delay
 # Board
 # ============================================================================
 
+# The tester drives clk with the board's clock edge, modelled as
+# sg13g2_buf_8, and every other input as sg13g2_buf_4.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set_load 10.0 [all_outputs]
 
 # ============================================================================

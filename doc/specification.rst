@@ -51,7 +51,7 @@ launched on a rising edge of ``clk_half`` is therefore captured by the host's
 ``out_clk`` rise 1.5 core periods (17.14 ns) later. Against the host's 10 ns
 setup and 2 ns hold this leaves 7.14 ns of setup and 3.71 ns of hold margin
 before pad skew and derating. A core clock duty cycle between 45% and 55%
-moves both by up to 0.57 ns.
+moves both by up to 0.57 ns (section 1.4).
 
 The output phase is aligned to the tap words. A tap word launches exactly
 eight core cycles after its channel's last raw sample. The output stage learns
@@ -84,6 +84,56 @@ Insertion delay from the ``clk`` pad is at most 3.5 ns and skew at most
 0.6 ns over every register and SRAM clock pin at each corner. A placed trunk
 runs from the northwest pad down the west ring to channel 1 and east to its
 centre, with the tree builder working below its taps.
+
+Both targets are the tree's own. The insertion delay of a clock pin is the
+time from the board's edge at the pad cell's pad pin to that pin's active
+edge, with extracted parasitics, the board's clock edge of section 1.4, and
+no derate or uncertainty. A falling-edge register counts from the falling
+edge at the pad, so the pad's slower falling edge counts against the tree.
+Skew is the latest minus the earliest insertion delay over the 4,640 clock
+pins on ``clk``, at one corner. ``make clock-tree-check`` measures both at the
+slow, typical and fast corners.
+
+The sign-off command reports a second figure, ``clock_skew_ns``, the latest
+late arrival minus the earliest early arrival with the 5% derates of the
+constraints applied. The derates alone spread a 2.7 ns insertion by about
+0.27 ns, so this figure is larger than the tree's skew. It is reported beside
+it and is not the quantity the 0.6 ns target bounds.
+
+1.4 Board clock
+---------------
+
+The board drives ``clk`` with an edge at least as fast as the kit's
+``sg13g2_buf_8`` gives into the ``clk`` pad. At the slow corner that is a
+transition of 1.46 ns rising and 1.19 ns falling at the pad pin, 1.08 ns and
+0.93 ns after the board's edge. The constraints of both modes, the sign-off
+configuration and the clock tree measurement all use this driver. The input
+pad passes a slower falling edge than a rising one (1.28 ns against 0.12 ns
+at the slow corner with this edge), so the layout moves the clock inverter of
+each falling-edge register up the tree to an earlier tap until its falling
+edge arrives with the others.
+
+The duty cycle of ``clk`` lies between 45% and 55%. The functional
+constraints give its falling edge 0.571 ns (5% of the period) of source
+latency, early and late, so every transfer between the two edges of ``clk``
+and the forwarded ``out_clk`` are timed at both limits at once. The paths
+concerned start or end at the ``out_clk`` resampling register, the SPI output
+register (which the test clock mux can give the falling edge of ``clk``) and
+the two scan lockup latches, which are open while ``clk`` is low. ``make duty-cycle`` times the
+routed chip at 45%, at 55% and with the model, and the model's slack equals
+the worse of the two limits on every group of paths. In scan shift the
+tester's clock is taken at 50%.
+
+.. table:: Duty-cycle timing of the routed chip, slow corner (layout R8)
+
+   ========================  =========  =========  ==========
+   Paths                     45% (ns)   55% (ns)   Model (ns)
+   ========================  =========  =========  ==========
+   into half-cycle, setup    3.751      4.894      3.751
+   into half-cycle, hold     6.825      5.683      5.683
+   host port, setup          6.060      7.203      6.060
+   host port, hold           1.773      0.630      0.630
+   ========================  =========  =========  ==========
 
 2. Pads
 =======

@@ -24,11 +24,6 @@ if { $sdc_warnings > 0 } {
   utl::error FLW 951 "$sdc_warnings warnings while reading [file tail $sdc] in $mode."
 }
 
-if { $mode == "func" } {
-  source [file join [file dirname [info script]] scan_timing.tcl]
-  ::cut_scan_data_paths
-}
-
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

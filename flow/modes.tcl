@@ -12,8 +12,6 @@ proc ::load_functional_mode { } {
   set ::clock_tree_built 1
   set_mode func
   read_sdc $::env(FLOW_SDC)
-  source [file join $::env(FLOW_SOURCE_DIR) scan_timing.tcl]
-  ::cut_scan_data_paths
   set_propagated_clock [all_clocks]
 }
 

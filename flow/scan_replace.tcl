@@ -76,6 +76,3 @@ if { $remaining > 0 } {
   utl::error FLW 924 "$remaining flops were not swapped for scan flops."
 }
 puts "Scan: $swapped flops swapped for scan flops"
-
-source [file join [file dirname [info script]] scan_timing.tcl]
-puts "Scan: [::cut_scan_data_paths] scan data inputs untimed in the flow's functional constraints"

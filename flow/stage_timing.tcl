@@ -21,10 +21,6 @@ read_db $::env(TIMING_ODB)
 
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
-if { $mode == "func" } {
-  source [file join [file dirname [info script]] scan_timing.tcl]
-  ::cut_scan_data_paths
-}
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -50,28 +50,43 @@ read_spef $spef
 # One long clock on each clock port, with the functional mode held, so that
 # every tree delay is read from its own pad without derates or uncertainty.
 # A rising edge at 0 and a falling edge at 500 ns tell the source edge
-# apart. The pads get ideal edges, because the board's driver on the
-# extracted pad pin (1.5 pF) would add a delay of its own, and one that
-# differs by up to 4 ns between the two edges at the slow corner.
+# apart. The board's drivers are those of the constraints (sg13g2_buf_8 on
+# clk, sg13g2_buf_4 on the SPI pins), and each delay counts from the edge
+# at the pad cell's pad pin.
 set half 500.0
 foreach port {clk spi_sck spi_cs_n} {
   create_clock -name $port -period [expr {2 * $half}] -waveform [list 0 $half] [get_ports $port]
-  set_input_transition 0.0 [get_ports $port]
 }
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {spi_sck spi_cs_n}]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
+
+set pad_pin [get_pins u_pad_clk/u_cell/pad]
+if { [llength $pad_pin] != 1 } {
+  puts stderr "clock_tree: no pad pin u_pad_clk/u_cell/pad"
+  exit 2
+}
+set pad_edge(max,rise) [get_property $pad_pin arrival_max_rise]
+set pad_edge(max,fall) [expr {[get_property $pad_pin arrival_max_fall] - $half}]
+set pad_edge(min,rise) [get_property $pad_pin arrival_min_rise]
+set pad_edge(min,fall) [expr {[get_property $pad_pin arrival_min_fall] - $half}]
 
 # ----------------------------------------------------------------------------
 # Arrivals at every register and SRAM clock pin
 # ----------------------------------------------------------------------------
 
-proc edge_delay { arrival half } {
+proc edge_delay { arrival half pad_name } {
+  upvar 1 $pad_name pad
   if { $arrival >= $half } {
-    return [expr {$arrival - $half}]
+    return [expr {$arrival - $half - $pad(fall)}]
   }
-  return $arrival
+  return [expr {$arrival - $pad(rise)}]
 }
+
+array set pad_late  [list rise $pad_edge(max,rise) fall $pad_edge(max,fall)]
+array set pad_early [list rise $pad_edge(min,rise) fall $pad_edge(min,fall)]
 
 set checked 0
 set others {}
@@ -94,8 +109,8 @@ foreach pin [all_registers -clock_pins] {
     lappend others "$name ([join $clocks ,])"
     continue
   }
-  set late  [edge_delay [get_property $pin arrival_max_rise] $half]
-  set early [edge_delay [get_property $pin arrival_min_rise] $half]
+  set late  [edge_delay [get_property $pin arrival_max_rise] $half pad_late]
+  set early [edge_delay [get_property $pin arrival_min_rise] $half pad_early]
   if { $late > $latest } {
     set latest $late
     set latest_pin $name

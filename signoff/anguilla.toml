@@ -86,10 +86,11 @@ name      = "spi_select"
 modes     = ["func"]
 period_ns = 100.0
 
-# Pins that the specification leaves open, with the board's driver and load
+# Pins that the specification leaves open, with the board's driver and load.
+# The board's clock edge is that of sg13g2_buf_8 (specification, section 1.4).
 [[timing.port]]
 name   = "clk"
-driver = "sg13g2_buf_4"
+driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name   = "spi_sck"
