@@ -7,8 +7,8 @@ Anguilla-DAS bus plan
 ========================
 
 The long buses of the chip run in the channels and rings of the floorplan
-(design specification, section 5), so none crosses an SRAM. Metal5 over the
-SRAMs carries the macro grids' straps. Each bus stage must keep a routed
+(design specification, section 5), so that none crosses an SRAM. Metal5 over
+the SRAMs carries the macro grids' straps. Each bus stage must keep a routed
 setup slack of at least 10% of the period (1.143 ns) at the slow corner
 (1.08 V, 125 C) with extracted parasitics, 5% derates and 350 ps of
 uncertainty.
@@ -19,8 +19,8 @@ uncertainty.
 The buses, their routes and stations are listed below. The slack is the
 worst path of each stage, measured by ``make bus-slack``
 (``scripts/bus_slack.tcl``) on the routed database of run R8. The stations
-are the registers named in the table, and the only repeaters are those
-that timing repair placed.
+are the registers named in the table. The repeaters on the buses are
+those that timing repair placed (section 2).
 
 .. table:: Long buses
 
@@ -50,10 +50,64 @@ last 200 um of channel 1, station B at the foot of the east column and the
 registers at its north end, as planned. The sources are the launching registers or pins that the check
 matched.
 
-2. Layers
-=========
+2. Routed layers
+================
 
-The layers in the table are the plan. The router chose the layers of each
-net within Metal2 to Metal5, and run R8 used 367 mm of Metal2, 588 mm of
-Metal3, 421 mm of Metal4 and 496 mm of Metal5. The bus-by-bus layer use
-has not been read out of the routed database.
+The layers in the table of section 1 are the plan. The router chose the
+layer of each net within Metal2 to Metal5, and run R8 used 367 mm of Metal2,
+588 mm of Metal3, 421 mm of Metal4 and 496 mm of Metal5 over the whole chip.
+``make bus-plan BUS_RUN_NAME=R8`` (``scripts/bus_report.tcl``) reads each
+bus out of the routed database with its stations, repeaters, wire length by
+layer and any wire inside an SRAM outline, and times its stages as
+``make bus-slack`` does. It writes ``bus_report.csv`` into the layout folder,
+from which ``scripts/bus_table.py`` generates the tables below. The check
+fails when a stage misses 1.143 ns or a bus has no routed net, and the
+tables are only written from a passing report.
+
+.. include:: bus_routed.rst
+
+2.1 Differences from the plan
+-----------------------------
+
+The share of each layer in the routed length of run R8 is compared with the
+plan below. Metal3 and Metal5 run east-west, Metal2 and Metal4 north-south.
+
+.. table:: Planned and routed layers, run R8
+
+   ==============  ======================  ==========================  ==========
+   Bus             Planned                 Routed (share of length)    Slack (ns)
+   ==============  ======================  ==========================  ==========
+   Sample input    Metal4 N-S, Metal3 E-W  Metal4 48%, Metal3 26%,     2.126
+                                           Metal2 17%, Metal5 9%
+   Tap             Metal3, Metal5 E-W,     Metal5 49%, Metal4 25%,     7.258
+                   Metal4 N-S              Metal3 21%, Metal2 6%
+   Energy          Metal4                  Metal5 41%, Metal4 28%,     9.352
+                                           Metal3 26%, Metal2 4%
+   Flags           Metal4                  Metal4 68%, Metal5 17%,     8.616
+                                           Metal3 9%, Metal2 7%
+   Output          Metal3, Metal4          Metal4 72%, Metal2 18%,     9.915
+                                           Metal3 10%
+   Configuration   Metal3, Metal4          Metal4 38%, Metal5 28%,     3.595
+                                           Metal3 23%, Metal2 11%
+   ==============  ======================  ==========================  ==========
+
+The sample input, tap, flags and output buses were routed on the planned
+layers, with Metal2 for the short hops between cells. The sample input has
+the most Metal2 because hold repair put 108 delay cells and buffers on it
+to give the capture registers their hold at the fast corner, and each of
+them adds a short net.
+
+The energy bus was planned on Metal4 alone, but its launching registers lie
+about 250 um east of the detector's registers and only about 120 um south of
+them, so the router took Metal3 and Metal5 for most of the run. The
+configuration bus fans out from the north end of the east column to every
+unit, and the router put 28% of it on Metal5. Neither change matters, since
+both buses keep more than the 1.143 ns bar (9.352 ns and 3.595 ns) and
+neither has a wire inside an SRAM outline.
+
+One net of the flag bus runs east-west on Metal5 along the lower edge of
+``u_track_ram`` on its way into the central gap. Its wire edge reaches
+0.1 um inside the macro outline over 48.9 um. The SRAMs block Metal1 to
+Metal4 only, so Metal5 is allowed there, and the sign-off DRC of run R8
+passed. The flag bus keeps 8.616 ns of slack, so the wire does not matter
+either. No other bus wire reaches into an SRAM outline.

@@ -18,21 +18,7 @@ read_spef $::env(BUS_SPEF)
 # Bus stages
 # ----------------------------------------------------------------------------
 
-# Each stage runs from its launching registers (or pins) to its capturing
-# registers, named as the bus plan of the design specification names them.
-set output_pad_registers {u_core/u_output/out_data_q* u_core/u_output/out_valid_q*
-                          u_core/u_output/out_type_q* u_core/u_output/alarm_q*}
-
-set stages [list \
-  [list "sample input"        [get_ports {din* din_valid pulse_start}] [get_cells u_core/u_capture/*]] \
-  [list "tap to station A"    [get_cells u_core/u_band/tap_*]          [get_cells u_core/u_station_a/*]] \
-  [list "tap station A to B"  [get_cells u_core/u_station_a/*]         [get_cells u_core/u_station_b/*]] \
-  [list "tap station B to alignment" [get_cells u_core/u_station_b/*]  [get_cells u_core/u_output/align_*]] \
-  [list "energy"              [get_cells u_core/u_band/u_accumulator/out_*] [get_cells u_core/u_detector/*]] \
-  [list "flags"               [get_cells u_core/u_detector/flag_*]     [get_cells u_core/u_grouping/*]] \
-  [list "output to pad registers" [get_cells u_core/u_output/align_*]  [get_cells $output_pad_registers]] \
-  [list "configuration"       [get_cells u_core/u_regs/*]              [all_registers]] \
-]
+source [file join [file dirname [info script]] bus_stages.tcl]
 
 # ----------------------------------------------------------------------------
 # Report

@@ -1,0 +1,20 @@
+# ============================================================================
+# bus_stages.tcl  Stages of the planned long buses
+# ============================================================================
+
+# Each stage runs from its launching registers (or pins) to its capturing
+# registers, named as the bus plan of the design specification names them.
+# The fourth field is the bus that the stage belongs to.
+set output_pad_registers {u_core/u_output/out_data_q* u_core/u_output/out_valid_q*
+                          u_core/u_output/out_type_q* u_core/u_output/alarm_q*}
+
+set stages [list \
+  [list "sample input"        [get_ports {din* din_valid pulse_start}] [get_cells u_core/u_capture/*] "Sample input"] \
+  [list "tap to station A"    [get_cells u_core/u_band/tap_*]          [get_cells u_core/u_station_a/*] "Tap"] \
+  [list "tap station A to B"  [get_cells u_core/u_station_a/*]         [get_cells u_core/u_station_b/*] "Tap"] \
+  [list "tap station B to alignment" [get_cells u_core/u_station_b/*]  [get_cells u_core/u_output/align_*] "Tap"] \
+  [list "energy"              [get_cells u_core/u_band/u_accumulator/out_*] [get_cells u_core/u_detector/*] "Energy"] \
+  [list "flags"               [get_cells u_core/u_detector/flag_*]     [get_cells u_core/u_grouping/*] "Flags"] \
+  [list "output to pad registers" [get_cells u_core/u_output/align_*]  [get_cells $output_pad_registers] "Output"] \
+  [list "configuration"       [get_cells u_core/u_regs/*]              [all_registers] "Configuration"] \
+]
