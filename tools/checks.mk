@@ -41,3 +41,29 @@ tap-latency: $(TAP_ODB) $(LAYOUT_RESULTS)/route_slow.spef $(LAYOUT_RESULTS)/rout
 	  echo "tap latency check passed a limit of eight periods"; exit 1; fi
 	grep -q 'tap latency slow: .* [1-9][0-9]* failed' $(LAYOUT_DIR)/tap_latency_bad.log
 	echo "tap latency check rejected a limit of eight periods"
+
+# ----------------------------------------------------------------------------
+# Bus plan
+# ----------------------------------------------------------------------------
+
+BUS_RUN_NAME   ?= $(error BUS_RUN_NAME must name the run, e.g. R8)
+BUS_PLAN_CSV   ?= $(LAYOUT_DIR)/bus_report.csv
+BUS_PLAN_TABLE ?= doc/bus_routed.rst
+BUS_PLAN_RUN    = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/bus_report.tcl) \
+                  BUS_ODB=$(abspath $(BUS_ODB)) BUS_SPEF=$(abspath $(BUS_SPEF)) BUS_SDC=$(abspath $(LAYOUT_SDC))
+
+.PHONY: bus-plan
+
+# The table is written only from a passing report. The check must also fail
+# when the margin is set beyond every stage.
+bus-plan: $(BUS_ODB) $(BUS_SPEF)
+	$(BUS_PLAN_RUN) RUN_LOG_NAME_STEM=bus_report BUS_CSV=$(abspath $(BUS_PLAN_CSV)) \
+	  > $(LAYOUT_DIR)/bus_report.log 2>&1 || (grep -E '^bus ' $(LAYOUT_DIR)/bus_report.log; tail -5 $(LAYOUT_DIR)/bus_report.log; exit 1)
+	grep -E '^bus ' $(LAYOUT_DIR)/bus_report.log
+	python3 scripts/bus_table.py --csv $(BUS_PLAN_CSV) --run $(BUS_RUN_NAME) \
+	  --command "make bus-plan BUS_RUN_NAME=$(BUS_RUN_NAME)" --out $(BUS_PLAN_TABLE)
+	if $(BUS_PLAN_RUN) RUN_LOG_NAME_STEM=bus_report_bad BUS_MARGIN_NS=20 \
+	    BUS_CSV=$(abspath $(LAYOUT_DIR))/bus_report_bad.csv > $(LAYOUT_DIR)/bus_report_bad.log 2>&1; then \
+	  echo "bus plan check passed a margin of 20 ns"; exit 1; fi
+	grep -q 'bus plan: [1-9][0-9]* failed' $(LAYOUT_DIR)/bus_report_bad.log
+	echo "bus plan check rejected a margin of 20 ns"
