@@ -298,9 +298,11 @@ class Checker:
         print(f"layers: signals on {low} to {high}")
 
     def root(self, net):
-        # Buffers added by repair are looked through, back to the net's
-        # original driver.
+        # Buffers and inverter pairs added by repair are looked through, back
+        # to the net's original driver. An odd number of inverters marks the
+        # root as inverted.
         seen = set()
+        inverted = False
         while net is not None and net not in seen:
             seen.add(net)
             upstream = None
@@ -308,10 +310,13 @@ class Checker:
                 master = self.design.components.get(inst, ("",))[0]
                 if pin == "X" and re.match(r"sg13g2_(buf|dlygate)", master):
                     upstream = self.design.pins_on.get((inst, "A"))
+                elif pin == "Y" and re.match(r"sg13g2_inv_", master):
+                    upstream = self.design.pins_on.get((inst, "A"))
+                    inverted = not inverted
             if upstream is None:
-                return net
+                break
             net = upstream
-        return net
+        return "!" + net if inverted and net is not None else net
 
     def check_chains(self):
         scan_flops = {n for n, c in self.design.components.items() if c[0].startswith("sg13g2_sdf")}
