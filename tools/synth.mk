@@ -32,7 +32,7 @@ endif
 # Synthesis
 # ----------------------------------------------------------------------------
 
-.PHONY: synth counts eqcheck-synth eqcheck
+.PHONY: synth counts equivalence-synth equivalence
 
 synth: $(SYNTH_NETLIST)
 
@@ -55,7 +55,7 @@ $(SYNTH_DIR)/counts.txt: $(SYNTH_NETLIST) tools/counts.tcl
 
 # Each check runs in a fresh folder with its inputs one level below. Only
 # exit code 0 passes.
-eqcheck-synth: $(SYNTH_NETLIST)
+equivalence-synth: $(SYNTH_NETLIST)
 	rm -rf $(EQCHECK_ROOT)/eqcheck_synth
 	mkdir -p $(EQCHECK_ROOT)/eqcheck_synth/inputs
 	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/words.v $(SYNTH_DIR)/reference.v.boxes $(EQCHECK_ROOT)/eqcheck_synth/inputs/
@@ -64,7 +64,7 @@ eqcheck-synth: $(SYNTH_NETLIST)
 	cd $(EQCHECK_ROOT)/eqcheck_synth && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
 	grep Verdict $(EQCHECK_ROOT)/eqcheck_synth/eqcheck.out
 
-eqcheck: $(SYNTH_NETLIST)
+equivalence: $(SYNTH_NETLIST)
 	test -f $(PLACED_DEF)
 	rm -rf $(EQCHECK_ROOT)/eqcheck_placed
 	mkdir -p $(EQCHECK_ROOT)/eqcheck_placed/inputs
