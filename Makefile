@@ -14,6 +14,7 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/route.mk
 include tools/handoff.mk
+include tools/clocks.mk
 
 .PHONY: ci model-test function early floorplan-check picture signoff routed-picture
 
@@ -21,7 +22,7 @@ include tools/handoff.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test function xprop-sim place eqcheck early floorplan-check scan-sim
+ci: model-test function xprop-sim place equivalence early floorplan-check scan-sim
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -46,11 +47,16 @@ early: $(LAYOUT_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/placed.def --out $(SIGNOFF_OUT)/early
 
 # The check must also reject a copy with a turned SRAM and cut chains.
-floorplan-check: $(LAYOUT_DIR)/placed.def
-	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def
-	sed -f tests/cases/placed_rotated_sram.sed $(LAYOUT_DIR)/placed.def > $(LAYOUT_DIR)/rotated_sram.def
-	if python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/rotated_sram.def > $(LAYOUT_DIR)/rotated_sram.log; then \
+# FLOORPLAN_DEF=$(LAYOUT_DIR)/final.def holds the routed chip to it.
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/placed.def
+FLOORPLAN_BAD  = $(basename $(FLOORPLAN_DEF))_rotated_sram
+
+floorplan-check: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF)
+	sed -f tests/cases/placed_rotated_sram.sed $(FLOORPLAN_DEF) > $(FLOORPLAN_BAD).def
+	if python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD).def > $(FLOORPLAN_BAD).log; then \
 	  echo "floorplan check passed a turned SRAM"; exit 1; fi
+	grep -c '^FAIL' $(FLOORPLAN_BAD).log
 
 # The placed cells as dots in the colour of their unit, over the SRAMs and
 # pads; the legend is in doc/specification.rst, section 5.2.
@@ -66,12 +72,16 @@ picture: $(LAYOUT_DIR)/placed.def
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The run's name in the generated bus tables: the commit, unless given.
+SIGNOFF_RUN_NAME ?= $(shell git rev-parse --short HEAD)
+
 # From a clean checkout to GDS, the full sign-off run, then the own checks
 # on the routed chip. Every check runs even when an earlier one fails.
 signoff:
 	$(MAKE) signoff-build; status=$$?; \
-	for check in bus-slack tap-latency scan-sim xprop-sim; do \
-	  $(MAKE) $$check SCAN_DEF=$(LAYOUT_DIR)/final.def || status=1; \
+	for check in floorplan-check bus-slack bus-plan tap-latency scan-sim xprop-sim; do \
+	  $(MAKE) $$check SCAN_DEF=$(LAYOUT_DIR)/final.def FLOORPLAN_DEF=$(LAYOUT_DIR)/final.def \
+	    BUS_RUN_NAME=$(SIGNOFF_RUN_NAME) || status=1; \
 	done; \
 	exit $$status
 

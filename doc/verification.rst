@@ -127,5 +127,5 @@ delays. The sign-off's comparison of the final netlist with the RTL pairs
 the band filter's registers, and the SRAM inputs they feed, only through
 its 64 random runs of 20,000 cycles, because synthesis names the bits of
 the filter's two-dimensional stage arrays otherwise than the sign-off's
-RTL reading; the equivalence check of the flow (``make eqcheck``) proves
+RTL reading; the equivalence check of the flow (``make equivalence``) proves
 those registers by name.

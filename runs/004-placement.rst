@@ -6,7 +6,7 @@
 R4  Placement of the current RTL, as in CI
 ==============================================
 
-``make synth place eqcheck early floorplan-check scan-sim xprop-sim`` ran
+``make synth place equivalence early floorplan-check scan-sim xprop-sim`` ran
 from the checkout at 710077f's RTL in 2 minutes 33 seconds on four threads.
 
 .. table:: Results

@@ -25,7 +25,7 @@ sign-off run.
   and 229 registers and 79 SRAM inputs that they feed were reported as
   different. With the entry, those points rest on the random runs. A
   partial run (``--only rtl``) on the R6 layout passed first, in 274 s.
-  Nothing is retimed; ``make eqcheck`` proves the netlists by name.
+  Nothing is retimed; ``make equivalence`` proves the netlists by name.
 - ``make signoff-build`` runs the clock tree check even when the sign-off
   verdict fails, and passes ``SIGNOFF_FLAGS`` (commit 586d94d).
 - The flow was unchanged, and its stages gave the same databases as R6's

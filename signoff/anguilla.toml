@@ -146,12 +146,12 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # stage_state_q[2][0][5]; the RTL reading of the sign-off counts over each
 # row, as stage_state_q[2][5], so 563 registers find no partner by name and
 # what they feed is reported as different. Nothing is retimed: the
-# equivalence check of the flow (make eqcheck) proves the synthesized and
+# equivalence check of the flow (make equivalence) proves the synthesized and
 # the placed netlists equal to the RTL register by register, and here the
 # unit's registers and what they feed rest on the random runs.
 [[retimed]]
 registers = ["u_core.u_band.*"]
-reason    = "synthesis names the bits of the band filter's two-dimensional stage arrays by element and the RTL reading counts over the row, so the unit's registers are paired by the random runs; make eqcheck proves them by name"
+reason    = "synthesis names the bits of the band filter's two-dimensional stage arrays by element and the RTL reading counts over the row, so the unit's registers are paired by the random runs; make equivalence proves them by name"
 
 [[allow]]
 what   = "latch"

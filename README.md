@@ -113,7 +113,7 @@ never committed.
 |---|---|
 | `make synth`, `make counts` | synthesis and the cell count by unit |
 | `make place` | floorplan, pad ring, grid, scan and placement |
-| `make eqcheck` | equivalence of the placed netlist with the RTL |
+| `make equivalence` | equivalence of the placed netlist with the RTL |
 | `make early` | early sign-off of the placed DEF |
 | `make function` | sign-off checks of RTL and testbench |
 | `make picture`, `make routed-picture` | the layout pictures |
