@@ -39,7 +39,7 @@ Excerpt of the report (``build/signoff/full``):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the locked copy of the limits was not present in the clone)
    PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 8 s
    PASS  structure    7 of 7 items passed, 26 s
@@ -79,7 +79,8 @@ pending list under which nothing failed any more: the rtl comparison
 proved 4,490 of 4,593 registers and 1,952 of 2,016 SRAM inputs and found
 no difference in 64 random runs of 20,000 cycles, and ``--record`` wrote
 ``runs/signoff.csv``. The rows were removed afterwards (section 4). The
-lock check had nothing to compare in the clone's folder.
+locked copy of the limits was not present in the clone, so the lock check
+compared nothing (its report line is paraphrased above).
 
 .. table:: Figures of the run
 
