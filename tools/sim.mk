@@ -86,3 +86,69 @@ xprop-sim: $(SIM_RTL) tests/xprop/xprop_tb.sv tests/cases/xprop_no_reset.sed
 	grep -Eq '^xprop: [0-9]+ passed, [1-9][0-9]* failed$$' $(XPROP_DIR)/no_reset.log \
 	    || (echo "xprop_no_reset did not reach the output check"; tail -20 $(XPROP_DIR)/no_reset.log; exit 1)
 	echo "RTL without the spi_miso reset rejected: $$(grep -E 'spi_miso unknown in' $(XPROP_DIR)/no_reset.log)"
+
+# ----------------------------------------------------------------------------
+# Tap words on the routed netlist with delays
+# ----------------------------------------------------------------------------
+
+TAP_SIM_DIR    ?= $(LAYOUT_DIR)/tap_sim
+TAP_SIM_ODB    ?= $(LAYOUT_RESULTS)/6_final.odb
+TAP_SIM_SCRIPT ?= tests/cases/workload.hex
+TAP_SIM_DELAYS  = 1.0 4.6
+TAP_SIM_RESET   = 101000
+
+TAP_SDF_RUN     = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/write_sdf.tcl) \
+                  SDF_ODB=$(abspath $(TAP_SIM_ODB)) SDF_SDC=$(abspath $(LAYOUT_SDC))
+
+# Timed models: the kit's specify blocks and the SRAMs' timed form. The
+# notifiers rest, so that a timing check is reported without making a flop
+# unknown.
+TAP_SIM         = timeout 900 poppy sim --threads 4 --build-threads 4 --seed $(SIM_SEED) \
+                  --timescale 1ns/1ps +neg_tchk +no_notifier --top tap_sdf_tb \
+                  $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_MACROS) \
+                  $(TAP_SIM_DIR)/routed.v tests/gate/tap_sdf_tb.sv +script=$(TAP_SIM_SCRIPT)
+
+.PHONY: tap-sim
+
+# The slow corner runs on the late delays and the fast one on the early
+# delays, each with din at both ends of its input window. Timing checks
+# before rst_n rises at 101 ns (TAP_SIM_RESET, in ps) are the unknown start
+# state settling and are only counted. The bad case is a hold window of
+# 8 ns, which no word can meet.
+tap-sim: $(TAP_SIM_ODB) $(LAYOUT_SDC) $(TAP_SIM_SCRIPT) scripts/write_sdf.tcl \
+         tests/gate/tap_sdf_tb.sv tests/gate/sdf_cells.py
+	rm -rf $(TAP_SIM_DIR)
+	mkdir -p $(TAP_SIM_DIR)
+	for corner in slow fast; do \
+	  $(TAP_SDF_RUN) RUN_LOG_NAME_STEM=write_sdf_$$corner SDF_CORNER=$$corner \
+	    SDF_FILE=$(abspath $(TAP_SIM_DIR))/$$corner.sdf SDF_SPEF=$(abspath $(TAP_SIM_DIR))/$$corner.spef \
+	    SDF_NETLIST=$(abspath $(TAP_SIM_DIR))/routed.v > $(TAP_SIM_DIR)/write_sdf_$$corner.log 2>&1 \
+	    || { tail -25 $(TAP_SIM_DIR)/write_sdf_$$corner.log; exit 1; }; \
+	  python3 tests/gate/sdf_cells.py --netlist $(TAP_SIM_DIR)/routed.v --sdf $(TAP_SIM_DIR)/$$corner.sdf \
+	    --left-out "$$(sed -n 's/^physical cells left out: //p' $(TAP_SIM_DIR)/write_sdf_$$corner.log)" \
+	    --out $(TAP_SIM_DIR)/untimed_$$corner.txt > /dev/null || exit 1; \
+	done
+	for corner in slow fast; do \
+	  mtm=max; [ $$corner = fast ] && mtm=min; \
+	  for delay in $(TAP_SIM_DELAYS); do \
+	    run=$(TAP_SIM_DIR)/$${corner}_$$delay; \
+	    echo "$$corner corner, $$mtm delays, din at $$delay ns"; \
+	    $(TAP_SIM) -sdf $$mtm:tap_sdf_tb.dut=$(TAP_SIM_DIR)/$$corner.sdf -tchk_report $$run.tchk \
+	      +input_delay_ns=$$delay > $$run.log 2>&1 || { tail -30 $$run.log; exit 1; }; \
+	    grep -Eq '^tap_sim: 0 errors$$' $$run.log || { tail -30 $$run.log; exit 1; }; \
+	    grep -Eq '^\[sdf\] .* parse errors 0;' $$run.log || { grep -E '^\[sdf\]|sdf' $$run.log; exit 1; }; \
+	    test -f $$run.tchk || { echo "no timing check report for $$run"; exit 1; }; \
+	    grep -E '^tap_sim: (pulse|din|pad|sample|setup)' $$run.log; \
+	    early=$$(awk 'NR > 1 && $$1 <= $(TAP_SIM_RESET)' $$run.tchk | wc -l); \
+	    late=$$(awk 'NR > 1 && $$1 > $(TAP_SIM_RESET)' $$run.tchk | wc -l); \
+	    echo "timing checks: $$early violations during reset, $$late after"; \
+	    [ $$late -eq 0 ] || { awk 'NR > 1 && $$1 > $(TAP_SIM_RESET)' $$run.tchk | head -10; exit 1; }; \
+	  done; \
+	  grep -E '^\[sdf\]' $(TAP_SIM_DIR)/$${corner}_1.0.log >> $(TAP_SIM_DIR)/untimed_$$corner.txt; \
+	done
+	cat $(TAP_SIM_DIR)/untimed_slow.txt
+	if $(TAP_SIM) -sdf max:tap_sdf_tb.dut=$(TAP_SIM_DIR)/slow.sdf +input_delay_ns=1.0 +pulses=1 +hold_ns=8 \
+	    > $(TAP_SIM_DIR)/hold_8ns.log 2>&1; then echo "tap simulation passed a hold window of 8 ns"; exit 1; fi
+	grep -q 'word pins changed .* after out_clk rose' $(TAP_SIM_DIR)/hold_8ns.log \
+	  || { echo "hold window of 8 ns did not reach the pin check"; tail -20 $(TAP_SIM_DIR)/hold_8ns.log; exit 1; }
+	echo "Hold window of 8 ns rejected: $$(grep -m1 'tap_sim FAIL' $(TAP_SIM_DIR)/hold_8ns.log)"
