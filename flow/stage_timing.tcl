@@ -29,10 +29,8 @@ set_propagated_clock [all_clocks]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { $wires == "extracted" } {
-  set spef [file join $::env(RESULTS_DIR) "${stage}_${corner}.spef"]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+  source [file join [file dirname [info script]] parasitics.tcl]
+  read_spef [::write_corner_spefs [file join $::env(RESULTS_DIR) $stage] $corner]
 } else {
   estimate_parasitics -$wires
 }

@@ -38,10 +38,9 @@ foreach library $libraries($corner) {
 }
 read_def $design
 
-set spef [file rootname $report_file].spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
+# Parasitics of the corner as sign-off extracts them
+source [file join $::env(FLOW_SOURCE_DIR) parasitics.tcl]
+read_spef [::write_corner_spefs [file rootname $report_file] $corner]
 
 # ----------------------------------------------------------------------------
 # Measuring clocks
