@@ -11,8 +11,9 @@ SIGNOFF_FULL_OUT ?= $(SIGNOFF_OUT)/full
 CTS_HOOKS         = flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/modes.tcl
 ROUTE_HOOKS       = flow/route.tcl flow/post_grt.tcl flow/modes.tcl
 DETAIL_HOOKS      = flow/fill_cells.tcl
+ECO_HOOKS         = flow/eco.tcl flow/modes.tcl flow/parasitics.tcl
 
-.PHONY: route cts grt detail-route finish gds clock-tree-check signoff-build
+.PHONY: route cts grt detail-route eco finish gds clock-tree-check signoff-build
 
 # ----------------------------------------------------------------------------
 # Stage timing
@@ -53,10 +54,31 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
 	$(ROUTE_MAKE) do-5_1_grt
 	$(call stage_timing,grt,5_1_grt.odb,global_routing)
 
-detail-route: $(LAYOUT_RESULTS)/5_route.odb
+# The filled routed database goes to the timing ECO, whose result becomes
+# 5_route.odb for the final stage.
+detail-route: $(LAYOUT_RESULTS)/5_3_fillcell.odb
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(DETAIL_HOOKS)
-	$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(LAYOUT_RESULTS)/5_3_fillcell.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(DETAIL_HOOKS)
+	$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+
+# ECO_HOLD_MARGIN on the command line replaces the flow's hold margin into
+# the SRAM inputs. The ECO fails without writing 5_4_eco.odb if a miss or
+# a routing violation remains after ECO_ROUNDS rounds.
+ECO_REPORT       ?= $(LAYOUT_DIR)/eco.rpt
+ECO_HOLD_MARGIN  ?=
+ECO_ROUNDS       ?= 2
+
+eco: $(LAYOUT_RESULTS)/5_4_eco.odb
+
+$(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(ECO_HOOKS)
+	$(ROUTE_RUN) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=$< ECO_OUTPUT=$@ ECO_REPORT=$(abspath $(ECO_REPORT)) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS)
+	$(call stage_timing,eco,5_4_eco.odb,extracted)
 
 # ----------------------------------------------------------------------------
 # Final database
@@ -64,7 +86,8 @@ $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(DETAIL_HOOKS)
 
 finish: $(LAYOUT_DIR)/final.def
 
-$(LAYOUT_DIR)/final.def: $(LAYOUT_RESULTS)/5_route.odb flow/final.tcl
+$(LAYOUT_DIR)/final.def: $(LAYOUT_RESULTS)/5_4_eco.odb flow/final.tcl
+	cp $< $(LAYOUT_RESULTS)/5_route.odb
 	$(ROUTE_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_DIR)/final.odb
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
