@@ -111,12 +111,13 @@ TAP_SIM         = timeout 900 poppy sim --threads 4 --build-threads 4 --seed $(S
 .PHONY: tap-sim
 
 # The slow corner runs on the late delays and the fast one on the early
-# delays, each with din at both ends of its input window. Timing checks
+# delays, each with din at both ends of its input window, without the scan
+# inputs' timing checks (tests/gate/no_scan_checks.sed). Timing checks
 # before rst_n rises at 101 ns (TAP_SIM_RESET, in ps) are the unknown start
 # state settling and are only counted. The bad case is a hold window of
 # 8 ns, which no word can meet.
 tap-sim: $(TAP_SIM_ODB) $(LAYOUT_SDC) $(TAP_SIM_SCRIPT) scripts/write_sdf.tcl \
-         tests/gate/tap_sdf_tb.sv tests/gate/sdf_cells.py
+         tests/gate/tap_sdf_tb.sv tests/gate/sdf_cells.py tests/gate/no_scan_checks.sed
 	rm -rf $(TAP_SIM_DIR)
 	mkdir -p $(TAP_SIM_DIR)
 	for corner in slow fast; do \
@@ -124,6 +125,7 @@ tap-sim: $(TAP_SIM_ODB) $(LAYOUT_SDC) $(TAP_SIM_SCRIPT) scripts/write_sdf.tcl \
 	    SDF_FILE=$(abspath $(TAP_SIM_DIR))/$$corner.sdf SDF_SPEF=$(abspath $(TAP_SIM_DIR))/$$corner.spef \
 	    SDF_NETLIST=$(abspath $(TAP_SIM_DIR))/routed.v > $(TAP_SIM_DIR)/write_sdf_$$corner.log 2>&1 \
 	    || { tail -25 $(TAP_SIM_DIR)/write_sdf_$$corner.log; exit 1; }; \
+	  sed -f tests/gate/no_scan_checks.sed $(TAP_SIM_DIR)/$$corner.sdf > $(TAP_SIM_DIR)/$${corner}_func.sdf; \
 	  python3 tests/gate/sdf_cells.py --netlist $(TAP_SIM_DIR)/routed.v --sdf $(TAP_SIM_DIR)/$$corner.sdf \
 	    --left-out "$$(sed -n 's/^physical cells left out: //p' $(TAP_SIM_DIR)/write_sdf_$$corner.log)" \
 	    --out $(TAP_SIM_DIR)/untimed_$$corner.txt > /dev/null || exit 1; \
@@ -133,7 +135,7 @@ tap-sim: $(TAP_SIM_ODB) $(LAYOUT_SDC) $(TAP_SIM_SCRIPT) scripts/write_sdf.tcl \
 	  for delay in $(TAP_SIM_DELAYS); do \
 	    run=$(TAP_SIM_DIR)/$${corner}_$$delay; \
 	    echo "$$corner corner, $$mtm delays, din at $$delay ns"; \
-	    $(TAP_SIM) -sdf $$mtm:tap_sdf_tb.dut=$(TAP_SIM_DIR)/$$corner.sdf -tchk_report $$run.tchk \
+	    $(TAP_SIM) -sdf $$mtm:tap_sdf_tb.dut=$(TAP_SIM_DIR)/$${corner}_func.sdf -tchk_report $$run.tchk \
 	      +input_delay_ns=$$delay > $$run.log 2>&1 || { tail -30 $$run.log; exit 1; }; \
 	    grep -Eq '^tap_sim: 0 errors$$' $$run.log || { tail -30 $$run.log; exit 1; }; \
 	    grep -Eq '^\[sdf\] .* parse errors 0;' $$run.log || { grep -E '^\[sdf\]|sdf' $$run.log; exit 1; }; \
@@ -147,7 +149,7 @@ tap-sim: $(TAP_SIM_ODB) $(LAYOUT_SDC) $(TAP_SIM_SCRIPT) scripts/write_sdf.tcl \
 	  grep -E '^\[sdf\]' $(TAP_SIM_DIR)/$${corner}_1.0.log >> $(TAP_SIM_DIR)/untimed_$$corner.txt; \
 	done
 	cat $(TAP_SIM_DIR)/untimed_slow.txt
-	if $(TAP_SIM) -sdf max:tap_sdf_tb.dut=$(TAP_SIM_DIR)/slow.sdf +input_delay_ns=1.0 +pulses=1 +hold_ns=8 \
+	if $(TAP_SIM) -sdf max:tap_sdf_tb.dut=$(TAP_SIM_DIR)/slow_func.sdf +input_delay_ns=1.0 +pulses=1 +hold_ns=8 \
 	    > $(TAP_SIM_DIR)/hold_8ns.log 2>&1; then echo "tap simulation passed a hold window of 8 ns"; exit 1; fi
 	grep -q 'word pins changed .* after out_clk rose' $(TAP_SIM_DIR)/hold_8ns.log \
 	  || { echo "hold window of 8 ns did not reach the pin check"; tail -20 $(TAP_SIM_DIR)/hold_8ns.log; exit 1; }
