@@ -9,6 +9,8 @@ set report_file  $::env(ECO_REPORT)
 set hold_margin  $::env(HOLD_SLACK_MARGIN)
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set max_rounds   $::env(ECO_ROUNDS)
+set input_aim    $::env(ECO_INPUT_SETUP_AIM)
+set trim_guard   $::env(ECO_TRIM_GUARD)
 
 # ECO_HOLD_MARGIN replaces the flow's hold margin for a trial
 if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) != "" } {
@@ -44,6 +46,7 @@ set sram_names [dict create]
 foreach pin $sram_inputs {
   dict set sram_names [get_full_name $pin] 1
 }
+set sample_ports [get_ports $::env(ECO_SAMPLE_PORTS)]
 
 # ----------------------------------------------------------------------------
 # Procedures
@@ -64,10 +67,10 @@ proc ::scene_corner { scene } {
   return [expr {[string match *slow [get_name $scene]] ? "slow" : "fast"}]
 }
 
-proc ::fast_scenes { } {
+proc ::corner_scenes { corner } {
   set names {}
   foreach scene [sta::scenes] {
-    if { [::scene_corner $scene] == "fast" } {
+    if { [::scene_corner $scene] == $corner } {
       lappend names [get_name $scene]
     }
   }
@@ -174,6 +177,222 @@ proc ::load_names { inst } {
   return [join $names " "]
 }
 
+# Worst path through a pin over the given scenes, or nothing
+proc ::worst_through { pin path_delay scenes from } {
+  set options [list -through $pin -path_delay $path_delay -scenes $scenes]
+  if { [llength $from] > 0 } {
+    lappend options -from $from
+  }
+  set worst ""
+  foreach end [find_timing_paths {*}$options] {
+    if { $worst == "" || [get_property $end slack] < [get_property $worst slack] } {
+      set worst $end
+    }
+  }
+  return $worst
+}
+
+proc ::end_slack { end } {
+  return [expr {$end == "" ? 1e30 : [get_property $end slack]}]
+}
+
+# A cell that hold repair may have placed on a data path: one input, one
+# output, named hold* or a delay gate or plain buffer, never a pad and
+# never on a clock. Inside a chain its output drives the next cell alone.
+proc ::trim_candidate { in_pin out_pin last } {
+  set cell [get_cells -of_objects $out_pin]
+  if { [get_full_name [get_cells -of_objects $in_pin]] != [get_full_name $cell] } {
+    return ""
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if { ![string match hold* [$inst getName]] && ![string match sg13g2_dlygate* [$master getName]] \
+         && ![string match sg13g2_buf_* [$master getName]] } {
+    return ""
+  }
+  if { [$master getType] != "CORE" || [$inst isDoNotTouch] \
+         || [sta::is_clock $in_pin] || [sta::is_clock $out_pin] } {
+    return ""
+  }
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend inputs $iterm
+    } elseif { [$iterm isOutputSignal] } {
+      lappend outputs $iterm
+    }
+  }
+  if { [llength $inputs] != 1 || [llength $outputs] != 1 } {
+    return ""
+  }
+  set in_net [[lindex $inputs 0] getNet]
+  set out_net [[lindex $outputs 0] getNet]
+  if { $in_net == "NULL" || $out_net == "NULL" || [$in_net getSigType] != "SIGNAL" \
+         || [llength [$out_net getBTerms]] > 0 } {
+    return ""
+  }
+  if { !$last && [llength [$out_net getITerms]] != 2 } {
+    return ""
+  }
+  return $inst
+}
+
+# Surplus hold delay in front of endpoints whose setup at slow is under
+# its aim, which is input_aim from the sample input ports and the setup
+# margin elsewhere. The chain of delay cells is walked back from the
+# endpoint, and a cell is planned for removal only while the worst hold
+# at fast behind it, less the delay already taken out and its own,
+# stays at or above hold_floor. Returns one dict a chain.
+proc ::plan_trims { sample_ports input_aim setup_margin hold_floor } {
+  set slow [::corner_scenes slow]
+  set fast [::corner_scenes fast]
+  set ends [find_timing_paths -from $sample_ports -path_delay max -scenes $slow \
+    -slack_max $input_aim -group_path_count 100000 -endpoint_path_count 1]
+  lappend ends {*}[find_timing_paths -path_delay max -scenes $slow -slack_max $setup_margin \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set plans {}
+  set seen {}
+  foreach end $ends {
+    set endpoint [get_full_name [$end pin]]
+    set points [get_property $end points]
+    set chain {}
+    for { set index [expr {[llength $points] - 2}] } { $index >= 1 } { incr index -2 } {
+      set in_point [lindex $points [expr {$index - 1}]]
+      set out_point [lindex $points $index]
+      set inst [::trim_candidate [get_property $in_point pin] [get_property $out_point pin] \
+        [expr {[llength $chain] == 0}]]
+      if { $inst == "" } {
+        break
+      }
+      lappend chain [list $inst [get_full_name [get_property $in_point pin]] \
+        [get_full_name [get_property $out_point pin]] \
+        [expr {[get_property $out_point arrival] - [get_property $in_point arrival]}]]
+    }
+    set key [expr {[llength $chain] > 0 ? [[lindex $chain 0 0] getName] : $endpoint}]
+    if { $key in $seen } {
+      continue
+    }
+    lappend seen $key
+    set plan [dict create pins [list $endpoint] cells {} note "" \
+      setup [get_property $end slack] hold 1e30 need 0.0 gained 0.0]
+    if { [llength $chain] == 0 } {
+      dict set plan note "no delay cell in front of it"
+      lappend plans $plan
+      continue
+    }
+
+    set last_out [get_pins [lindex $chain 0 2]]
+    dict set plan pins [lmap pin [get_pins -of_objects [get_nets -of_objects $last_out] \
+      -filter "direction == input"] { get_full_name $pin }]
+    set setup [::end_slack [::worst_through $last_out max $slow {}]]
+    set port_setup [::end_slack [::worst_through $last_out max $slow $sample_ports]]
+    set need [expr {max($setup_margin - $setup, $input_aim - $port_setup)}]
+    set hold_end [::worst_through $last_out min $fast {}]
+    set hold [::end_slack $hold_end]
+    dict set plan setup $setup
+    dict set plan need $need
+    dict set plan hold $hold
+    if { $hold_end == "" } {
+      dict set plan note "no hold path at fast"
+      lappend plans $plan
+      continue
+    }
+    set fast_arrival [dict create]
+    foreach point [get_property $hold_end points] {
+      dict set fast_arrival [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+
+    set gained 0.0
+    set lost 0.0
+    set cells {}
+    foreach link $chain {
+      lassign $link inst in_name out_name slow_delay
+      if { $gained >= $need } {
+        break
+      }
+      if { ![dict exists $fast_arrival $in_name] || ![dict exists $fast_arrival $out_name] } {
+        dict set plan note "[$inst getName] is off the worst hold path"
+        break
+      }
+      set fast_delay [expr {[dict get $fast_arrival $out_name] - [dict get $fast_arrival $in_name]}]
+      set left [expr {$hold - $lost - $fast_delay}]
+      if { $left < $hold_floor } {
+        dict set plan note [format "kept %s, hold at fast would fall to %.3f, under %.3f" \
+          [$inst getName] $left $hold_floor]
+        break
+      }
+      lappend cells [list [$inst getName] [[$inst getMaster] getName] $slow_delay $fast_delay]
+      set gained [expr {$gained + $slow_delay}]
+      set lost [expr {$lost + $fast_delay}]
+    }
+    if { $need <= 0 } {
+      dict set plan note "setup reaches its aim through the chain"
+    } elseif { [dict get $plan note] == "" && $gained < $need } {
+      dict set plan note "no delay cell left in the chain"
+    }
+    dict set plan cells $cells
+    dict set plan gained $gained
+    lappend plans $plan
+  }
+  return $plans
+}
+
+proc ::trim_count { plans } {
+  set count 0
+  foreach plan $plans {
+    incr count [llength [dict get $plan cells]]
+  }
+  return $count
+}
+
+proc ::trim_lines { plans } {
+  set lines {}
+  foreach plan $plans {
+    set pins [dict get $plan pins]
+    lappend lines [format "  %s%s" [lindex $pins 0] \
+      [expr {[llength $pins] > 1 ? " and [expr {[llength $pins] - 1}] more on its net" : ""}]]
+    lappend lines [format "    setup %s, short of the aim by %.3f, hold at fast %s" \
+      [::slack_text [dict get $plan setup]] [dict get $plan need] [::slack_text [dict get $plan hold]]]
+    foreach cell [dict get $plan cells] {
+      lassign $cell name master slow_delay fast_delay
+      lappend lines [format "    remove %-14s %-22s slow %.3f fast %.3f" $name $master $slow_delay $fast_delay]
+    }
+    if { [dict get $plan note] != "" } {
+      lappend lines "    [dict get $plan note]"
+    }
+  }
+  if { [llength $plans] == 0 } {
+    lappend lines "  none"
+  }
+  return $lines
+}
+
+# The loads move to the cell's input net and the cell and its output net
+# are deleted in the database. OpenROAD's remove_buffers is avoided
+# because with an empty or unmatched list it strips every buffer, the
+# clock tree's included.
+proc ::remove_cell { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      set in_net [$iterm getNet]
+    } elseif { [$iterm isOutputSignal] } {
+      set out_net [$iterm getNet]
+    }
+  }
+  set out_name [$out_net getName]
+  foreach load [$out_net getITerms] {
+    if { [$load getInst] != $inst } {
+      $load disconnect
+      $load connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return [list [$in_net getName] $out_name]
+}
+
 proc ::write_report { file lines } {
   set stream [open $file w]
   puts $stream [join $lines "\n"]
@@ -187,16 +406,23 @@ proc ::write_report { file lines } {
 set spef_stem [file rootname $output_odb]
 ::extract_routed ${spef_stem}_before.spef
 
+set hold_floor [expr {$hold_margin + $trim_guard}]
 set report [list "ECO on [file tail $input_odb]" \
   [format "Hold margin into SRAM inputs at the fast corner %.3f ns, setup repair aims at %.3f ns" \
     $hold_margin $setup_margin] \
+  [format "Hold delay trim aims at setup %.3f ns from the sample inputs, keeps hold at fast over %.3f ns" \
+    $input_aim $hold_floor] \
   "" "Slack before (ns)" {*}[::scene_table] ""]
 set misses [::find_misses $sram_inputs $hold_margin]
 set first_misses $misses
 lappend report "Violations and SRAM input hold under the margin before" \
   {*}[::miss_lines $misses] ""
 
-if { [llength $misses] == 0 } {
+set trims [::plan_trims $sample_ports $input_aim $setup_margin $hold_floor]
+lappend report "Endpoints under their setup aim at slow, and the hold delay trimmed (ns)" \
+  {*}[::trim_lines $trims] ""
+
+if { [llength $misses] == 0 && [::trim_count $trims] == 0 } {
   lappend report "Nothing to repair: the database is written unchanged." "" "Result: PASS"
   ::write_report $report_file $report
   file copy -force $input_odb $output_odb
@@ -221,15 +447,18 @@ foreach inst [$block getInsts] {
 # its hold to the aim without taking setup under its margin. SRAM inputs aim
 # at the hold margin, other endpoints at zero.
 set delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set fast [::fast_scenes]
+set fast [::corner_scenes fast]
 set all_scenes [lmap scene [sta::scenes] { get_name $scene }]
 set drc_report [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt]
 set rerouted {}
 set drc_count 0
 set antenna_count 0
+set slow [::corner_scenes slow]
+set trimmed [dict create]
+set trim_removed {}
 set round 0
 
-while { [llength $misses] > 0 && $round < $max_rounds } {
+while { ([llength $misses] > 0 || [::trim_count $trims] > 0) && $round < $max_rounds } {
   incr round
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -238,6 +467,29 @@ while { [llength $misses] > 0 && $round < $max_rounds } {
 
   global_route -start_incremental
   remove_fillers
+
+  # Surplus hold delay, slack of its endpoints first
+  set trim_nets {}
+  foreach plan $trims {
+    if { [llength [dict get $plan cells]] == 0 } {
+      continue
+    }
+    foreach pin_name [dict get $plan pins] {
+      if { ![dict exists $trimmed $pin_name] } {
+        set pin [get_pins $pin_name]
+        dict set trimmed $pin_name [list [::pin_slack $pin max $slow] [::pin_slack $pin min $fast]]
+      }
+    }
+  }
+  foreach plan $trims {
+    foreach cell [dict get $plan cells] {
+      lassign $cell name master
+      lassign [::remove_cell $name] in_net out_net
+      lappend trim_nets $in_net
+      lappend trim_removed [format "  %-14s %-22s %-20s loads moved to %s" $name $master \
+        [string map {\\/ /} $out_net] [string map {\\/ /} $in_net]]
+    }
+  }
 
   # Hold at every endpoint that misses, and at SRAM inputs under the margin
   set hold_pins {}
@@ -308,6 +560,12 @@ while { [llength $misses] > 0 && $round < $max_rounds } {
       }
     }
   }
+  foreach name $trim_nets {
+    set net [$block findNet $name]
+    if { $net != "NULL" && $net ni $touched } {
+      lappend touched $net
+    }
+  }
   foreach net $touched {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -326,6 +584,10 @@ while { [llength $misses] > 0 && $round < $max_rounds } {
 
   ::extract_routed ${spef_stem}_round${round}.spef
   set misses [::find_misses $sram_inputs $hold_margin]
+  set trims [::plan_trims $sample_ports $input_aim $setup_margin $hold_floor]
+  if { [::trim_count $trims] > 0 } {
+    lappend report "Hold delay still to trim after round $round (ns)" {*}[::trim_lines $trims] ""
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -375,12 +637,37 @@ foreach miss $first_misses {
   lappend report [format "  %-5s %8.3f %8s %8s  %s" $kind $slack \
     [::slack_text $hold] [::slack_text $setup] $pin]
 }
+lappend report "" "Hold delay cells removed" {*}$trim_removed
+if { [llength $trim_removed] == 0 } {
+  lappend report "  none"
+}
+lappend report "" "Trimmed endpoints, setup at slow and hold at fast before and after (ns)" \
+  [format "  %8s %8s %8s %8s  %s" "setup" "after" "hold" "after" pin]
+set trim_misses 0
+dict for {pin_name slacks} $trimmed {
+  lassign $slacks setup_before hold_before
+  set pin [get_pins $pin_name]
+  set setup [::pin_slack $pin max $slow]
+  set hold [::pin_slack $pin min $fast]
+  if { $hold < $hold_margin } {
+    incr trim_misses
+  }
+  lappend report [format "  %8s %8s %8s %8s  %s" [::slack_text $setup_before] [::slack_text $setup] \
+    [::slack_text $hold_before] [::slack_text $hold] $pin_name]
+}
+if { [dict size $trimmed] == 0 } {
+  lappend report "  none"
+}
+
 lappend report "" "Slack after (ns)" {*}[::scene_table] "" \
   "Violations and SRAM input hold under the margin after" {*}[::miss_lines $misses] ""
 
 set failures {}
 if { [llength $misses] > 0 } {
   lappend failures "[llength $misses] misses remain"
+}
+if { $trim_misses > 0 } {
+  lappend failures "$trim_misses trimmed endpoints under the hold margin"
 }
 if { $drc_count > 0 } {
   lappend failures "$drc_count detailed route violations"
