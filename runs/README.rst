@@ -25,6 +25,8 @@ clock's latency. A record of each run follows in this folder.
    R6    2e850b7      sign-off    +1.165 / +5.832      0.000              +0.056     639 (2)   0          8.63 die     006-first-full-signoff
    R7    586d94d      sign-off    +1.163 / +5.816      0.000              +0.055     639 (2)   0          8.63 die     007-signoff-from-clean-checkout
    R8    ee4387c      sign-off    +1.177 / +5.481      0.000              +0.042     1         0          8.63 die     008-placement-regions
+   R9    029deab      route, ECO  +0.951 / +4.442 (3)  0.000              +0.092     7         0          8.63 die     009-clock-model-and-eco
+   R10   470ed60      route, ECO  +1.128 / +4.442 (3)  0.000              +0.092     7         0          8.63 die     010-eco-hold-trim
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that
@@ -32,6 +34,9 @@ followed it.
 
 (2) Tracks over capacity on 439 global-route edges at the last global
 route; detailed routing then finished with no violation.
+
+(3) The flow's own timing of the routed database with sign-off's
+parasitics, one corner a session, not a sign-off run.
 
 ``runs/signoff.csv`` holds the main figures of R8 as the sign-off command
 wrote them (``make signoff SIGNOFF_FLAGS=--record``); its ``record`` check
