@@ -79,7 +79,7 @@ SIGNOFF_RUN_NAME ?= $(shell git rev-parse --short HEAD)
 # on the routed chip. Every check runs even when an earlier one fails.
 signoff:
 	$(MAKE) signoff-build; status=$$?; \
-	for check in floorplan-check bus-slack bus-plan tap-latency tap-sim scan-sim xprop-sim; do \
+	for check in floorplan-check bus-slack bus-plan tap-latency duty-cycle tap-sim scan-sim xprop-sim; do \
 	  $(MAKE) $$check SCAN_DEF=$(LAYOUT_DIR)/final.def FLOORPLAN_DEF=$(LAYOUT_DIR)/final.def \
 	    BUS_RUN_NAME=$(SIGNOFF_RUN_NAME) || status=1; \
 	done; \
