@@ -113,6 +113,16 @@ at the slow corner with this edge), so the layout moves the clock inverter of
 each falling-edge register up the tree to an earlier tap until its falling
 edge arrives with the others.
 
+The sample window of ``din``, ``din_valid`` and ``pulse_start`` (1.0 ns to
+4.6 ns) is given at the pins, but the constraints count it from the board's
+clock edge ahead of the drivers, with the data drivers modelled as
+``sg13g2_buf_4``. The clock's faster driver brings its pin edge 0.9 ns
+earlier than the data drivers' at the slow corner, so the setup check of
+the sample input is that much more severe than the window needs. At the
+fast corner the same offset makes the functional hold check about 0.3 ns
+lenient, and the scan shift window, which lets the tester drive ``din``
+from 0 ns, sets a stricter hold on the same paths.
+
 The duty cycle of ``clk`` lies between 45% and 55%. The functional
 constraints give its falling edge 0.571 ns (5% of the period) of source
 latency, early and late, so every transfer between the two edges of ``clk``
@@ -124,15 +134,15 @@ routed chip at 45%, at 55% and with the model, and the model's slack equals
 the worse of the two limits on every group of paths. In scan shift the
 tester's clock is taken at 50%.
 
-.. table:: Duty-cycle timing of the routed chip, slow corner (layout R8)
+.. table:: Duty-cycle timing of the routed chip, slow corner (run R11)
 
    ========================  =========  =========  ==========
    Paths                     45% (ns)   55% (ns)   Model (ns)
    ========================  =========  =========  ==========
-   into half-cycle, setup    3.751      4.894      3.751
-   into half-cycle, hold     6.825      5.683      5.683
-   host port, setup          6.060      7.203      6.060
-   host port, hold           1.773      0.630      0.630
+   into half-cycle, setup    3.664      4.807      3.664
+   into half-cycle, hold     6.900      5.757      5.757
+   host port, setup          5.789      6.932      5.789
+   host port, hold           2.164      1.021      1.021
    ========================  =========  =========  ==========
 
 2. Pads

@@ -12,7 +12,9 @@ from the interface specification. Expected tap words, event records and
 counters come from the bit-true reference model in ``model/`` through
 ``tests/cases/generate.py``. The sign-off command runs the bench in Verilator,
 measures coverage and draws mutants. Own scripts cover scan shift, four-state
-reset behaviour, bus slack and tap latency.
+reset behaviour, the floorplan, the routed buses, the clock tree, duty-cycle
+timing and tap latency, the last both by timing and by a simulation of the
+routed netlist with delays.
 
 1. Testbench runs
 =================
@@ -58,25 +60,55 @@ words are zero.
 2. Own checks
 =============
 
-Each own check was seen to fail on a bad input, which its make target runs
-every time.
+Each own check was seen to fail on a bad input, listed in the table.
 
 .. table:: Own checks
 
-   ====================  ==============================================  ===================================
-   Check                 Content                                         Bad input
-   ====================  ==============================================  ===================================
-   ``make model-test``   model against literal references, the format    deliberate model faults
-                         study of DR-7 to DR-9                           (``--fault``)
-   ``make xprop-sim``    RTL from X through reset, both sweeps, a        SPI read register without reset
-                         pulse and SPI reads; no unknown control output
-   ``make scan-sim``     16 chains traced from the placed DEF and        open chain, cut chain, open lockup
-                         shifted with ``spi_cs_n`` at 1, 0 and X
-   ``floorplan-check``   pad order and sides, SRAM places and            turned SRAM
-                         orientations, halos, chains, layers, ring
-   ``make bus-slack``    routed stage slack of every planned bus         margin of 20 ns
-   ``make tap-latency``  pad-to-pad tap latency at slow and fast         limit of eight periods
-   ====================  ==============================================  ===================================
+   ========================  ==============================================  ===================================
+   Check                     Content                                         Bad input
+   ========================  ==============================================  ===================================
+   ``make model-test``       model against literal references, the format    deliberate model faults
+                             study of DR-7 to DR-9                           (``--fault``)
+   ``make xprop-sim``        RTL from X through reset, both sweeps, a        SPI read register without reset
+                             pulse and SPI reads; no unknown control output
+   ``make scan-sim``         16 chains traced from the placed or routed      open chain, cut chain, open lockup
+                             DEF and shifted with ``spi_cs_n`` at 1, 0
+                             and X
+   ``floorplan-check``       pad order and sides, SRAM places and            turned SRAM
+                             orientations, halos, chains, layers, ring, on
+                             the placed and the routed DEF
+   ``make bus-slack``        routed stage slack of every planned bus         margin of 20 ns
+   ``make bus-plan``         routed layers, stations, repeaters and SRAM     margin of 20 ns
+                             crossings of every bus, stage slack
+   ``clock-tree-check``      insertion and skew of ``clk`` from the pad      skew limit of 0.3 ns, run by hand
+                             pin at slow, typical and fast                   on R10 (slow corner failed)
+   ``make duty-cycle``       half-cycle transfers and host port at 45%,      80% duty cycle
+                             55% and with the constraints' model
+   ``make tap-latency``      pad-to-pad tap latency at slow and fast         limit of eight periods
+   ``make tap-sim``          first two pulses on the routed netlist with     hold window of 8 ns
+                             delays at slow and fast, ``din`` at 1.0 and
+                             4.6 ns, tap words and the host's window at the
+                             pins
+   ========================  ==============================================  ===================================
+
+The tap latency of record is the timing measurement on the routed database
+with extracted parasitics (``make tap-latency``), together with the cycle
+count of eight that the bench asserts on the RTL and the netlists. The
+simulation with delays is a cross-check. It drives the workload's first two
+pulses, one starting on an odd and one on an even cycle, checks all 4,096
+tap words against the model, holds the output pins to the host's 10 ns
+setup and 2 ns hold around ``out_clk``, and measures each word from its
+last sample at the input pins to the word settled at the output pins. Its
+delays come from the routed database without derates, so its latency is
+about 5% shorter than the timing figure. The supply pads, antenna diodes
+and tie cells have no delays in it, the bond pads, fillers and corners are
+left out, and the scan inputs' timing checks are taken out because the
+bench holds ``scan_en`` at 0. It runs ``clk`` at a 50% duty cycle.
+
+Every check but one runs its bad input each time. The clock tree check
+takes its limits from the command line, and was seen to fail once with
+``CLOCK_SKEW_LIMIT=0.3`` on R10's layout, where the slow corner's skew
+is 0.546 ns.
 
 3. Coverage and mutants
 =======================
@@ -121,9 +153,8 @@ the record-boundary mutant depends on a write reaching the core about five
 cycles after its last SPI edge. The scan shift simulation runs without
 timing, on the placed netlist in CI and on the routed one in
 ``make signoff``, and capture mode (``scan_en`` 0 with ``test_mode`` 1)
-is tested only by one functional pulse. The tap latency figure is a timing
-measurement on the routed database, not a simulation with back-annotated
-delays. The sign-off's comparison of the final netlist with the RTL pairs
+is tested only by one functional pulse. The simulation with delays covers
+the first two pulses and the tap words only, at a 50% duty cycle. The sign-off's comparison of the final netlist with the RTL pairs
 the band filter's registers, and the SRAM inputs they feed, only through
 its 64 random runs of 20,000 cycles, because synthesis names the bits of
 the filter's two-dimensional stage arrays otherwise than the sign-off's
