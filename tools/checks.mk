@@ -67,3 +67,26 @@ bus-plan: $(BUS_ODB) $(BUS_SPEF)
 	  echo "bus plan check passed a margin of 20 ns"; exit 1; fi
 	grep -q 'bus plan: [1-9][0-9]* failed' $(LAYOUT_DIR)/bus_report_bad.log
 	echo "bus plan check rejected a margin of 20 ns"
+
+# ----------------------------------------------------------------------------
+# Port margins
+# ----------------------------------------------------------------------------
+
+PORT_RUN = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/port_margins.tcl) \
+           PORT_ODB=$(abspath $(BUS_ODB)) PORT_SDC=$(abspath $(LAYOUT_SDC))
+
+.PHONY: port-margins
+
+# Slow and fast corners, then a least margin of 20 ns, which must fail.
+port-margins: $(BUS_ODB) $(LAYOUT_RESULTS)/route_slow.spef $(LAYOUT_RESULTS)/route_fast.spef
+	for corner in slow fast; do \
+	  $(PORT_RUN) RUN_LOG_NAME_STEM=port_margins_$$corner PORT_CORNER=$$corner \
+	    PORT_SPEF=$(abspath $(LAYOUT_RESULTS))/route_$$corner.spef > $(LAYOUT_DIR)/port_margins_$$corner.log 2>&1 \
+	    || { grep -E '^port margin' $(LAYOUT_DIR)/port_margins_$$corner.log; tail -5 $(LAYOUT_DIR)/port_margins_$$corner.log; exit 1; }; \
+	  grep -E '^port margin' $(LAYOUT_DIR)/port_margins_$$corner.log; \
+	done
+	if $(PORT_RUN) RUN_LOG_NAME_STEM=port_margins_bad PORT_CORNER=slow PORT_MARGIN_NS=20 \
+	    PORT_SPEF=$(abspath $(LAYOUT_RESULTS))/route_slow.spef > $(LAYOUT_DIR)/port_margins_bad.log 2>&1; then \
+	  echo "port margin check passed a least margin of 20 ns"; exit 1; fi
+	grep -q 'port margins slow: [1-9][0-9]* failed' $(LAYOUT_DIR)/port_margins_bad.log
+	echo "port margin check rejected a least margin of 20 ns"
