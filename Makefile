@@ -76,10 +76,11 @@ picture: $(LAYOUT_DIR)/placed.def
 SIGNOFF_RUN_NAME ?= $(shell git rev-parse --short HEAD)
 
 # From a clean checkout to GDS, the full sign-off run, then the own checks
-# on the routed chip. Every check runs even when an earlier one fails.
+# on the routed chip and the hand-off views. Every check runs even when an
+# earlier one fails.
 signoff:
 	$(MAKE) signoff-build; status=$$?; \
-	for check in floorplan-check bus-slack bus-plan tap-latency duty-cycle tap-sim scan-sim xprop-sim; do \
+	for check in floorplan-check bus-slack bus-plan tap-latency duty-cycle port-margins tap-sim scan-sim xprop-sim handoff; do \
 	  $(MAKE) $$check SCAN_DEF=$(LAYOUT_DIR)/final.def FLOORPLAN_DEF=$(LAYOUT_DIR)/final.def \
 	    BUS_RUN_NAME=$(SIGNOFF_RUN_NAME) || status=1; \
 	done; \
