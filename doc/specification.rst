@@ -332,8 +332,10 @@ white, and scan, clock tree and repair cells outside the units in grey.
 5.3 Bus plan
 ------------
 
-Every named bus stays in channels and rings, so no bus crosses an SRAM.
-Metal5 over the SRAMs is kept for the macro grid's straps and local routes.
+Every named bus stays in channels and rings and is not routed across an
+SRAM. Metal5 over the SRAMs is kept for the macro grid's straps and local
+routes, and one tap net runs on Metal5 along an SRAM's edge, 0.2 um inside
+its outline (bus plan, section 2.1).
 Each bus stage must show a routed slack of at least 10% of the period
 (1.14 ns) from extracted parasitics at the slow corner.
 
