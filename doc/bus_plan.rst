@@ -18,7 +18,7 @@ uncertainty.
 
 The buses, their routes and stations are listed below. The slack is the
 worst path of each stage, measured by ``make bus-slack``
-(``scripts/bus_slack.tcl``) on the routed database of run R11. The stations
+(``scripts/bus_slack.tcl``) on the routed database of run R12. The stations
 are the registers named in the table. The repeaters on the buses are
 those that timing repair placed (section 2).
 
@@ -58,7 +58,7 @@ registers or pins that the check matched.
 ================
 
 The layers in the table of section 1 are the plan. The router chose the
-layer of each net within Metal2 to Metal5, and run R11 used 372 mm of
+layer of each net within Metal2 to Metal5, and run R12 used 372 mm of
 Metal2, 582 mm of Metal3, 428 mm of Metal4 and 510 mm of Metal5 over the
 whole chip. ``make bus-plan`` (``scripts/bus_report.tcl``), which
 ``make signoff`` runs, reads each bus out of the routed database with its
@@ -74,11 +74,11 @@ written from a passing report.
 2.1 Differences from the plan
 -----------------------------
 
-The share of each layer in the routed length of run R11 is compared with
+The share of each layer in the routed length of run R12 is compared with
 the plan below. Metal3 and Metal5 run east-west, Metal2 and Metal4
 north-south.
 
-.. table:: Planned and routed layers, run R11
+.. table:: Planned and routed layers, run R12
 
    ==============  ======================  ==========================  ==========
    Bus             Planned                 Routed (share of length)    Slack (ns)

@@ -10,24 +10,55 @@ Anguilla-DAS sits between the optical demodulator and the host on a 68-lead
 QFN with the previous part's pin order. These notes cover what the board and
 the host firmware must do. The pins, registers and bit-true behaviour are in
 the interface specification (doc/interface.rst), and the pad order in the
-design specification (doc/specification.rst), section 2.
+design specification (doc/specification.rst), section 2. Figures come from
+the release run R12 (commit 893ea2a) unless a section names another run.
 
 1. Supplies and pads
 ====================
 
 The core runs at 1.2 V (1.08 V to 1.32 V) on VDD and VSS, the I/O at 3.3 V
-on IOVDD and IOVSS. Every supply pad must be connected: six core pairs, three
-on the north and three on the south side, and five I/O pairs. Signal inputs
-are 3.3 V CMOS. Outputs are specified into 10 pF.
+on IOVDD and IOVSS. Every supply pad must be connected. The package's 68
+leads carry the pads listed below.
+
+.. table:: Pads by kind
+
+   ===================  =====  =============================================
+   Kind                 Count  Placement
+   ===================  =====  =============================================
+   Signal inputs        25     ``sg13g2_IOPadIn``, 3.3 V CMOS
+   Signal outputs       21     ``sg13g2_IOPadOut16mA``, specified into 10 pF
+   Core supply pairs    6      three on the north side, three on the south
+   I/O supply pairs     5      two on the south, two on the east, one north
+   ===================  =====  =============================================
+
+The power of the workload run at the typical corner (1.2 V, 25 C) is
+estimated at 55.04 mW, of which 23.92 mW is in the I/O pads, 11.08 mW in
+the SRAMs and 20.04 mW in the core logic and clock tree. The figure comes from
+sign-off's power check on the routed netlist with its parasitics, with
+activity from a simulation without cell delays, so glitch power is not
+counted. The static IR drop at that power is 0.44% (5.3 mV) on the worse
+rail, against a limit of 3%, with the pads' own current left out, so it is
+an estimate too.
 
 2. Clock and samples
 ====================
 
-The demodulator's forwarded clock drives ``clk`` (87.5 MHz, 45% to 55% duty
-cycle). ``din``, ``din_valid`` and ``pulse_start`` must be valid from 1.0 ns
-to 4.6 ns after the rising edge of ``clk`` at the pins. A pulse is 8,192
-consecutive samples, marked by ``pulse_start`` on the first. Pulses may come
-back to back. At 10 kHz they are 8,750 cycles apart.
+The demodulator's forwarded clock drives ``clk`` at 87.5 MHz (11.428 ns)
+with a duty cycle between 45% and 55%. Its edge at the pin must be at least
+as fast as the kit's ``sg13g2_buf_8`` gives into the clock pad, a transition
+of 1.46 ns rising and 1.19 ns falling at the slow corner. The input pad
+passes a slow falling edge later than a rising one, and the falling edge
+clocks ``out_clk`` (section 4), so a slower clock edge takes hold margin
+from the host.
+
+``din``, ``din_valid`` and ``pulse_start`` must be valid from 1.0 ns to
+4.6 ns after the rising edge of ``clk``. The constraints count this window
+from the board's clock edge with the demodulator's data drivers modelled as
+``sg13g2_buf_4``, the clock's as ``sg13g2_buf_8``, which makes the setup
+check about 0.9 ns more severe at the slow corner than the window at the
+pins requires. A pulse is 8,192 consecutive samples, marked by
+``pulse_start`` on the first. Pulses may come back to back. At 10 kHz they
+are 8,750 cycles apart.
 
 3. Reset and start-up
 =====================
@@ -62,6 +93,25 @@ most significant word first, and tap words may fall between them. The host
 counts event words from reset to find record boundaries. A soft reset never
 cuts a record, and after ``rst_n`` the count starts again at 0.
 
+The margins of the routed chip at the pins are listed below, as the timing
+of the release layout gives them against ``out_clk`` with the 5% derates,
+the clock uncertainty and the duty-cycle model of section 2. A margin is
+what is left beyond the host's 10 ns setup and 2 ns hold.
+
+.. table:: Host port margins against out_clk (R12, ``make duty-cycle``)
+
+   ========  =========  =========
+   Corner    Setup      Hold
+   ========  =========  =========
+   slow      5.789 ns   1.021 ns
+   fast      5.990 ns   2.138 ns
+   ========  =========  =========
+
+The hold margin is least at the slow corner with a 55% duty cycle, where
+``out_clk`` rises latest. A simulation of the routed netlist with delays
+and no derates (``make tap-sim``, 50% duty cycle) saw at least 7.48 ns of
+setup and 2.48 ns of hold margin at slow and 7.25 ns and 3.02 ns at fast.
+
 5. SPI
 ======
 
@@ -70,9 +120,192 @@ The SPI port runs in mode 0 at up to 10 MHz, one register per transfer, with
 register in bytes 2 and 3 after a turnaround byte. A write lands within 8 core
 cycles of its last bit. Counters clear when written.
 
+The master may change ``spi_mosi`` and ``spi_cs_n`` from 0 ns to 40 ns
+after a falling edge of ``spi_sck``, and must find ``spi_miso`` valid
+35 ns before the rising edge on which it samples. The margins of the
+release layout beyond that window are listed below (``make port-margins``,
+with the constraints and parasitics of sign-off).
+
+.. table:: SPI margins (R12, ``make port-margins``)
+
+   ========  ====================  ====================
+   Corner    Inputs, setup         ``spi_miso``, setup
+   ========  ====================  ====================
+   slow      4.153 ns              3.726 ns
+   fast      7.561 ns              10.364 ns
+   ========  ====================  ====================
+
+Hold is not a concern on this port, since data launched on a falling edge
+is sampled on the next rising one (at least 50 ns of hold margin).
+
 6. Scan
 =======
 
-For scan shift the tester sets ``test_mode`` and ``scan_en`` to 1 and clocks
-``clk`` at up to 20 MHz. Chain k runs from ``din[k]`` to ``out_data[k]``.
-``spi_cs_n`` has no effect on the chains in this mode.
+For scan shift the tester sets ``test_mode`` and ``scan_en`` to 1 and
+clocks ``clk`` at up to 20 MHz (50 ns) with a 50% duty cycle. The 16 chains
+hold 4,696 scan flops, 293 or 294 each, and chains 5 and 14 each pass
+through a lockup latch where they go from a rising-edge to a falling-edge
+register. Chain k runs from ``din[k]`` to ``out_data[k]``. The tester
+drives ``din`` from 0 ns to 20 ns after the rising edge of ``clk``, reads
+``out_data`` 20 ns before the next rising edge, and ``out_clk`` and
+``spi_miso`` 10 ns before it. ``spi_cs_n`` has no effect on the chains in
+this mode.
+
+7. Tap latency
+==============
+
+A tap word leaves exactly eight core cycles after the cycle in which its
+channel's last raw sample is at the pins, so the first tap word of a pulse
+is captured 9.5 core cycles after the pulse's fourth sample. From the
+sample at the input pins to the word settled at the output pins the
+latency is at most nine periods (102.85 ns). The release layout gives
+100.219 ns at the slow corner and 94.406 ns at the fast corner by timing
+analysis with extracted parasitics (``make tap-latency``), with the sample
+taken at 1.0 ns after ``clk``, its earliest. The simulation with delays
+measured 99.359 ns and 94.216 ns on the same layout.
+
+The firmware may rely on the following:
+
+- 2,048 tap words per accepted pulse, in channel order, each eight cycles
+  after its channel's last sample;
+- ``out_valid`` low on every idle word, and event words in groups of four
+  per record, most significant first, with tap words possibly between them;
+- at most one stretched low phase of ``out_clk`` per pulse;
+- register writes landing within 8 core cycles of their last SPI bit.
+
+8. Hand-off views
+=================
+
+The views for packaging, board design and timing at the system level are
+written from the routed database by ``make handoff`` into ``build/handoff``,
+which ``make signoff`` also runs.
+Every view is read back once by the tool that would use it before the target
+passes. The router reads the LEF abstract and both netlists, and the timer
+reads each Liberty model and times the netlist with each SPEF under the
+flat constraints.
+
+8.1 Files
+---------
+
+The files of the hand-off are listed below with the step that writes them and
+the corner or mode they hold.
+
+.. table:: Hand-off files
+
+   ============================  =============================  ===============  ==========================================
+   File                          Written by                     Corner or mode   Contents
+   ============================  =============================  ===============  ==========================================
+   ``anguilla_chip.gds``         layout flow's merge, then      all              the chip with seal ring and tiled fill,
+                                 KLayout (seal ring, fill)                       top cell ``anguilla_chip``
+   ``anguilla_chip.lef``         router                         all              abstract of the die, 2937.06 um square,
+                                                                                 46 signal pins and four supply pins
+   ``anguilla_chip.v``           router                         all              netlist without supplies
+   ``anguilla_chip_pg.v``        router                         all              netlist with supplies and every instance
+   ``anguilla_chip_slow.spef``   router's extraction            slow             parasitics at 1.12 times the nominal
+                                                                                 capacitance
+   ``anguilla_chip_typ.spef``    router's extraction            typical          nominal parasitics
+   ``anguilla_chip_fast.spef``   router's extraction            fast             parasitics at 0.88 times the nominal
+                                                                                 capacitance
+   ``anguilla_chip_func.sdc``    router's timer                 ``func``         flat constraints of the functional mode
+   ``anguilla_chip_shift.sdc``   router's timer                 ``shift``        flat constraints of scan shift
+   ``anguilla_chip_slow.lib``    router's timer                 slow, ``func``   Liberty model, library
+                                                                                 ``anguilla_chip_slow``
+   ``anguilla_chip_typ.lib``     router's timer                 typical,         Liberty model, library
+                                                                ``func``         ``anguilla_chip_typ``
+   ``anguilla_chip_fast.lib``    router's timer                 fast, ``func``   Liberty model, library
+                                                                                 ``anguilla_chip_fast``
+   ``anguilla_chip_pads.csv``    router, from the routed        all              pad list for packaging (section 8.4)
+                                 database
+   ============================  =============================  ===============  ==========================================
+
+The corners are those of sign-off and are listed below.
+
+.. table:: Corners
+
+   =========  ==========  ===========  ======  ====================================
+   Corner     Core        I/O          Temp.   Parasitics
+   =========  ==========  ===========  ======  ====================================
+   slow       1.08 V      3.0 V        125 C   capacitance x 1.12, nominal resistance
+   typical    1.20 V      3.3 V        25 C    nominal
+   fast       1.32 V      3.6 V        -40 C   capacitance x 0.88, nominal resistance
+   =========  ==========  ===========  ======  ====================================
+
+The SRAMs have no fast view at -40 C, so their -55 C view stands in at the
+fast corner.
+
+8.2 Parasitics and netlists
+---------------------------
+
+The kit's extraction rules are nominal only. The typical SPEF is extracted
+with them, with each via at the resistance that the technology LEF states.
+The slow and fast files are the same extraction with the capacitance unit
+set to 1.12 pF and 0.88 pF (``*C_UNIT 1.12 PF``), which is how sign-off forms
+its maximum and minimum RC corners. A reader must therefore honour the unit
+line, as the SPEF standard requires. Resistance is the same in all three.
+
+The netlist without supplies is the one to time and simulate. It leaves out
+the I/O fillers and corners, which join no signal, and keeps the bond pads,
+because the SPEF names their pins. The pins of the supply bond pads are
+written there as constants (``1'b1`` for VDD and IOVDD, ``1'b0`` for VSS and
+IOVSS). The netlist with supplies holds every instance and its supply
+connections. Instance and net names are flat, so a ``/`` inside a name is
+escaped, as in ``u_core\/u_clocks\/phase_q``.
+
+Timed with the netlist, the flat constraints and each SPEF, the release
+layout shows 1.128 ns of setup slack in ``func`` at the slow corner and
+0.092 ns of hold slack at the fast corner. Nineteen drivers have no
+parasitics, because they drive nothing: 18 unused SRAM data outputs and
+one clock leaf buffer without sinks.
+
+8.3 Constraints and timing models
+---------------------------------
+
+The flat constraints are the committed constraints of each mode as the timer
+reads them once the clock tree is built, with every clock propagated. They
+contain the board's driving cells (``sg13g2_buf_8`` on ``clk``,
+``sg13g2_buf_4`` on the other inputs), the 10 pF loads and the
+5% early and late derates. Exceptions on scan inputs are written out pin by
+pin.
+
+Each Liberty model holds one cell, ``anguilla_chip``, timed in ``func`` on its
+corner's parasitics with the clock tree as built. The board's driving cells
+are left out when a model is written, so that the clock driver is not counted
+into every arc, and the user's own drive applies. Exceptions with ``-through``
+or ``-to`` are left out of the models, so their arcs are as tight as the
+unexcepted paths or tighter. Exceptions with ``-from`` alone, such as the
+bound on ``rst_n``, are kept. The voltage map of each model gives IOVDD the
+core supply's value, and the table above holds the right one.
+
+Every output pad (``out_data``, ``out_valid``, ``out_type``, ``out_clk``,
+``alarm`` and ``spi_miso``) carries the output pad's Liberty capacitance limit
+of 2.1 pF. The board load of 10 pF is above that limit but inside the pad's
+delay tables (1 pF to 15 pF), so the delays at 10 pF are valid. A timer
+reports these 21 pins as capacitance violations. Sign-off lists the same
+pins as board loads that pass the pad's own limit and holds them to the
+range of its tables instead.
+
+8.4 Pad list
+------------
+
+The pad list gives each lead of the package with its pad, as placed in the
+routed database. Its columns are listed below.
+
+.. table:: Pad list columns
+
+   ==============  ==============================================================
+   Column          Contents
+   ==============  ==============================================================
+   ``lead``        1 to 68, counterclockwise from the north end of the west side
+   ``name``        port name, or VDD, VSS, IOVDD or IOVSS for a supply pad
+   ``side``        ``west``, ``south``, ``east`` or ``north``
+   ``cell``        I/O cell master
+   ``bond_x_um``   x of the bond pad's centre in um, from the die's lower left
+                   corner
+   ``bond_y_um``   y of the bond pad's centre in um
+   ``instance``    I/O cell instance
+   ==============  ==============================================================
+
+The bond pads are 70 um square on a 132 um pitch, with their centres 105 um
+inside the die edge. The list is checked against the pad order of the design
+specification, section 2, by name, side, cell kind and position along each
+side.

@@ -97,8 +97,9 @@ slow, typical and fast corners.
 The sign-off command reports a second figure, ``clock_skew_ns``, the latest
 late arrival minus the earliest early arrival with the 5% derates of the
 constraints applied. The derates alone spread a 2.7 ns insertion by about
-0.27 ns, so this figure is larger than the tree's skew. It is reported beside
-it and is not the quantity the 0.6 ns target bounds.
+0.27 ns, so this figure is larger than the tree's skew (0.933 ns against
+0.546 ns at the slow corner in run R12). It is reported beside it and is not
+the quantity the 0.6 ns target bounds.
 
 1.4 Board clock
 ---------------
@@ -131,10 +132,12 @@ concerned start or end at the ``out_clk`` resampling register, the SPI output
 register (which the test clock mux can give the falling edge of ``clk``) and
 the two scan lockup latches, which are open while ``clk`` is low. ``make duty-cycle`` times the
 routed chip at 45%, at 55% and with the model, and the model's slack equals
-the worse of the two limits on every group of paths. In scan shift the
-tester's clock is taken at 50%.
+the worse of the two limits on every group of paths. The constraints of
+scan shift take the tester's clock at 50%. Timed once by hand with the same
+script at 45% and 55% on R10's layout, the shift mode's half-cycle paths
+kept at least 1.942 ns of setup (slow) and 0.158 ns of hold (fast).
 
-.. table:: Duty-cycle timing of the routed chip, slow corner (run R11)
+.. table:: Duty-cycle timing of the routed chip, slow corner (run R12)
 
    ========================  =========  =========  ==========
    Paths                     45% (ns)   55% (ns)   Model (ns)

@@ -27,6 +27,8 @@ clock's latency. A record of each run follows in this folder.
    R8    ee4387c      sign-off    +1.177 / +5.481      0.000              +0.042     1         0          8.63 die     008-placement-regions
    R9    029deab      route, ECO  +0.951 / +4.442 (3)  0.000              +0.092     7         0          8.63 die     009-clock-model-and-eco
    R10   470ed60      route, ECO  +1.128 / +4.442 (3)  0.000              +0.092     7         0          8.63 die     010-eco-hold-trim
+   R11   8f5052a      build       +1.143 / -           0.000              +0.092     7         0          8.63 die     011-release-build-and-record
+   R12   893ea2a      sign-off    +1.143 / +6.522      0.000              +0.092     7         0          8.63 die     012-release-1.0
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that
@@ -38,6 +40,6 @@ route; detailed routing then finished with no violation.
 (3) The flow's own timing of the routed database with sign-off's
 parasitics, one corner a session, not a sign-off run.
 
-``runs/signoff.csv`` holds the main figures of R8 as the sign-off command
-wrote them (``make signoff SIGNOFF_FLAGS=--record``); its ``record`` check
-compares every later run with them.
+``runs/signoff.csv`` holds the main figures of R11's layout as the
+sign-off command wrote them (run record 011); its ``record`` check compares
+every later run with them. R11 and R12 rebuild R10's layout exactly.
