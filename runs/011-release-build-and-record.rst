@@ -26,6 +26,10 @@ A release run compares its figures with ``runs/signoff.csv`` and cannot
 write them. The own checks that ``make signoff`` runs after it all passed
 on R11, each also rejecting its bad input.
 
+An earlier clean build of commit 2a29c71 was stopped during routing,
+because the port margins and the hand-off were then added to
+``make signoff``; it decided nothing.
+
 2. Record
 =========
 

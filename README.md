@@ -64,7 +64,7 @@ Still open:
   cycle without derates, with the scan inputs' timing checks taken out.
 - Scan shift is constrained with the tester's clock at 50%; the 45% to 55%
   model applies to the functional clock only. Shift at 45% and 55% was
-  timed once by hand on R10's layout and passed.
+  timed once by hand on R10's layout (commit 470ed60) and passed.
 - The ECO times both corners in one session, which reads setup lower than
   per-corner timing; it can remove more hold delay than needed, never less
   hold than the margin.
@@ -115,7 +115,7 @@ constraints as written, which give the falling edge its duty-cycle
 latency (specification, section 1.3).
 
 A stricter copy of the kit's antenna deck, which also counts a driver that
-only a higher metal joins, found 0 markers on the GDS of R10, which is the
+only a higher metal joins, found 0 markers on the GDS of R10 (commit 470ed60), which is the
 release layout (70 minutes, run by hand).
 
 ## RTL freeze
