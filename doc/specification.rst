@@ -424,3 +424,123 @@ run prints ``FIGURE channel_samples_per_kcycle`` (at least 250) and
 ``FIGURE tap_latency_cycles`` (8 for every channel, at most 9). A routed
 gate-level simulation with delays at the slow and fast corners measures the tap
 latency pad to pad in ns, which must not exceed 102.85 ns.
+
+9. Clock gating
+===============
+
+Release 1.1 lowers the core's power on the workload from 31.12 mW to at most
+26.45 mW (the chip's ``power_mw`` from 55.04 to at most 50.37 mW, typical
+corner, run R12) with the function unchanged. The sign-off power check's
+instance table of run R12 calls for it: the scan flops draw 13.2 mW, almost
+all at their clock pins, and a flop on the free clock draws about 3.7 uW
+whether or not it loads. The clock tree's buffers draw 4.8 mW more. The SRAMs
+draw their clock-pin energy only in cycles with an access (the macro's
+Liberty gives 0 with ``A_MEN``, ``A_WEN`` and ``A_REN`` low), and the state
+and energy SRAMs already see one read and one write per channel slot and
+nothing else, so their 10.4 mW is the function's.
+
+9.1 Gates
+---------
+
+Each register group below loads only under an enable that the 1.0 RTL
+already has, and gets a clock gate of its own, the ``clock_gate`` wrapper
+(``sg13g2_slgcp_1``) with that enable on ``GATE`` and ``test_mode`` on
+``SCE``. The register keeps the same enable as a data enable, so its
+equation is that of 1.0 whether the gate is open or not; the gate only
+removes the clock edges at which the register would have reloaded its own
+value. Power is R12's for the group; the duty is the enable's on the
+workload (from the same run's activity); the saving expected is the group's
+power times one minus the duty, before the cost of the gate and of the
+branch below it.
+
+.. table:: Clock gates of release 1.1 (G1 to G25)
+
+   ======  ================  ==========================================  =====  =====================================  ======  =====  ========
+   Gate    Unit              Registers                                   Flops  Enable (1.0 RTL)                       R12 uW  Duty   Saving
+   ======  ================  ==========================================  =====  =====================================  ======  =====  ========
+   G1-4    ``band_filter``   difference stage of section 1 to 4:         432    ``strain_valid`` (section 1),          1,590   0.19   1,290
+                             ``stage_state_q``, ``quotient_q``,                 ``stage_valid_q`` of the stage before
+                             channel and bank
+   G5-8    ``band_filter``   update stage of section 1 to 4:             368    ``stage_valid_q`` of the difference    1,310   0.19   1,060
+                             ``stage_state_q``, channel and bank                stage
+   G9      ``band_filter``   ``state_read_q``                            64     ``read_delay_q[1]``                    237     0.19   190
+   G10     ``band_filter``   ``old_codes_q``                             64     ``stage_valid_q[STAGES-1]``            234     0.19   190
+   G11-13  ``band_filter``   ``code_collect_q``, one gate a band         48     ``energy_valid`` and that band         172     0.19   140
+   G14     ``band_filter``   ``energy_write_addr_q``, ``_data_q``        75     ``energy_complete``                    267     0.19   215
+   G15     ``band_filter``   pulse settings (``shift_pulse_q``,          14     ``pulse_begin``                        50      <0.01  50
+                             ``first_pulse_q``, ``last_pulse_q``)
+   G16     ``band_filter``   setting banks and ``bank_q``                29     ``pulse_entry``                        100     <0.01  100
+   G17     ``strain``        gauge delay line ``delay_q``                256    ``sample_active``                      1,117   0.76   270
+   G18     ``strain``        ``strain_value``, ``strain_channel``        27     last difference of the channel         95      0.19   77
+   G19     ``strain``        frame settings and pulse counter            70     ``accept``                             255     <0.01  255
+                             (``pulse_in_frame_q``, ``frame_len_q``,
+                             ``first_q``, ``last_q``, ``gauge_q``,
+                             ``pulse_count``)
+   G20     ``strain``        ``frame_count``                             16     the frame's last sample                59      <0.01  59
+   G21     ``control_regs``  configuration and class table               161    ``write_strobe``                       600     <0.01  595
+   G22     ``control_regs``  status and drop counters                    96     write or any count request             361     <0.01  355
+   G23     ``control_regs``  ``rd_data``                                 16     ``read_strobe``                        58      <0.01  57
+   G24     ``event_queue``   ``head_q``                                  64     ``read_data_q``                        217     <0.01  215
+   G25     ``output_stage``  ``record_rest_q``                           48     ``queue_take`` or ``take_word``        180     0.01   178
+   ======  ================  ==========================================  =====  =====================================  ======  =====  ========
+
+The flops' clock pins give about 5.2 mW of the 4.67 mW asked. The tree's
+buffers below each gate switch only with it, which should give up to about
+1 mW more (the 1,850 gated flops hold 40% of the tree's sinks, at a duty
+under 0.2 for most). The 25 gates' own clock pins and the buffers that
+balance them cost back about 0.2 mW. Left out, with the reason:
+
+* the energy accumulator's pipeline, the tap and band registers, the
+  capture, station and alignment registers load at every edge or every
+  launch in 1.0 (no enable, or a duty of 0.5 and more), and most are on the
+  tap path;
+* the SRAM wrappers' read-data registers (about 0.9 mW on the free clock)
+  load at every edge, since no logic may stand before them; gating them
+  needs an enable that 1.0 does not have, and changes what they hold in
+  idle cycles. They are the reserve if the gates above fall short;
+* an SRAM's ``A_WEN`` held high between accesses costs 0.68 pJ an edge
+  (about 0.12 mW for the state and energy SRAMs together); the wrappers
+  stay as they are;
+* the detector and grouping already run on gated clocks (1.6 and 0.9 uW a
+  flop); the SPI slave draws 3 uW.
+
+9.2 Place in the tree
+---------------------
+
+Each gate is a sink of the ``clk`` tree below the trunk, placed by the
+placer beside its registers, and the tree builder builds and balances the
+branch below it against the free registers, as for the detector and
+grouping gates of 1.0. A gate's clock pin is therefore reached earlier than
+a register's by its own delay (about 0.2 ns at the slow corner) and that of
+the buffers below it. The enables are register outputs or a few gates after
+them, so the earlier edge at the gate costs them at most that much of the
+period. The tree's own skew had 54 ps of room in R12 (0.546 ns against
+0.6 ns) and the tap latency 2.6 ns: skew, insertion delay and tap latency
+are judged after the tree is built and before routing.
+
+9.3 Test, resets and the memory sweep
+-------------------------------------
+
+* ``test_mode`` on ``SCE`` holds every gate open in ``shift`` and in scan
+  capture, so every flop shifts and, since each register keeps its enable as
+  a data enable, capture in test mode acts as operation does (the testbench's
+  test-mode run relies on this).
+* Resets are asynchronous and need no clock: ``rst_n`` and a soft reset
+  clear the gated registers at once, as in 1.0. No gated register takes part
+  in the reset sequence or the synchronizers, which stay on the free clock.
+* The memory sweep drives the SRAM pins from ``clock_reset``, whose
+  registers stay on the free clock; the band filter's gated registers are
+  idle during the sweep, as in 1.0, since their enables come from pulses.
+* Registers without a reset (the stage, settings-bank and collection
+  registers) power up unknown in 1.0 too; their enables are reset registers
+  or follow from them, so a gate never opens on an unknown enable after
+  reset.
+
+9.4 Checks
+----------
+
+The 1.1 RTL is compared with the 1.0 RTL by the equivalence tool with clock
+gates read as enables, register by register, with ``test_mode`` and
+``scan_en`` held at 0. The locked testbench, coverage and mutants, the scan
+and four-state simulations and the full sign-off run judge the rest.
+
