@@ -95,3 +95,57 @@ specification, and worked the cases below.
    SR-7   minor     A track that misses one frame has no      Not fixed: such a track is closed, and a  listed in the interface
                     run left to be inherited through          returning target opens a new track        specification, 3.6
    =====  ========  ========================================  ========================================  ===================================
+
+3. Clock gating review
+======================
+
+The clock gating plan of release 1.1 (specification, section 9) was
+reviewed before the RTL changed, against the hand-off sheet, the plan and the
+1.0 RTL, by a reviewer who had no part in it. Every gate's enable was found
+to be exactly the condition under which its registers load in 1.0. The
+findings below are on counts, checks, the clock tree and the text.
+
+.. table:: Clock gating review findings
+
+   ======  ========  ========================================  ========================================  ====================================
+   Item    Severity  Failing case                              Fix                                       Covered by
+   ======  ========  ========================================  ========================================  ====================================
+   GR-1    moderate  G15, G16 and G19 counted with             Counts corrected (specification,          sign-off power check (``power_mw``)
+                     3-bit shifts and ``frame_count``:         9.1); power judged on the routed          on the routed chip, run R13
+                     1,807 flops and about 4.9 mW net          chip
+                     saving, not 1,850 and 5.2 mW
+   GR-2    moderate  G15 clocks six registers, which the       G15 dropped                               synthesis (24 new gates); sign-off
+                     tree builder may leave without a                                                    clock checks
+                     tree, to save 20 uW
+   GR-3    moderate  A gate enable missing a term (G22         Netlist against 1.0 RTL with each         ``make equivalence-release``
+                     without ``inc_group_skips``) passes       gate read as an enable of its             (equivalent; shut gate found
+                     an equivalence that reads gates as        registers; a netlist with one gate        different)
+                     wires                                     held shut must fail
+   GR-4    moderate  ``pulse_count`` and ``frame_count``,      Every group in blocks of its own          ``make equivalence-release``;
+                     and ``head_q`` and the queue                                                        ``registers``, ``frames``
+                     pointers share always blocks, so one
+                     gate would stop the other registers
+   GR-5    moderate  Skew is set by the event SRAM             Falling-edge register placed at the       ``make clock-tree-check``, runs R13
+                     (earliest) and ``out_clk_q``              middle of the rising arrivals;            and R14
+                     (latest); a gated group hung low          skew judged on the routed chip
+                     lands past 2.62 ns
+   GR-6    minor     G18 gates ``strain_value``, a tap         Kept: the pad-to-pad latency is set       ``make tap-latency``, ``make
+                     stage that the exclusions name            by the k+8 launch; exclusion text         tap-sim``
+                                                               corrected
+   GR-7    minor     With ``test_mode`` on ``SCE``, scan       Not changed: the test-mode override       listed in the specification, 9.3
+                     capture never observes a gate's           is the wrapper's, as for the 1.0
+                     enable                                    gates; listed as a test escape
+   GR-8    minor     Enables of G17, G22 and G25 are           Text corrected; 4.1 ns and more of        sign-off slack and crossings
+                     long, and G25's takes a term from         slack in R12
+                     the SPI holding registers
+   GR-9    minor     The SRAM read registers' reserve          Reserve restated, about 0.38 mW,          specification, 9.1
+                     has usable timing in 1.0                  not used
+                     (``read_delay_q[0]``,
+                     ``stage_valid_q[STAGES-2]``)
+   GR-10   none      Text slips: settings banks have a         Text corrected                            review only
+                     reset, G22 holds counters only,
+                     ``first_q`` is removed by synthesis
+   GR-11   none      Resets, synchronizers, sweep, SPI         No change needed                          four-state and scan simulations,
+                     hand-off, four-state start and                                                      locked testbench
+                     glitches worked through
+   ======  ========  ========================================  ========================================  ====================================

@@ -55,8 +55,11 @@ from the host.
 4.6 ns after the rising edge of ``clk``. The constraints count this window
 from the board's clock edge with the demodulator's data drivers modelled as
 ``sg13g2_buf_4``, the clock's as ``sg13g2_buf_8``, which makes the setup
-check about 0.9 ns more severe at the slow corner than the window at the
-pins requires. A pulse is 8,192 consecutive samples, marked by
+check about 0.8 ns more severe at the slow corner than the window at the
+pins requires and the hold check up to 1.0 ns more lenient. ``make
+port-margins`` also times the window at the pins, from the ``clk`` edge at
+its pad pin to the data pad pins with the board driver's edge rate; the
+README gives both. A pulse is 8,192 consecutive samples, marked by
 ``pulse_start`` on the first. Pulses may come back to back. At 10 kHz they
 are 8,750 cycles apart.
 
@@ -150,6 +153,14 @@ drives ``din`` from 0 ns to 20 ns after the rising edge of ``clk``, reads
 ``out_data`` 20 ns before the next rising edge, and ``out_clk`` and
 ``spi_miso`` 10 ns before it. ``spi_cs_n`` has no effect on the chains in
 this mode.
+
+A scan test leaves every register with the last pattern shifted in, and
+the memories as the patterns left them. The energy accumulator's rounding
+register can then hold zero, which it never leaves, and the memories are
+not swept. The board must therefore pulse ``rst_n`` low, as in section 3,
+with ``test_mode`` and ``scan_en`` low, after a scan test and before
+functional use. The reset restarts the memory sweep and reloads every
+register's reset value.
 
 7. Tap latency
 ==============

@@ -94,12 +94,41 @@ Skew is the latest minus the earliest insertion delay over the 4,640 clock
 pins on ``clk``, at one corner. ``make clock-tree-check`` measures both at the
 slow, typical and fast corners.
 
-The sign-off command reports a second figure, ``clock_skew_ns``, the latest
-late arrival minus the earliest early arrival with the 5% derates of the
-constraints applied. The derates alone spread a 2.7 ns insertion by about
-0.27 ns, so this figure is larger than the tree's skew (0.933 ns against
-0.546 ns at the slow corner in run R12). It is reported beside it and is not
-the quantity the 0.6 ns target bounds.
+The sign-off command reports a second figure, ``clock_skew_ns``. It is the
+spread of the active clock edges over the register and latch clock pins of
+``clk`` (SRAM clock pins and clock gates left out), each taken as the
+midpoint of its early and late arrival from the ``clk`` port, at the worst
+corner. The 5% derates and the duty-cycle latency of section 1.4 cancel in
+these midpoints. The table below breaks down release 1.0's figure (run R12,
+slow corner), obtained by timing the sign-off run's own layout, parasitics
+and constraints again with each effect removed in turn.
+
+.. table:: Sign-off clock skew of run R12
+
+   ===========================================  ======  ================================================
+   Contribution                                 ns      Obtained by
+   ===========================================  ======  ================================================
+   Derates, late x1.05 and early x0.95          0.000   derates at 1.0 give 0.932984 ns
+   Duty-cycle latency, +/-0.571 ns on the fall  0.000   latency removed gives 0.932981 ns
+   Board driver and pad edge                    0.000   ideal ``clk`` edge gives 0.932982 ns
+   Spread of the falling-edge sinks             0.933   2.816 ns (``scan_lockup_0``) minus 1.883 ns
+                                                        (``out_clk_q``)
+   ===========================================  ======  ================================================
+
+Both extreme pins are clocked by the falling edge of ``clk``. The lockup
+latch ``scan_lockup_0`` opens on the falling edge, which leaves the ``clk``
+pad 0.55 ns later than the rising edge, and sits 0.26 ns above the latest
+rising-edge register. ``out_clk_q`` is fed by its own inverter from level 2
+of the tree and sees the falling edge 0.34 ns before the earliest
+rising-edge register. The rising-edge registers alone span 0.334 ns. The
+tree's own skew counts every pin at its rising edge and includes the SRAM
+clock pins, so its extremes in R12 were ``out_clk_q`` (2.565 ns) and the
+event SRAM (2.020 ns). The two extractions also differ at the ``clk`` pad
+input (the pad pin's rising edge 1.14 ns after the port with the project's
+extraction against 0.12 ns with the sign-off's), which moves the falling
+edge that ``out_clk_q`` carries. The 0.6 ns target bounds the tree's own
+skew, and the sign-off clocks check judges ``clock_skew_ns`` by its own
+rule.
 
 1.4 Board clock
 ---------------
@@ -448,56 +477,64 @@ already has, and gets a clock gate of its own, the ``clock_gate`` wrapper
 ``SCE``. The register keeps the same enable as a data enable, so its
 equation is that of 1.0 whether the gate is open or not; the gate only
 removes the clock edges at which the register would have reloaded its own
-value. Power is R12's for the group; the duty is the enable's on the
-workload (from the same run's activity); the saving expected is the group's
-power times one minus the duty, before the cost of the gate and of the
-branch below it.
+value. A gate whose registers have a reset is also open while that reset
+is low, so that simulation applies a reset that starts low without a
+falling edge (in the circuit the reset acts without a clock). Each group
+has always blocks of its own, so no register shares a block with
+registers of another enable. Power is R12's for the group, and the duty is
+the enable's on the workload from the same run's activity. The saving
+expected is the group's clock-pin power times one minus the duty, before
+the cost of the gate and of the branch below it. G15, six pulse-setting
+registers on ``pulse_begin``, was dropped after review (section 3 of the
+design review), so the table skips it.
 
-.. table:: Clock gates of release 1.1 (G1 to G25)
+.. table:: Clock gates of release 1.1
 
-   ======  ================  ==========================================  =====  =====================================  ======  =====  ========
-   Gate    Unit              Registers                                   Flops  Enable (1.0 RTL)                       R12 uW  Duty   Saving
-   ======  ================  ==========================================  =====  =====================================  ======  =====  ========
-   G1-4    ``band_filter``   difference stage of section 1 to 4:         432    ``strain_valid`` (section 1),          1,590   0.19   1,290
-                             ``stage_state_q``, ``quotient_q``,                 ``stage_valid_q`` of the stage before
+   ======  ================  =========================================  =====  =====================================  ======  =====  ======
+   Gate    Unit              Registers                                  Flops  Enable (1.0 RTL)                       R12 uW  Duty   Saving
+   ======  ================  =========================================  =====  =====================================  ======  =====  ======
+   G1-4    ``band_filter``   difference stage of section 1 to 4:        432    ``strain_valid`` (section 1),          1,590   0.19   1,290
+                             ``stage_state_q``, ``quotient_q``,                ``stage_valid_q`` of the stage before
                              channel and bank
-   G5-8    ``band_filter``   update stage of section 1 to 4:             368    ``stage_valid_q`` of the difference    1,310   0.19   1,060
-                             ``stage_state_q``, channel and bank                stage
-   G9      ``band_filter``   ``state_read_q``                            64     ``read_delay_q[1]``                    237     0.19   190
-   G10     ``band_filter``   ``old_codes_q``                             64     ``stage_valid_q[STAGES-1]``            234     0.19   190
-   G11-13  ``band_filter``   ``code_collect_q``, one gate a band         48     ``energy_valid`` and that band         172     0.19   140
-   G14     ``band_filter``   ``energy_write_addr_q``, ``_data_q``        75     ``energy_complete``                    267     0.19   215
-   G15     ``band_filter``   pulse settings (``shift_pulse_q``,          14     ``pulse_begin``                        50      <0.01  50
-                             ``first_pulse_q``, ``last_pulse_q``)
-   G16     ``band_filter``   setting banks and ``bank_q``                29     ``pulse_entry``                        100     <0.01  100
-   G17     ``strain``        gauge delay line ``delay_q``                256    ``sample_active``                      1,117   0.76   270
-   G18     ``strain``        ``strain_value``, ``strain_channel``        27     last difference of the channel         95      0.19   77
-   G19     ``strain``        frame settings and pulse counter            70     ``accept``                             255     <0.01  255
+   G5-8    ``band_filter``   update stage of section 1 to 4:            368    ``stage_valid_q`` of the difference    1,310   0.19   1,060
+                             ``stage_state_q``, channel and bank               stage
+   G9      ``band_filter``   ``state_read_q``                           64     ``read_delay_q[1]``                    237     0.19   190
+   G10     ``band_filter``   ``old_codes_q``                            64     ``stage_valid_q[STAGES-1]``            234     0.19   190
+   G11-13  ``band_filter``   ``code_collect_q``, one gate a band        48     ``energy_valid`` and that band         172     0.19   140
+   G14     ``band_filter``   ``energy_write_addr_q``, ``_data_q``       75     ``energy_complete``                    267     0.19   215
+   G16     ``band_filter``   setting banks and ``bank_q``               13     ``pulse_entry``                        46      <0.01  46
+   G17     ``strain``        gauge delay line ``delay_q``               256    ``sample_active``                      1,117   0.76   225
+   G18     ``strain``        ``strain_value``, ``strain_channel``       27     last difference of the channel         95      0.19   77
+   G19     ``strain``        frame settings and pulse counter           53     ``accept``                             193     <0.01  193
                              (``pulse_in_frame_q``, ``frame_len_q``,
-                             ``first_q``, ``last_q``, ``gauge_q``,
-                             ``pulse_count``)
-   G20     ``strain``        ``frame_count``                             16     the frame's last sample                59      <0.01  59
-   G21     ``control_regs``  configuration and class table               161    ``write_strobe``                       600     <0.01  595
-   G22     ``control_regs``  status and drop counters                    96     write or any count request             361     <0.01  355
-   G23     ``control_regs``  ``rd_data``                                 16     ``read_strobe``                        58      <0.01  57
-   G24     ``event_queue``   ``head_q``                                  64     ``read_data_q``                        217     <0.01  215
-   G25     ``output_stage``  ``record_rest_q``                           48     ``queue_take`` or ``take_word``        180     0.01   178
-   ======  ================  ==========================================  =====  =====================================  ======  =====  ========
+                             ``last_q``, ``gauge_q``, ``pulse_count``)
+   G20     ``strain``        ``frame_count``                            16     the frame's last sample                59      <0.01  59
+   G21     ``control_regs``  configuration and class table              161    ``write_strobe``                       600     <0.01  595
+   G22     ``control_regs``  the six drop and error counters            96     write or any count request             361     <0.01  355
+   G23     ``control_regs``  ``rd_data``                                16     ``read_strobe``                        58      <0.01  57
+   G24     ``event_queue``   ``head_q``                                 64     ``read_data_q``                        217     <0.01  215
+   G25     ``output_stage``  ``record_rest_q``                          48     ``queue_take`` or ``take_word``        180     0.01   178
+   ======  ================  =========================================  =====  =====================================  ======  =====  ======
 
-The flops' clock pins give about 5.2 mW of the 4.67 mW asked. The tree's
-buffers below each gate switch only with it, which should give up to about
-1 mW more (the 1,850 gated flops hold 40% of the tree's sinks, at a duty
-under 0.2 for most). The 25 gates' own clock pins and the buffers that
-balance them cost back about 0.2 mW. Left out, with the reason:
+The flops' clock pins give about 5.1 mW of the 4.67 mW asked, or about
+4.9 mW after the 24 gates' own clock pins. The tree's buffers below each
+gate switch only with it, which may give more (the 1,801 gated flops hold
+39% of the tree's sinks, most at a duty under 0.2), but the small branches
+also need balancing buffers of their own, so the tree's share is measured
+on the routed chip and not counted in advance. Left out, with the reason:
 
 * the energy accumulator's pipeline, the tap and band registers, the
   capture, station and alignment registers load at every edge or every
   launch in 1.0 (no enable, or a duty of 0.5 and more), and most are on the
-  tap path;
-* the SRAM wrappers' read-data registers (about 0.9 mW on the free clock)
-  load at every edge, since no logic may stand before them; gating them
-  needs an enable that 1.0 does not have, and changes what they hold in
-  idle cycles. They are the reserve if the gates above fall short;
+  tap path. The channel sum (G18) is the one gated tap stage, since the
+  pad-to-pad latency is set by the launch at edge k+8 and not by the
+  clocks of the stages between;
+* the SRAM wrappers' read-data registers load at every edge, since no logic
+  may stand before them. The state and energy SRAMs' data are used only one
+  cycle after ``read_delay_q[0]`` and ``stage_valid_q[STAGES-2]``, so a gate
+  on those would save about 0.38 mW, but the registers would then hold
+  other values in idle cycles, and equivalence could only be judged at their
+  readers. They are the reserve if the gates above fall short;
 * an SRAM's ``A_WEN`` held high between accesses costs 0.68 pJ an edge
   (about 0.12 mW for the state and energy SRAMs together); the wrappers
   stay as they are;
@@ -513,10 +550,17 @@ branch below it against the free registers, as for the detector and
 grouping gates of 1.0. A gate's clock pin is therefore reached earlier than
 a register's by its own delay (about 0.2 ns at the slow corner) and that of
 the buffers below it. The enables are register outputs or a few gates after
-them, so the earlier edge at the gate costs them at most that much of the
-period. The tree's own skew had 54 ps of room in R12 (0.546 ns against
+them, except the delay line's (``accept`` through the configuration and
+``ready``), the counters' (requests from four units) and the record's
+(``soft_reset_req`` from the SPI holding registers), which had 4.1 ns and
+more of slack in R12, so the earlier edge at the gate is harmless. The tree's own skew had 54 ps of room in R12 (0.546 ns against
 0.6 ns) and the tap latency 2.6 ns: skew, insertion delay and tap latency
-are judged after the tree is built and before routing.
+are estimated after the tree is built and judged on the routed chip by
+``make clock-tree-check``. The gates' own clock pins are not among the
+4,640 pins over which skew is measured. R12's skew is set by the event
+SRAM's clock pin (earliest, 2.020 ns) and the falling-edge ``out_clk_q``
+(latest, 2.565 ns), so every gated register must arrive between 1.965 and
+2.620 ns at the slow corner.
 
 9.3 Test, resets and the memory sweep
 -------------------------------------
@@ -531,16 +575,23 @@ are judged after the tree is built and before routing.
 * The memory sweep drives the SRAM pins from ``clock_reset``, whose
   registers stay on the free clock; the band filter's gated registers are
   idle during the sweep, as in 1.0, since their enables come from pulses.
-* Registers without a reset (the stage, settings-bank and collection
-  registers) power up unknown in 1.0 too; their enables are reset registers
-  or follow from them, so a gate never opens on an unknown enable after
-  reset.
+* Registers without a reset (the stage, read, collection and record
+  registers, and the delay line) power up unknown in 1.0 too; their enables
+  are reset registers or are qualified by one, so a gate never opens on an
+  unknown enable after reset.
+* With ``test_mode`` on ``SCE``, scan capture never observes a gate's
+  enable, so a gate stuck shut would escape the scan test. The 1.0 gates
+  have the same property.
 
 9.4 Checks
 ----------
 
-The 1.1 RTL is compared with the 1.0 RTL by the equivalence tool with clock
-gates read as enables, register by register, with ``test_mode`` and
-``scan_en`` held at 0. The locked testbench, coverage and mutants, the scan
-and four-state simulations and the full sign-off run judge the rest.
+The synthesized netlist of 1.1 is compared with the 1.0 RTL by the
+equivalence tool, register by register, with each clock gate read as an
+enable of its registers and ``test_mode`` and ``scan_en`` held at 0. A gate
+whose enable misses a term then shows as a register that no longer loads,
+and a copy of the netlist with one gate held shut must be found different.
+The synthesized netlist is compared with the 1.1 RTL as before. The locked
+testbench, coverage and mutants, the scan and four-state simulations and the
+full sign-off run judge the rest.
 
