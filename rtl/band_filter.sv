@@ -7,6 +7,7 @@ module band_filter
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        sweep_active,
   input  logic [10:0] sweep_addr,
@@ -79,6 +80,13 @@ module band_filter
     end
   endfunction
 
+  // Clock gates hold their registers between loads. Each register keeps
+  // its enable as well, so scan capture with the gates held open by
+  // test_mode acts as operation does. A gate is also open while its
+  // registers' reset is low, so simulation applies a reset that starts low
+  // and has no falling edge.
+  logic entry_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int band = 0; band < N; band++) begin
@@ -99,7 +107,14 @@ module band_filter
   assign entry_bank  = pulse_entry ? ~bank_q : bank_q;
   assign entry_shift = pulse_entry ? shift_pulse_q[0] : shift_bank_q[bank_q][0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (pulse_entry | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_q <= 1'b0;
       for (int bank = 0; bank < 2; bank++) begin
@@ -133,7 +148,16 @@ module band_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_delay_q[1]),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_delay_q[1]) begin
       state_read_q <= state_ram_rdata;
     end
@@ -197,6 +221,8 @@ module band_filter
     logic                  diff_step;
     state_t                difference;
     state_t                step;
+    logic                  diff_clk;
+    logic                  update_clk;
 
     // Difference and quotient
     if (section == 1) begin : g_entry
@@ -213,7 +239,21 @@ module band_filter
 
     assign difference = previous - current;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_diff_gate (
+      .clk         (clk),
+      .enable      (diff_step),
+      .test_enable (test_mode),
+      .gated_clk   (diff_clk)
+    );
+
+    clock_gate u_update_gate (
+      .clk         (clk),
+      .enable      (stage_valid_q[DIFF]),
+      .test_enable (test_mode),
+      .gated_clk   (update_clk)
+    );
+
+    always_ff @(posedge diff_clk) begin
       if (diff_step) begin
         quotient_q[section] <= state_t'($signed(difference) >>> shift_less_one);
         for (int entry = 0; entry <= N; entry++) begin
@@ -237,7 +277,7 @@ module band_filter
     // q = D >>> (s-1), so the rounding needs no adder of its own.
     assign step = state_t'($signed(quotient_q[section]) >>> 1);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge update_clk) begin
       if (stage_valid_q[DIFF]) begin
         for (int entry = 0; entry <= N; entry++) begin
           if (entry == section) begin
@@ -293,8 +333,16 @@ module band_filter
 
   // Old energies, zero at the first pulse of a frame
   logic [63:0] old_codes_q;
+  logic        old_codes_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_old_codes_gate (
+    .clk         (clk),
+    .enable      (stage_valid_q[STAGES-1]),
+    .test_enable (test_mode),
+    .gated_clk   (old_codes_clk)
+  );
+
+  always_ff @(posedge old_codes_clk) begin
     if (stage_valid_q[STAGES-1]) begin
       old_codes_q <= first_bank_q[stage_bank_q[STAGES-1]] ? 64'd0 : energy_ram_rdata;
     end
@@ -343,14 +391,26 @@ module band_filter
     .out_code    (energy_code)
   );
 
-  localparam int COLLECT_BITS = $clog2(N - 1);
-
   logic [15:0] code_collect_q [N-1];
   logic [63:0] energy_write_data;
 
-  always_ff @(posedge clk) begin
-    if (energy_valid && energy_band != 2'(N - 1)) begin
-      code_collect_q[COLLECT_BITS'(energy_band)] <= energy_code;
+  for (genvar band = 0; band < N - 1; band++) begin : g_collect
+    logic collect;
+    logic collect_clk;
+
+    assign collect = energy_valid & (energy_band == 2'(band));
+
+    clock_gate u_collect_gate (
+      .clk         (clk),
+      .enable      (collect),
+      .test_enable (test_mode),
+      .gated_clk   (collect_clk)
+    );
+
+    always_ff @(posedge collect_clk) begin
+      if (collect) begin
+        code_collect_q[band] <= energy_code;
+      end
     end
   end
 
@@ -393,7 +453,16 @@ module band_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic energy_write_clk;
+
+  clock_gate u_energy_write_gate (
+    .clk         (clk),
+    .enable      (energy_complete),
+    .test_enable (test_mode),
+    .gated_clk   (energy_write_clk)
+  );
+
+  always_ff @(posedge energy_write_clk) begin
     if (energy_complete) begin
       energy_write_addr_q <= energy_channel;
       energy_write_data_q <= energy_write_data;

@@ -8,6 +8,7 @@ module control_regs
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_proc_n,
+  input  logic        test_mode,
 
   input  logic [6:0]  wr_addr,
   input  logic [15:0] wr_data,
@@ -135,7 +136,20 @@ module control_regs
   // Configuration registers
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Registers keep their enables beside the clock gates, so that scan
+  // capture with the gates held open acts as operation does. A gate is also
+  // open while its registers' reset is low, so simulation applies a reset
+  // that starts low and has no falling edge.
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (write_strobe | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q      <= 1'b1;
       gauge_q       <= 4'h3;
@@ -212,8 +226,21 @@ module control_regs
     end
   endfunction
 
+  logic count_step;
+  logic count_clk;
+
+  assign count_step = write_strobe | inc_pulse_drops | inc_pulse_errors | inc_run_drops
+                    | inc_track_drops | inc_event_drops | inc_group_skips;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_step | ~rst_n | ~rst_proc_n),
+    .test_enable (test_mode),
+    .gated_clk   (count_clk)
+  );
+
   // Kept through a soft reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       pulse_drops_q  <= '0;
       pulse_errors_q <= '0;
@@ -228,7 +255,7 @@ module control_regs
   end
 
   // Cleared by a soft reset
-  always_ff @(posedge clk or negedge rst_proc_n) begin
+  always_ff @(posedge count_clk or negedge rst_proc_n) begin
     if (!rst_proc_n) begin
       run_drops_q   <= '0;
       track_drops_q <= '0;
@@ -287,7 +314,16 @@ module control_regs
 
   // Held until the next read request, because the SPI slave shifts it out
   // on its own clock
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_strobe | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data <= '0;
     end else if (read_strobe) begin

@@ -5,6 +5,7 @@
 module event_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        event_valid,
   input  logic [63:0] event_record,
@@ -66,7 +67,6 @@ module event_queue (
       read_wait_q     <= 1'b0;
       read_data_q     <= 1'b0;
       head_valid_q    <= 1'b0;
-      head_q          <= '0;
       drops_q         <= 1'b0;
     end else begin
       drops_q     <= event_valid & ~write_now;
@@ -85,10 +85,29 @@ module event_queue (
 
       if (read_data_q) begin
         head_valid_q <= 1'b1;
-        head_q       <= ram_rdata;
       end else if (take) begin
         head_valid_q <= 1'b0;
       end
+    end
+  end
+
+  // The head record keeps its enable beside the clock gate, so that scan
+  // capture with the gate held open acts as operation does. The gate is also
+  // open during reset, so simulation applies a reset without a falling edge.
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (read_data_q | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_q <= '0;
+    end else if (read_data_q) begin
+      head_q <= ram_rdata;
     end
   end
 

@@ -6,6 +6,7 @@ module output_stage (
   input  logic        clk,
   input  logic        clk_half,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        phase_q,
   input  logic        tap_notice,
@@ -122,8 +123,22 @@ module output_stage (
     end
   end
 
-  // Remaining words of the record on the port, qualified by words_left_q
-  always_ff @(posedge clk) begin
+  // Remaining words of the record on the port, qualified by words_left_q.
+  // The register keeps its enables beside the clock gate, so that scan
+  // capture with the gate held open acts as operation does.
+  logic record_step;
+  logic record_clk;
+
+  assign record_step = queue_take | take_word;
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_step),
+    .test_enable (test_mode),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (queue_take) begin
       record_rest_q <= queue_record[47:0];
     end else if (take_word) begin

@@ -8,6 +8,7 @@ module strain
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_core_n,
+  input  logic        test_mode,
 
   input  logic [15:0] din_q,
   input  logic        din_valid_q,
@@ -107,7 +108,20 @@ module strain
   assign last_next  = first_next ? (cfg_frame_len <= 16'd1)
                                  : (pulse_in_frame_q == frame_len_q - 16'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Registers keep their enables beside the clock gates, so that scan
+  // capture with the gates held open acts as operation does. A gate is also
+  // open while its registers' reset is low, so simulation applies a reset
+  // that starts low and has no falling edge.
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (accept | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       pulse_in_frame_q <= '0;
       frame_len_q      <= 16'd1;
@@ -135,17 +149,31 @@ module strain
   assign pulse_last_of_frame  = accept ? last_next : last_q;
 
   // Pulse and frame counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic frame_end;
+  logic frame_end_clk;
+
+  assign frame_end = in_pulse_q & (&index_q) & last_q;
+
+  clock_gate u_frame_end_gate (
+    .clk         (clk),
+    .enable      (frame_end | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (frame_end_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       pulse_count <= '0;
+    end else if (accept) begin
+      pulse_count <= pulse_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge frame_end_clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_count <= '0;
-    end else begin
-      if (accept) begin
-        pulse_count <= pulse_count + 16'd1;
-      end
-      if (in_pulse_q && (&index_q) && last_q) begin
-        frame_count <= frame_count + 16'd1;
-      end
+    end else if (frame_end) begin
+      frame_count <= frame_count + 16'd1;
     end
   end
 
@@ -159,8 +187,17 @@ module strain
   logic [1:0]  difference_phase_q;
   logic [10:0] difference_channel_q;
 
+  logic delay_clk;
+
+  clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (sample_active),
+    .test_enable (test_mode),
+    .gated_clk   (delay_clk)
+  );
+
   // Contents left from an earlier pulse only reach forced channels.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge delay_clk) begin
     if (sample_active) begin
       delay_q[0] <= din_q;
       for (int tap = 1; tap < 16; tap++) begin
@@ -203,8 +240,20 @@ module strain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (difference_valid_q && difference_phase_q == 2'd3) begin
+  logic channel_done;
+  logic sum_clk;
+
+  assign channel_done = difference_valid_q & (difference_phase_q == 2'd3);
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (channel_done),
+    .test_enable (test_mode),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (channel_done) begin
       strain_value   <= forced ? 16'd0 : partial_next;
       strain_channel <= difference_channel_q;
     end
@@ -214,7 +263,7 @@ module strain
     if (!rst_n) begin
       strain_valid <= 1'b0;
     end else begin
-      strain_valid <= difference_valid_q & (difference_phase_q == 2'd3);
+      strain_valid <= channel_done;
     end
   end
 
