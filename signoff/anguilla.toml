@@ -221,3 +221,13 @@ max    = 2256.7
 [[goal]]
 figure = "die_width_um"
 max    = 2937.1
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Release 1.1: 15% off the core's 31.12 mW of release 1.0 on the workload
+# (55.04 mW with 23.92 mW of output pads, run R12)
+[[goal]]
+figure = "power_mw"
+max    = 50.37
