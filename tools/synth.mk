@@ -74,3 +74,33 @@ equivalence: $(SYNTH_NETLIST)
 	sed 's|@KIT@|$(SYNTH_KIT)|g' tools/eqcheck/placed.yaml > $(EQCHECK_ROOT)/eqcheck_placed/job.yaml
 	cd $(EQCHECK_ROOT)/eqcheck_placed && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
 	grep Verdict $(EQCHECK_ROOT)/eqcheck_placed/eqcheck.out
+
+# The netlist against the RTL of an earlier release, synthesized from that
+# commit's own files, with clock gates read as enables. A copy with one gate
+# held shut must be found different (exit 1).
+RELEASE_BASE ?= d283f98
+RELEASE_EQ    = $(EQCHECK_ROOT)/eqcheck_release
+
+define release_job
+rm -rf $(RELEASE_EQ)/$(1) && mkdir -p $(RELEASE_EQ)/$(1)/inputs
+cp $(RELEASE_EQ)/base/build/synth/words.v $(RELEASE_EQ)/$(1)/inputs/base_words.v
+cp $(RELEASE_EQ)/base/build/synth/reference.v.boxes $(RELEASE_EQ)/$(1)/inputs/base.v.boxes
+cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/reference.v.boxes $(RELEASE_EQ)/$(1)/inputs/
+sed 's|@KIT@|$(SYNTH_KIT)|g' tools/eqcheck/release.yaml > $(RELEASE_EQ)/$(1)/job.yaml
+endef
+
+.PHONY: equivalence-release
+
+equivalence-release: $(SYNTH_NETLIST) tools/eqcheck/release.yaml tests/cases/netlist_gate_closed.sed
+	rm -rf $(RELEASE_EQ) && mkdir -p $(RELEASE_EQ)/base
+	git archive $(RELEASE_BASE) | tar -x -C $(RELEASE_EQ)/base
+	$(MAKE) -C $(RELEASE_EQ)/base synth > $(RELEASE_EQ)/base.log 2>&1 || (tail -20 $(RELEASE_EQ)/base.log; exit 1)
+	$(call release_job,good)
+	cp $(SYNTH_NETLIST) $(RELEASE_EQ)/good/inputs/netlist.v
+	cd $(RELEASE_EQ)/good && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
+	grep Verdict $(RELEASE_EQ)/good/eqcheck.out
+	$(call release_job,bad)
+	sed -f tests/cases/netlist_gate_closed.sed $(SYNTH_NETLIST) > $(RELEASE_EQ)/bad/inputs/netlist.v
+	! cmp -s $(SYNTH_NETLIST) $(RELEASE_EQ)/bad/inputs/netlist.v
+	cd $(RELEASE_EQ)/bad && { eqcheck --config job.yaml > eqcheck.out 2>&1; test $$? -eq 1; } || (tail -5 eqcheck.out; echo "a shut clock gate was not found"; exit 1)
+	grep Verdict $(RELEASE_EQ)/bad/eqcheck.out
