@@ -7,10 +7,12 @@ source [file join $::env(FLOW_SOURCE_DIR) modes.tcl]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Falling-edge registers
+# Gated branches and falling-edge registers
 # ----------------------------------------------------------------------------
 
 source [file join $::env(FLOW_SOURCE_DIR) clock_balance.tcl]
+::balance_gated_branches clk 0.05
+estimate_parasitics -placement
 ::balance_falling_registers clk 0.05
 ::add_shift_mode
 estimate_parasitics -placement
