@@ -85,23 +85,26 @@ module clock_reset (
   // Clock gates and test clock mux
   // ==========================================================================
 
+  // Each gate is also open while its registers' reset is low, so simulation
+  // applies a reset that starts low and has no falling edge.
+
   clock_gate u_half_gate (
     .clk         (clk),
-    .enable      (phase_q),
+    .enable      (phase_q | ~rst_out_n),
     .test_enable (test_mode),
     .gated_clk   (clk_half)
   );
 
   clock_gate u_detector_gate (
     .clk         (clk),
-    .enable      (detector_clock_enable),
+    .enable      (detector_clock_enable | ~rst_proc_n),
     .test_enable (test_mode),
     .gated_clk   (detector_clk)
   );
 
   clock_gate u_grouping_gate (
     .clk         (clk),
-    .enable      (grouping_clock_enable),
+    .enable      (grouping_clock_enable | ~rst_proc_n),
     .test_enable (test_mode),
     .gated_clk   (grouping_clk)
   );
