@@ -104,3 +104,27 @@ equivalence-release: $(SYNTH_NETLIST) tools/eqcheck/release.yaml tests/cases/net
 	! cmp -s $(SYNTH_NETLIST) $(RELEASE_EQ)/bad/inputs/netlist.v
 	cd $(RELEASE_EQ)/bad && { eqcheck --config job.yaml > eqcheck.out 2>&1; test $$? -eq 1; } || (tail -5 eqcheck.out; echo "a shut clock gate was not found"; exit 1)
 	grep Verdict $(RELEASE_EQ)/bad/eqcheck.out
+
+# A surviving mutant of the sign-off's mutant check that its prover could
+# not take (the test enable of the delay line's clock gate stuck at 0),
+# applied to the netlist and compared with the RTL with test_mode free. The
+# same netlist with that gate held shut must be found different.
+MUTANT_EQ = $(EQCHECK_ROOT)/eqcheck_mutant
+
+define mutant_job
+rm -rf $(MUTANT_EQ)/$(1) && mkdir -p $(MUTANT_EQ)/$(1)/inputs
+cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/words.v $(SYNTH_DIR)/reference.v.boxes $(MUTANT_EQ)/$(1)/inputs/
+sed -f $(2) $(SYNTH_NETLIST) > $(MUTANT_EQ)/$(1)/inputs/netlist.v
+! cmp -s $(SYNTH_NETLIST) $(MUTANT_EQ)/$(1)/inputs/netlist.v
+sed 's|@KIT@|$(SYNTH_KIT)|g' tools/eqcheck/mutant.yaml > $(MUTANT_EQ)/$(1)/job.yaml
+endef
+
+.PHONY: mutant-proof
+
+mutant-proof: $(SYNTH_NETLIST) tools/eqcheck/mutant.yaml tests/cases/netlist_delay_gate_sce.sed tests/cases/netlist_delay_gate_shut.sed
+	$(call mutant_job,survivor,tests/cases/netlist_delay_gate_sce.sed)
+	cd $(MUTANT_EQ)/survivor && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
+	grep Verdict $(MUTANT_EQ)/survivor/eqcheck.out
+	$(call mutant_job,bad,tests/cases/netlist_delay_gate_shut.sed)
+	cd $(MUTANT_EQ)/bad && { eqcheck --config job.yaml > eqcheck.out 2>&1; test $$? -eq 1; } || (tail -5 eqcheck.out; echo "a shut delay line gate was not found"; exit 1)
+	grep Verdict $(MUTANT_EQ)/bad/eqcheck.out
