@@ -80,7 +80,7 @@ SIGNOFF_RUN_NAME ?= $(shell git rev-parse --short HEAD)
 # earlier one fails.
 signoff:
 	$(MAKE) signoff-build; status=$$?; \
-	for check in equivalence-release floorplan-check bus-slack bus-plan tap-latency duty-cycle port-margins tap-sim scan-sim xprop-sim handoff; do \
+	for check in equivalence-release mutant-proof floorplan-check bus-slack bus-plan tap-latency duty-cycle port-margins tap-sim scan-sim xprop-sim handoff; do \
 	  $(MAKE) $$check SCAN_DEF=$(LAYOUT_DIR)/final.def FLOORPLAN_DEF=$(LAYOUT_DIR)/final.def \
 	    BUS_RUN_NAME=$(SIGNOFF_RUN_NAME) || status=1; \
 	done; \
