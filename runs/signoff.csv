@@ -2,16 +2,16 @@ name,figure,value
 anguilla,bench_channel_samples_per_kcycle,250
 anguilla,bench_cycles,64728
 anguilla,bench_tap_latency_cycles,8
-anguilla,cell_area_um2,523411
+anguilla,cell_area_um2,524240
 anguilla,core_area_um2,5.08453e+06
 anguilla,die_area_um2,8.62632e+06
-anguilla,excepted_endpoints,5456
+anguilla,excepted_endpoints,5488
 anguilla,exceptions,17
-anguilla,hold_slack_ns,0.091941
+anguilla,hold_slack_ns,0.090166
 anguilla,max_delays_ns,31.428
 anguilla,period_ns,11.428
-anguilla,power_mw,55.0429
-anguilla,setup_slack_ns,1.14343
-anguilla,synth_cells,24006
-anguilla,timed_endpoints,24400
-anguilla,wire_length_um,1.89348e+06
+anguilla,power_mw,49.0089
+anguilla,setup_slack_ns,1.18122
+anguilla,synth_cells,23990
+anguilla,timed_endpoints,24448
+anguilla,wire_length_um,1.94187e+06
