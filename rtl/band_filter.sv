@@ -196,11 +196,13 @@ module band_filter
   localparam int STAGES     = 2 * N;
   localparam int ENTRY_BITS = $clog2(N + 1);
 
-  state_t      stage_state_q   [1:STAGES][0:N];
-  logic        stage_valid_q   [1:STAGES];
-  logic [10:0] stage_channel_q [1:STAGES];
-  logic        stage_bank_q    [1:STAGES];
-  state_t      quotient_q      [1:N];
+  // Packed, because each stage has a clock of its own, and an unpacked
+  // array written on several clocks is read as a memory.
+  logic [1:STAGES][0:N][W-1:0] stage_state_q;
+  logic                        stage_valid_q   [1:STAGES];
+  logic [1:STAGES][10:0]       stage_channel_q;
+  logic [1:STAGES]             stage_bank_q;
+  logic [1:N][W-1:0]           quotient_q;
 
   state_t      entry_state [0:N];
 
@@ -391,7 +393,7 @@ module band_filter
     .out_code    (energy_code)
   );
 
-  logic [15:0] code_collect_q [N-1];
+  logic [N-2:0][15:0] code_collect_q;
   logic [63:0] energy_write_data;
 
   for (genvar band = 0; band < N - 1; band++) begin : g_collect

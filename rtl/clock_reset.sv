@@ -85,8 +85,10 @@ module clock_reset (
   // Clock gates and test clock mux
   // ==========================================================================
 
-  // Each gate is also open while its registers' reset is low, so simulation
-  // applies a reset that starts low and has no falling edge.
+  // The half-rate gate is also open while the output stage's reset is low,
+  // so simulation applies a reset that starts low and has no falling edge.
+  // The detector and grouping gates also clock SRAMs, and keep the enables
+  // of release 1.0.
 
   clock_gate u_half_gate (
     .clk         (clk),
@@ -97,14 +99,14 @@ module clock_reset (
 
   clock_gate u_detector_gate (
     .clk         (clk),
-    .enable      (detector_clock_enable | ~rst_proc_n),
+    .enable      (detector_clock_enable),
     .test_enable (test_mode),
     .gated_clk   (detector_clk)
   );
 
   clock_gate u_grouping_gate (
     .clk         (clk),
-    .enable      (grouping_clock_enable | ~rst_proc_n),
+    .enable      (grouping_clock_enable),
     .test_enable (test_mode),
     .gated_clk   (grouping_clk)
   );
