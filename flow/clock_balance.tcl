@@ -38,8 +38,11 @@ proc ::balance_falling_registers { clock_name late_margin } {
   if { [llength $delays] == 0 } {
     return 0
   }
-  set latest [tcl::mathfunc::max {*}$delays]
-  set target [expr {([tcl::mathfunc::min {*}$delays] + $latest) / 2.0}]
+  # The latest 1% are left out of the range, because they lie below gates
+  # that are balanced again on the global routes.
+  set sorted [lsort -real $delays]
+  set latest [lindex $sorted [expr {int(0.99 * ([llength $sorted] - 1))}]]
+  set target [expr {([lindex $sorted 0] + $latest) / 2.0}]
 
   set moved 0
   foreach pin $falling {
@@ -118,9 +121,10 @@ proc ::clock_net_driver { net } {
 
 # The tree builder balances a clock gate's branch against the free registers
 # only coarsely, and a small branch can come out a few hundred ps late. Each
-# branch whose latest register is later than the free registers' latest by
-# more than late_margin moves its gate's clock input up the tree, to the net
-# that brings the branch's mean arrival nearest that of the free registers.
+# branch whose latest register is later than the free registers' latest, or
+# whose mean is later than theirs, by more than late_margin moves its gate's
+# clock input up the tree, to the net that brings the branch's mean arrival
+# nearest that of the free registers.
 
 proc ::clock_gate_of { iterm } {
   set net [$iterm getNet]
@@ -177,10 +181,10 @@ proc ::balance_gated_branches { clock_name late_margin } {
   set moved 0
   foreach name [lsort [array names branch]] {
     set latest [tcl::mathfunc::max {*}$branch($name)]
-    if { $latest <= $free_latest + $late_margin } {
+    set offset [expr {[::mean $branch($name)] - $free_mean}]
+    if { $latest <= $free_latest + $late_margin && $offset <= $late_margin } {
       continue
     }
-    set offset [expr {[::mean $branch($name)] - $free_mean}]
 
     # Nets above the gate's clock input, with the same edge
     set input [[$block findInst $name] findITerm CLK]

@@ -3,13 +3,20 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Limits and hold
+# Clock balance, limits and hold
 # ----------------------------------------------------------------------------
+
+# Gated branches are balanced again on the global routes, whose clock
+# wires the placement estimate misses, before the repair.
+source [file join $::env(FLOW_SOURCE_DIR) clock_balance.tcl]
 
 # Sign-off extracts the slow corner with 12% more capacitance than the
 # global routes foretell, so loads and slews keep a 20% margin. The flow's
 # joint repair can also leave hold misses in the shift mode.
+estimate_parasitics -global_routing
 global_route -start_incremental
+::balance_gated_branches clk 0.05
+estimate_parasitics -global_routing
 repair_design -cap_margin 20 -slew_margin 20
 repair_timing_helper -hold
 detailed_placement
