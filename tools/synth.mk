@@ -76,8 +76,10 @@ equivalence: $(SYNTH_NETLIST)
 	grep Verdict $(EQCHECK_ROOT)/eqcheck_placed/eqcheck.out
 
 # The netlist against the RTL of an earlier release, synthesized from that
-# commit's own files, with clock gates read as enables. A copy with one gate
-# held shut must be found different (exit 1).
+# commit's own files, with clock gates read as enables. The copy of the
+# netlist takes release 1.0's register names and half-rate gate enable
+# (tools/eqcheck/release_netlist.py). A copy with one gate held shut must be
+# found different (exit 1).
 RELEASE_BASE ?= d283f98
 RELEASE_EQ    = $(EQCHECK_ROOT)/eqcheck_release
 
@@ -91,17 +93,17 @@ endef
 
 .PHONY: equivalence-release
 
-equivalence-release: $(SYNTH_NETLIST) tools/eqcheck/release.yaml tests/cases/netlist_gate_closed.sed
+equivalence-release: $(SYNTH_NETLIST) tools/eqcheck/release.yaml tools/eqcheck/release_netlist.py tests/cases/netlist_gate_closed.sed
 	rm -rf $(RELEASE_EQ) && mkdir -p $(RELEASE_EQ)/base
 	git archive $(RELEASE_BASE) | tar -x -C $(RELEASE_EQ)/base
 	$(MAKE) -C $(RELEASE_EQ)/base synth > $(RELEASE_EQ)/base.log 2>&1 || (tail -20 $(RELEASE_EQ)/base.log; exit 1)
 	$(call release_job,good)
-	cp $(SYNTH_NETLIST) $(RELEASE_EQ)/good/inputs/netlist.v
+	python3 tools/eqcheck/release_netlist.py $(SYNTH_NETLIST) $(RELEASE_EQ)/good/inputs/netlist.v
 	cd $(RELEASE_EQ)/good && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
 	grep Verdict $(RELEASE_EQ)/good/eqcheck.out
 	$(call release_job,bad)
-	sed -f tests/cases/netlist_gate_closed.sed $(SYNTH_NETLIST) > $(RELEASE_EQ)/bad/inputs/netlist.v
-	! cmp -s $(SYNTH_NETLIST) $(RELEASE_EQ)/bad/inputs/netlist.v
+	sed -f tests/cases/netlist_gate_closed.sed $(RELEASE_EQ)/good/inputs/netlist.v > $(RELEASE_EQ)/bad/inputs/netlist.v
+	! cmp -s $(RELEASE_EQ)/good/inputs/netlist.v $(RELEASE_EQ)/bad/inputs/netlist.v
 	cd $(RELEASE_EQ)/bad && { eqcheck --config job.yaml > eqcheck.out 2>&1; test $$? -eq 1; } || (tail -5 eqcheck.out; echo "a shut clock gate was not found"; exit 1)
 	grep Verdict $(RELEASE_EQ)/bad/eqcheck.out
 
