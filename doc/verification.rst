@@ -126,37 +126,28 @@ All runs together reach 99.8% of the RTL's lines and 99.3% of its branches.
 The uncovered points are the saturation of the warm-up and hit counters at
 255 and one ``default`` arm in the grouping unit.
 
-The mutant check catches 25 of 30 mutants over all modules and 18 of 20 in
-control logic (the release 1.1 RTL, commit 86bfbd4), under
-the bars of 26 of 30 and 14 of 20. The check's prover and its analysis of
-idle RAM pins stop at the RTL's memory arrays, so none of the survivors
-was tried, and the all-modules bar is listed in ``signoff/pending`` as a
-fault of the tool. Every survivor below changes nothing at the pins, for
-the reason given with each. ``make mutant-proof`` shows the first one
-equivalent with the equivalence tool, with ``test_mode`` free and
-``scan_en`` at 0, and finds the same netlist with that gate held shut
-different.
+The mutant check catches 27 of 30 mutants over all modules and 19 of 20 in
+control logic, under the bars of 26 of 30 and 14 of 20. Its prover showed
+one more mutant in each draw to change no output, and one changes only an
+SRAM's pins while idle. An earlier draw of the release 1.1 RTL, whose band
+filter arrays were unpacked and read as memories, stopped the prover and
+left the delay line gate's test enable stuck at 0 among the survivors;
+``make mutant-proof`` shows with the equivalence tool, with ``test_mode``
+free and ``scan_en`` at 0, that this mutant changes no output, and finds the
+same netlist with that gate held shut different. Every survivor below
+changes nothing at the pins, for the reason given with each.
 
 .. table:: Surviving mutants
 
    ================================================  ===================================================
    Mutant                                            Reason it is not seen
    ================================================  ===================================================
-   delay line gate's test enable stuck at 0          the delay line keeps ``sample_active`` as its data
-                                                     enable, so the gate's override changes no load
-                                                     (``make mutant-proof``)
-   event SRAM read enable held during writes         the read data of a write cycle reaches the read
-                                                     register one edge after the head register has
-                                                     taken the previous read, so nothing uses it
    energy accumulator, leading-one bit 7 stuck at 0  a sum whose top bit is 7 is below 4,096, where no
                                                      bit is dropped and the position is only compared
                                                      with 11 and 42
    grouping ``chosen_q`` without reset               every merge writes it before it is read
    grouping frame-skip term stuck at "idle"          a frame's first flag is channel 0, whose strain is
                                                      always forced to 0, so the term is never decisive
-   strain ``partial_q`` loaded without its enable    the channel sum restarts from 0 at phase 0 of
-   (control)                                         every channel, so a value loaded between samples
-                                                     is never added
    detector ``step_valid_q`` without reset           the detector is clocked during reset and clears it;
    (control)                                         only with ``clk`` stopped in test mode could one
                                                      write land before the sweep overwrites it
