@@ -111,7 +111,7 @@ findings below are on counts, checks, the clock tree and the text.
    Item    Severity  Failing case                              Fix                                       Covered by
    ======  ========  ========================================  ========================================  ====================================
    GR-1    moderate  G15, G16 and G19 counted with             Counts corrected (specification,          sign-off power check (``power_mw``)
-                     3-bit shifts and ``frame_count``:         9.1); power judged on the routed          on the routed chip, run R13
+                     3-bit shifts and ``frame_count``:         9.1); power judged on the routed          on the routed chip, runs R13, R16
                      1,807 flops and about 4.9 mW net          chip
                      saving, not 1,850 and 5.2 mW
    GR-2    moderate  G15 clocks six registers, which the       G15 dropped                               synthesis (24 new gates); sign-off
@@ -126,7 +126,7 @@ findings below are on counts, checks, the clock tree and the text.
                      pointers share always blocks, so one
                      gate would stop the other registers
    GR-5    moderate  Skew is set by the event SRAM             Falling-edge register placed at the       ``make clock-tree-check``, runs R13
-                     (earliest) and ``out_clk_q``              middle of the rising arrivals;            and R14
+                     (earliest) and ``out_clk_q``              middle of the rising arrivals;            to R16
                      (latest); a gated group hung low          skew judged on the routed chip
                      lands past 2.62 ns
    GR-6    minor     G18 gates ``strain_value``, a tap         Kept: the pad-to-pad latency is set       ``make tap-latency``, ``make

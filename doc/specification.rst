@@ -556,7 +556,10 @@ them, except the delay line's (``accept`` through the configuration and
 more of slack in R12, so the earlier edge at the gate is harmless. The tree's own skew had 54 ps of room in R12 (0.546 ns against
 0.6 ns) and the tap latency 2.6 ns: skew, insertion delay and tap latency
 are estimated after the tree is built and judged on the routed chip by
-``make clock-tree-check``. The gates' own clock pins are not among the
+``make clock-tree-check``. The tree builder balances a gated branch only
+coarsely, so the flow moves a gate's clock input up the tree where its
+branch ends late, after the tree and again on the global routes, and aims
+the falling-edge ``out_clk_q`` at the middle of the rising arrivals. The gates' own clock pins are not among the
 4,640 pins over which skew is measured. R12's skew is set by the event
 SRAM's clock pin (earliest, 2.020 ns) and the falling-edge ``out_clk_q``
 (latest, 2.565 ns), so every gated register must arrive between 1.965 and
@@ -583,7 +586,15 @@ SRAM's clock pin (earliest, 2.020 ns) and the falling-edge ``out_clk_q``
   enable, so a gate stuck shut would escape the scan test. The 1.0 gates
   have the same property.
 
-9.4 Checks
+9.4 Result
+----------
+
+On the routed chip of release 1.1 (run R16) the workload draws 49.16 mW,
+of which the core draws 25.24 mW, 18.9% less than release 1.0's 31.12 mW.
+The flops draw 8.88 mW (13.30 mW before) and the clock tree's buffers and
+gates 3.81 mW (5.26 mW before). The SRAMs and output pads are unchanged.
+
+9.5 Checks
 ----------
 
 The synthesized netlist of 1.1 is compared with the 1.0 RTL by the

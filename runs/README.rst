@@ -29,6 +29,10 @@ clock's latency. A record of each run follows in this folder.
    R10   470ed60      route, ECO  +1.128 / +4.442 (3)  0.000              +0.092     7         0          8.63 die     010-eco-hold-trim
    R11   8f5052a      build       +1.143 / -           0.000              +0.092     7         0          8.63 die     011-release-build-and-record
    R12   893ea2a      sign-off    +1.143 / +6.522      0.000              +0.092     7         0          8.63 die     012-release-1.0
+   R13   a6af847 (5)  route       +1.184 / +4.374 (3)  0.000              +0.099     -         0          8.63 die     013-clock-gating-first-layout
+   R14   453fc60      route       +1.110 / +4.378 (3)  0.000              +0.077     -         0          8.63 die     014-gated-branch-balance
+   R15   4628b4e      sign-off    +1.181 / -           0.000              +0.090     -         0          8.63 die     015-first-release-attempt (6)
+   R16   f5e1bd5      route       +1.264 / -           0.000              +0.101     -         0          8.63 die     016-release-layout
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that
@@ -44,6 +48,16 @@ parasitics, one corner a session, not a sign-off run.
 SIGNOFF PASS (30 checks): setup +1.143 ns func and +6.522 ns shift at
 slow, hold +0.092 ns at fast, compared with R8's record.
 
-``runs/signoff.csv`` holds the main figures of R11's layout as the
-sign-off command wrote them (run record 011); its ``record`` check compares
-every later run with them. R11 and R12 rebuild R10's layout exactly.
+(5) The working tree of a6af847 with the first 1.1 RTL (25 clock gates),
+which was not committed as such.
+
+(6) Stopped after the power check with the rtl check in error and the
+mutant check failed; setup and hold are those recorded from its layout.
+
+Runs R13 to R16 are release 1.1's power recovery. Release 1.0 is commit
+d283f98, whose figures came from R11 and R12.
+
+``runs/signoff.csv`` holds the main figures of R16's layout as the
+sign-off command wrote them; its ``record`` check compares every later run
+with them. For release 1.0 it held R11's (R11 and R12 rebuild R10's layout
+exactly).
