@@ -11,7 +11,8 @@ QFN with the previous part's pin order. These notes cover what the board and
 the host firmware must do. The pins, registers and bit-true behaviour are in
 the interface specification (doc/interface.rst), and the pad order in the
 design specification (doc/specification.rst), section 2. Figures come from
-the release run R12 (commit 893ea2a) unless a section names another run.
+the release run R17 of release 1.1 (commit f5e1bd5) unless a section names
+another run.
 
 1. Supplies and pads
 ====================
@@ -32,11 +33,12 @@ leads carry the pads listed below.
    ===================  =====  =============================================
 
 The power of the workload run at the typical corner (1.2 V, 25 C) is
-estimated at 55.04 mW, of which 23.92 mW is in the I/O pads, 11.08 mW in
-the SRAMs and 20.04 mW in the core logic and clock tree. The figure comes from
+estimated at 49.16 mW, of which 23.92 mW is in the I/O pads, 11.08 mW in
+the SRAMs and 14.16 mW in the core logic and clock tree (release 1.0 drew
+55.04 mW; its clock gating is described in the specification, section 9). The figure comes from
 sign-off's power check on the routed netlist with its parasitics, with
 activity from a simulation without cell delays, so glitch power is not
-counted. The static IR drop at that power is 0.44% (5.3 mV) on the worse
+counted. The static IR drop at that power is 0.37% (4.4 mV) on the worse
 rail, against a limit of 3%, with the pads' own current left out, so it is
 an estimate too.
 
@@ -101,19 +103,19 @@ of the release layout gives them against ``out_clk`` with the 5% derates,
 the clock uncertainty and the duty-cycle model of section 2. A margin is
 what is left beyond the host's 10 ns setup and 2 ns hold.
 
-.. table:: Host port margins against out_clk (R12, ``make duty-cycle``)
+.. table:: Host port margins against out_clk (R17, ``make port-margins``)
 
    ========  =========  =========
    Corner    Setup      Hold
    ========  =========  =========
-   slow      5.789 ns   1.021 ns
-   fast      5.990 ns   2.138 ns
+   slow      5.470 ns   1.293 ns
+   fast      5.879 ns   2.225 ns
    ========  =========  =========
 
 The hold margin is least at the slow corner with a 55% duty cycle, where
 ``out_clk`` rises latest. A simulation of the routed netlist with delays
-and no derates (``make tap-sim``, 50% duty cycle) saw at least 7.48 ns of
-setup and 2.48 ns of hold margin at slow and 7.25 ns and 3.02 ns at fast.
+and no derates (``make tap-sim``, 50% duty cycle) saw at least 7.17 ns of
+setup and 2.74 ns of hold margin at slow and 7.13 ns and 3.11 ns at fast.
 
 5. SPI
 ======
@@ -129,13 +131,13 @@ after a falling edge of ``spi_sck``, and must find ``spi_miso`` valid
 release layout beyond that window are listed below (``make port-margins``,
 with the constraints and parasitics of sign-off).
 
-.. table:: SPI margins (R12, ``make port-margins``)
+.. table:: SPI margins (R17, ``make port-margins``)
 
    ========  ====================  ====================
    Corner    Inputs, setup         ``spi_miso``, setup
    ========  ====================  ====================
-   slow      4.153 ns              3.726 ns
-   fast      7.561 ns              10.364 ns
+   slow      4.828 ns              3.323 ns
+   fast      7.797 ns              10.218 ns
    ========  ====================  ====================
 
 Hold is not a concern on this port, since data launched on a falling edge
@@ -170,10 +172,10 @@ channel's last raw sample is at the pins, so the first tap word of a pulse
 is captured 9.5 core cycles after the pulse's fourth sample. From the
 sample at the input pins to the word settled at the output pins the
 latency is at most nine periods (102.85 ns). The release layout gives
-100.219 ns at the slow corner and 94.406 ns at the fast corner by timing
+100.483 ns at the slow corner and 94.511 ns at the fast corner by timing
 analysis with extracted parasitics (``make tap-latency``), with the sample
 taken at 1.0 ns after ``clk``, its earliest. The simulation with delays
-measured 99.359 ns and 94.216 ns on the same layout.
+measured 99.613 ns and 94.320 ns on the same layout.
 
 The firmware may rely on the following:
 

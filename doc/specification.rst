@@ -128,7 +128,10 @@ input (the pad pin's rising edge 1.14 ns after the port with the project's
 extraction against 0.12 ns with the sign-off's), which moves the falling
 edge that ``out_clk_q`` carries. The 0.6 ns target bounds the tree's own
 skew, and the sign-off clocks check judges ``clock_skew_ns`` by its own
-rule.
+rule. In release 1.1 (run R17) the figure is 1.450 ns, set in the shift mode
+by the lockup latch ``scan_lockup_1``, which takes ``clk`` through the SPI
+test clock mux there, against ``out_clk_q``; in the functional mode it is
+0.930 ns, from the same pair as in release 1.0.
 
 1.4 Board clock
 ---------------

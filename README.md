@@ -29,98 +29,179 @@ right picture shows its placed cells coloured by unit (`make picture`):
 | white | input capture and clock cells |
 | grey | scan, clock tree and repair cells outside the units; SRAMs and pads |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is this commit. `make signoff` on a clean checkout of commit
-893ea2a, in a folder where the locked limits are present, built the
-chip from synthesis to GDS in about eight minutes and ran the full
-sign-off run with `--release` and every own check, 90 minutes in
-all (run R12). The verdict was **SIGNOFF PASS** with the lock compared and
-30 checks passed, none open, and there is no `signoff/pending`. The
-figures it compared were recorded from the same layout in run R11
-(`runs/signoff.csv`, commit 893ea2a). The commits after 893ea2a change
-only documents and records. The record of each run is in `runs/`.
+Release 1.1 recovers power with clock gating and keeps every target of
+release 1.0, which is commit d283f98. Twenty-four new clock gates, each the
+`clock_gate` wrapper with its test-mode override, hold the band filter's
+stages, the strain unit's delay line and frame registers, the configuration
+and counter registers, the event queue's head and the output stage's record
+between the loads that their existing enables allow (specification, section
+9, and its review in the design review, section 3). Each register keeps its
+enable as a data enable, so the netlist is equivalent register by register
+to the release 1.0 RTL with the gates read as enables (`make
+equivalence-release`).
 
-Closed for this release: the outline as a locked goal on the die area, one
-model of the board clock (edge and duty cycle) in the constraints, the
-sign-off configuration and the clock tree check, one set of constraints
-for the flow and sign-off, the ECO stage after routing, every own check in
-`make signoff`, the routed bus plan, the tap latency cross-check by
-simulation with delays, the checked hand-off views and pad list, and the
-integration notes.
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
+f5e1bd5, in a folder where the locked limits are present, rebuilt the chip
+and ran the full sign-off run and every own check (run R17). The verdict
+was **SIGNOFF PASS** with the lock compared and 30 checks passed, none
+open, and there is no `signoff/pending`; every own check passed and `make`
+ended with exit code 0 (about 100 minutes). The figures it compared were
+recorded from the same layout in run R16 (`runs/signoff.csv`). The commits after f5e1bd5 change only documents and
+records.
+
+The workload's power fell from 55.04 mW to 49.16 mW at the typical
+corner, and the core's (all but the output pads) from 31.12 mW to
+25.24 mW (18.9% less), under the goal of 26.45 mW (`power_mw` at most
+50.37 mW in `signoff/anguilla.toml`). The table below gives power by unit from the
+sign-off power check's instance tables (`scripts/power_by_unit.py`), R12
+for release 1.0 and R16 for release 1.1.
+
+| Unit | 1.0, R12 (mW) | 1.1, R16 (mW) |
+|---|---|---|
+| Band filter | 6.77 | 4.29 |
+| Clock tree (buffers outside the units) | 5.25 | 3.75 |
+| Strain | 1.87 | 1.37 |
+| Detector | 1.80 | 1.80 |
+| Registers | 1.04 | 0.03 |
+| Grouping | 0.51 | 0.51 |
+| Output stage | 0.38 | 0.20 |
+| Event queue | 0.32 | 0.11 |
+| State and energy SRAMs | 10.87 | 10.88 |
+| Mean, spread, run, track and event SRAMs | 1.24 | 1.23 |
+| Other units and top-level cells | 1.07 | 1.07 |
+| Core | 31.12 | 25.24 |
+| Output and input pads | 23.92 | 23.92 |
+| Chip | 55.04 | 49.16 |
+
+By kind of cell the flops went from 13.30 to 8.88 mW and the clock tree's
+buffers and gates from 5.26 to 3.81 mW; the SRAMs (11.08 mW), the pads and
+the other logic did not change. R17 measured 49.16 mW on the same layout.
+
+Closed for this release: the power goal, the gating plan and its review,
+equivalence with release 1.0, the balance of gated branches in the clock
+tree, the breakdown of the sign-off clock skew, the sample window at the
+pins and the integration note on reset after a scan test.
 
 Still open:
 
-- The hand-off Liberty models leave out exceptions with `-through` or
-  `-to`, so their arcs are tighter than the chip. The corner SPEFs scale
-  the kit's nominal extraction by 1.12 and 0.88 in capacitance, as sign-off
-  does, with nominal resistance.
-- The sample window is counted from the board's clock edge ahead of the
-  drivers, so the setup check of the sample input is about 0.9 ns more
-  severe at slow than the window at the pins needs, and the functional
-  hold check about 0.3 ns lenient at fast (the scan shift window is
-  stricter on the same paths). See the specification, section 1.4.
-- The tap simulation with delays covers the first two pulses at a 50% duty
-  cycle without derates, with the scan inputs' timing checks taken out.
-- Scan shift is constrained with the tester's clock at 50%; the 45% to 55%
-  model applies to the functional clock only. Shift at 45% and 55% was
-  timed once by hand on R10's layout (commit 470ed60) and passed.
-- The ECO times both corners in one session, which reads setup lower than
-  per-corner timing; it can remove more hold delay than needed, never less
-  hold than the margin.
 - Power and static IR drop are estimates: power at the typical corner from
   a workload run without cell delays (no glitch power), IR drop static with
   the pads' own current left out.
-- The sign-off command's derated clock skew is 0.933 ns on the release
-  layout (0.633 ns in R8), against the tree's own 0.546 ns; the sign-off
-  clocks check passed, and the difference was not broken down further.
+- With `test_mode` on the gates' test enable, scan capture never observes
+  a gate's enable, so a gate stuck shut escapes the scan test (review
+  finding GR-7). The 1.0 gates share this.
+- The half-rate clock gate also opens while the output stage is in reset,
+  only so that simulation from a random start applies that reset; the
+  release equivalence check takes the gate's enable from the phase register
+  alone for that reason, and the bench's reset runs cover the term.
+- The tree builder balances gated branches coarsely. The flow moves late
+  gates up the tree after the tree step and on the global routes, and the
+  slow corner's skew of 0.538 ns leaves 62 ps to the 0.6 ns target.
+- The hand-off Liberty models leave out exceptions with `-through` or
+  `-to`. The corner SPEFs scale the kit's nominal extraction by 1.12 and
+  0.88 in capacitance, as sign-off does, with nominal resistance.
+- The tap simulation with delays covers the first two pulses at a 50% duty
+  cycle without derates, with the scan inputs' timing checks taken out.
+- Scan shift is constrained with the tester's clock at 50%. Shift at 45%
+  and 55% was timed once by hand on release 1.0's layout.
+- The ECO times both corners in one session, which reads setup lower than
+  per-corner timing.
+- The strict antenna deck is run by hand (0 markers on the 1.1 GDS), not
+  by `make signoff`.
+- The sign-off command's skew rose from 0.933 ns to 1.450 ns, set in the
+  shift mode by a lockup latch that takes `clk` through the SPI test clock
+  mux; the sign-off clocks check passed, and this pair was not broken down
+  as release 1.0's was.
 - Four bands meet DR-7 only with shifts 1 and 2, a choice for the
   architects.
 
+## Sample window at the pins
+
+The constraints count the sample window (1.0 to 4.6 ns) from the board's
+clock edge ahead of the board drivers, with `sg13g2_buf_4` on the data and
+`sg13g2_buf_8` on `clk`. `make port-margins` also times the window at the
+pins: from the `clk` edge at the clock pad's pad pin to the data at the data
+pads' pad pins, with the buf_4 driver's edge rate but not its delay. Only
+the second line of the table is measured at the pins.
+
+| Sample window, run R17 | Setup slow | Hold slow | Setup fast | Hold fast |
+|---|---|---|---|---|
+| Constraints, from the board's clock edge (`sample inputs`) | 1.542 ns | 2.253 ns | 4.705 ns | 1.405 ns |
+| At the pins, from the clock pad's pad pin (`sample at pins`) | 2.359 ns | 1.212 ns | 4.967 ns | 1.061 ns |
+
+On release 1.0 (R12) the same two lines gave 1.477 / 2.198 / 4.658 /
+1.398 ns and 2.294 / 1.157 / 4.920 / 1.054 ns; sign-off's own functional
+hold on `din` was 1.360 ns slow and 1.131 ns fast, counted like the first
+line.
+
+At the pins, setup has about 0.8 ns more margin at slow than the
+constraints show and hold about 1.0 ns less at slow and 0.3 ns less at
+fast, because the data driver's delay into its pad is longer than the
+clock driver's. Both are positive.
+
+## Clock skew figures
+
+The tree's own skew is the latest minus the earliest insertion delay over
+the 4,640 register and SRAM clock pins on `clk`, each from the board's edge
+at the clock pad's pad pin, with extracted parasitics and no derate; this
+is the quantity the 0.6 ns target bounds (`make clock-tree-check`). The
+sign-off command's `clock_skew_ns` takes the active edge at every register
+and latch clock pin, SRAMs and clock gates left out, each as the midpoint of
+its early and late arrival from the `clk` port. On release 1.0 (R12) it was
+0.933 ns against the tree's 0.546 ns. The derates, the duty-cycle latency
+and the board's clock edge each account for 0.000 ns of it, since they
+cancel in the midpoints or move both extreme pins alike. All of it is the
+spread of two falling-edge sinks: the scan lockup latch `scan_lockup_0`,
+which opens on the falling edge and gets the clock pad's slower fall
+(2.816 ns), and `out_clk_q`, fed by its own inverter high in the tree
+(1.883 ns). The rising-edge registers alone span 0.334 ns. Specification,
+section 1.3, gives the table. On release 1.1 (R17) the figure is
+1.450 ns, set in the shift mode by the lockup latch `scan_lockup_1`, which
+takes `clk` through the SPI test clock mux there (3.515 ns), against
+`out_clk_q` (2.065 ns). In the functional mode it is 0.930 ns, from the
+same pair as in release 1.0. The sign-off clocks check passed; the
+shift-mode pair was not broken down further.
+
 ## Targets
 
-Every figure below is from the release layout (R11 and R12 rebuild R10's
-layout exactly), with the run and the commit that made it.
+Every figure below is from the release layout of 1.1 (R16 recorded it, R17
+rebuilt it exactly and signed it off), with the run and the commit that
+made it. Release 1.0's figures are in `runs/012-release-1.0.rst`.
 
 | Target | Limit | Measured | Run, commit, source |
 |---|---|---|---|
-| Tap words per 1,000 cycles of `din_valid` | at least 250 | 250 | R12, 893ea2a, bench workload run |
-| Tap latency | 8 cycles, at most 9 | 8 on every channel | R12, 893ea2a, bench workload run |
-| Tap latency pad to pad | at most 102.85 ns | 100.219 ns slow, 94.406 ns fast | R12, 893ea2a, `make tap-latency` (timing, the figure of record) |
-| Tap latency, cross-check | at most 102.85 ns | 99.359 ns slow, 94.216 ns fast | R12, 893ea2a, `make tap-sim` (simulation with delays, no derates) |
-| Setup slack, slow corner | at least 0 | func +1.143 ns, shift +6.522 ns | R12, 893ea2a, sign-off |
-| Hold slack | at least 0 | +0.267 ns slow, +0.092 ns fast | R12, 893ea2a, sign-off |
-| Bus stage slack | at least 1.143 ns | 1.477 ns sample input (worst), 3.228 ns configuration | R12, 893ea2a, `make bus-slack`, `make bus-plan` |
-| Host port at 45% to 55% duty | setup and hold at least 0 beyond 10 ns and 2 ns | 5.789 ns setup, 1.021 ns hold (slow) | R12, 893ea2a, `make duty-cycle`, `make port-margins` |
-| Clock insertion | at most 3.5 ns | 2.565 ns slow, 1.588 ns typical, 1.055 ns fast | R12, 893ea2a, `make clock-tree-check` |
-| Clock skew, the tree's own | at most 0.6 ns | 0.546 ns slow, 0.299 ns typical, 0.187 ns fast | R12, 893ea2a, `make clock-tree-check` |
-| Clock skew, sign-off's derated figure | reported | 0.933 ns | R12, 893ea2a, sign-off `clock_skew_ns` |
-| Static IR drop (estimate) | 3% per rail | 0.44% (worst rail, 5.3 mV) | R12, 893ea2a, sign-off |
-| DRC and LVS | clean | 0 markers, LVS clean | R12, 893ea2a, sign-off |
-| Die area | at most 8,626,330 um2 | 8,626,320 um2 (2937.06 um side) | R12, 893ea2a, sign-off goal |
-| Core | square at 52% | 2253.1 x 2256.7 um, 52.9% routed | R12, 893ea2a, `floorplan-check` |
-| Cells | about 31,000, ceiling 62,000 | 24,036 after synthesis (`make counts`), 24,006 by sign-off's count | R12, 893ea2a, sign-off `size` |
-| Line and branch coverage | 90% | 99.8% and 99.3% | R12, 893ea2a, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 (95%) | R12, 893ea2a, sign-off |
-| Power, workload run (estimate) | none given | 55.04 mW (23.92 mW in pads, 11.08 mW in SRAMs) | R12, 893ea2a, sign-off, typical corner |
-
-The tree's own skew is the latest minus the earliest insertion delay over
-the 4,640 clock pins on `clk`, each from the board's edge at the clock
-pad's pad pin, with extracted parasitics, the board's `sg13g2_buf_8` edge
-and no derate; this is the quantity the 0.6 ns target bounds. The
-sign-off command's `clock_skew_ns` is the latest late arrival minus the
-earliest early arrival with the 5% derates of the constraints, which alone
-spread a 2.7 ns insertion by about 0.27 ns, and it is taken with the
-constraints as written, which give the falling edge its duty-cycle
-latency (specification, section 1.3).
+| Tap words per 1,000 cycles of `din_valid` | at least 250 | 250 | R17, f5e1bd5, bench workload run |
+| Tap latency | 8 cycles, at most 9 | 8 on every channel | R17, f5e1bd5, bench workload run |
+| Tap latency pad to pad | at most 102.85 ns | 100.483 ns slow, 94.511 ns fast | R17, f5e1bd5, `make tap-latency` (timing, the figure of record) |
+| Tap latency, cross-check | at most 102.85 ns | 99.613 ns slow, 94.320 ns fast | R17, f5e1bd5, `make tap-sim` (simulation with delays, no derates) |
+| Setup slack, slow corner | at least 0 | func +1.264 ns, shift +6.182 ns | R17, f5e1bd5, sign-off |
+| Hold slack | at least 0 | +0.266 ns slow, +0.101 ns fast | R17, f5e1bd5, sign-off |
+| Bus stage slack | at least 1.143 ns | 1.542 ns sample input (worst) | R17, f5e1bd5, `make bus-slack`, `make bus-plan` |
+| Host port at 45% to 55% duty | setup and hold at least 0 beyond 10 ns and 2 ns | 5.470 ns setup, 1.293 ns hold (slow) | R17, f5e1bd5, `make duty-cycle`, `make port-margins` |
+| Clock insertion | at most 3.5 ns | 2.761 ns slow, 1.727 ns typical, 1.145 ns fast | R17, f5e1bd5, `make clock-tree-check` |
+| Clock skew, the tree's own | at most 0.6 ns | 0.538 ns slow, 0.307 ns typical, 0.173 ns fast | R17, f5e1bd5, `make clock-tree-check` |
+| Clock skew, sign-off's figure | reported | 1.450 ns (shift), 0.930 ns (func) | R17, f5e1bd5, sign-off `clock_skew_ns` |
+| Power, workload run (estimate) | at most 50.37 mW (core at most 26.45 mW) | 49.16 mW (core 25.24 mW) | R17, f5e1bd5, sign-off goal, typical corner |
+| Static IR drop (estimate) | 3% per rail | 0.37% (worst rail, 4.4 mV) | R17, f5e1bd5, sign-off |
+| DRC and LVS | clean | 0 markers, LVS clean | R17, f5e1bd5, sign-off |
+| Die area | at most 8,626,330 um2 | 8,626,321 um2 (2937.06 um side) | R17, f5e1bd5, sign-off goal |
+| Core | square at 52% | 2253.1 x 2256.7 um, 52.9% routed | R17, f5e1bd5, `floorplan-check` |
+| Cells | about 31,000, ceiling 62,000 | 23,978 by sign-off's count | R17, f5e1bd5, sign-off `size` |
+| Line and branch coverage | 90% | 99.8% and 99.3% | R17, f5e1bd5, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | R17, f5e1bd5, sign-off |
+| Equivalence with release 1.0 | register by register, gates as enables | equivalent | R17, f5e1bd5, `make equivalence-release` |
 
 A stricter copy of the kit's antenna deck, which also counts a driver that
-only a higher metal joins, found 0 markers on the GDS of R10 (commit 470ed60), which is the
-release layout (70 minutes, run by hand).
+only a higher metal joins, found 0 markers on the GDS of the release layout
+(70 minutes, run by hand).
 
 ## RTL freeze
 
-The RTL is frozen at commit 441f4d4. Synthesis gives 24,036 cells with
+The RTL was frozen for release 1.0 at commit 441f4d4; release 1.1 changes
+it only for clock gating (specification, section 9), with each change
+citing the power report and the review. Synthesis gives 24,036 cells with
 404,932 um2 of standard cells (about 473,000 um2 once every flop has its
 scan size), and the macros take 2,166,490 um2. At 52% utilization this
 fixes a square core of 2253 um a side (2253.12 x 2256.66 um on the site and
@@ -171,6 +252,8 @@ never committed.
 | `make synth`, `make counts` | synthesis and the cell count by unit |
 | `make place` | floorplan, pad ring, grid, scan and placement |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
+| `make equivalence-release` | equivalence of the synthesized netlist with the RTL of release 1.0, clock gates as enables |
+| `make mutant-proof` | equivalence of the netlist carrying a gate's test-enable mutant with the RTL, `test_mode` free |
 | `make early` | early sign-off of the placed DEF |
 | `make function` | sign-off checks of RTL and testbench |
 | `make picture`, `make routed-picture` | the layout pictures |
