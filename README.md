@@ -126,12 +126,12 @@ pins: from the `clk` edge at the clock pad's pad pin to the data at the data
 pads' pad pins, with the buf_4 driver's edge rate but not its delay. Only
 the second line of the table is measured at the pins.
 
-| Sample window, run R17 | Setup slow | Hold slow | Setup fast | Hold fast |
+| Sample window, run R17 (commit f5e1bd5) | Setup slow | Hold slow | Setup fast | Hold fast |
 |---|---|---|---|---|
 | Constraints, from the board's clock edge (`sample inputs`) | 1.542 ns | 2.253 ns | 4.705 ns | 1.405 ns |
 | At the pins, from the clock pad's pad pin (`sample at pins`) | 2.359 ns | 1.212 ns | 4.967 ns | 1.061 ns |
 
-On release 1.0 (R12) the same two lines gave 1.477 / 2.198 / 4.658 /
+On release 1.0 (R12, commit 893ea2a) the same two lines gave 1.477 / 2.198 / 4.658 /
 1.398 ns and 2.294 / 1.157 / 4.920 / 1.054 ns; sign-off's own functional
 hold on `din` was 1.360 ns slow and 1.131 ns fast, counted like the first
 line.
