@@ -3,13 +3,18 @@
 # ============================================================================
 
 SYNTH_KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+DESIGN_JSON     ?= design.json
 SYNTH_DIR       ?= build/synth
-SYNTH_RTL       := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
-SYNTH_NETLIST   := $(SYNTH_DIR)/anguilla_synth.v
-PLACED_DEF      ?= build/anguilla/placed.def
+design_key       = $(shell python3 -c 'import json, sys; value = json.load(open("$(DESIGN_JSON)")).get("$(1)") or []; print(" ".join(value) if isinstance(value, list) else value)')
+SYNTH_TOP       := $(call design_key,top)
+SYNTH_DEFINES   := $(call design_key,defines)
+SYNTH_RTL       := $(call design_key,files)
+SYNTH_MACROS    := $(call design_key,macros)
+SYNTH_NETLIST   := $(SYNTH_DIR)/$(patsubst %_chip,%,$(SYNTH_TOP))_synth.v
+PLACED_DEF      ?= $(LAYOUT_DIR)/placed.def
 
 # eqcheck refuses paths through symbolic links, and build may be one.
-EQCHECK_ROOT    = $(or $(realpath build),$(CURDIR)/build)/frontend
+EQCHECK_ROOT    = $(or $(realpath build),$(CURDIR)/build)/frontend$(if $(filter-out design.json,$(DESIGN_JSON)),_$(basename $(DESIGN_JSON)))
 
 # ----------------------------------------------------------------------------
 # Band count variant
@@ -36,9 +41,10 @@ endif
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(wildcard design.json) $(SYNTH_RTL)
+$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(SYNTH_RTL)
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_TOP=$(SYNTH_TOP) SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_RTL) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-040|^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log

@@ -2,7 +2,8 @@
 # synth.tcl  Synthesis of the Anguilla-DAS chip
 # ============================================================================
 
-# Arguments: output folder, then the RTL files in compile order
+# Arguments: output folder, then the RTL files in compile order. The
+# environment gives the top (SYNTH_TOP), its defines and its macros.
 set out_dir   [lindex $argv 0]
 set rtl_files [lrange $argv 1 end]
 set kit       $env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -17,11 +18,7 @@ set_thread_count 4
 # The standard cells come first because the first library sets the units.
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach macro {
-    RM_IHPSG13_1P_2048x64_c2_bm_bist
-    RM_IHPSG13_1P_256x32_c2_bm_bist
-    RM_IHPSG13_1P_64x64_c2_bm_bist
-} {
+foreach macro $env(SYNTH_MACROS) {
     read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
 }
 
@@ -42,7 +39,10 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 # leaves open are fixed as it is read, which the word-level copy needs.
 set_flatten_separator /
 set_keep_hierarchy -all -across
-read_rtl -top anguilla_chip -undefined fixed {*}$rtl_files
+foreach define $env(SYNTH_DEFINES) {
+  read_rtl -define $define
+}
+read_rtl -top $env(SYNTH_TOP) -undefined fixed {*}$rtl_files
 
 # Registers keep their names and are never merged or inverted, so the
 # register-by-register checks of the sign-off can pair them with the RTL.
@@ -66,6 +66,6 @@ report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/timing.txt
 report_cell_usage > $out_dir/cells.txt
 
-write_netlist -flat -paths $out_dir/anguilla_synth.v
+write_netlist -flat -paths $env(SYNTH_NETLIST)
 write_register_record $out_dir/registers.tsv
 write_reference -findings $out_dir/reference.findings $out_dir/reference.v
