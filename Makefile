@@ -5,8 +5,28 @@
 SHELL         := /bin/bash
 .DEFAULT_GOAL := ci
 
-SIGNOFF_CONFIG := signoff/anguilla.toml
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+# The base part (anguilla) and the derivative (anguilla_lf) are built from
+# the same sources, each with its own design file, configuration and folders.
+LEVEL ?= anguilla
+
+ifeq ($(LEVEL),anguilla)
+DESIGN_JSON    := design.json
+SYNTH_DIR      ?= build/synth
 SIGNOFF_OUT    := build/signoff
+else ifeq ($(LEVEL),anguilla_lf)
+DESIGN_JSON    := design_lf.json
+SYNTH_DIR      ?= build/synth_lf
+SIGNOFF_OUT    := build/signoff_lf
+else
+$(error LEVEL must be anguilla or anguilla_lf)
+endif
+
+LAYOUT_DIR     ?= build/$(LEVEL)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 include tools/synth.mk
 include tools/layout.mk
