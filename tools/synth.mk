@@ -13,6 +13,10 @@ SYNTH_MACROS    := $(call design_key,macros)
 SYNTH_NETLIST   := $(SYNTH_DIR)/$(patsubst %_chip,%,$(SYNTH_TOP))_synth.v
 PLACED_DEF      ?= $(LAYOUT_DIR)/placed.def
 
+# The checker's job files take the level's top and macros.
+EQCHECK_MACRO_LIBS = $(foreach macro,$(SYNTH_MACROS),, '@KIT@/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib')
+EQCHECK_JOB        = sed -e "s|@MACRO_LIBS@|$(EQCHECK_MACRO_LIBS)|" -e 's|@TOP@|$(SYNTH_TOP)|g' -e 's|@KIT@|$(SYNTH_KIT)|g'
+
 # eqcheck refuses paths through symbolic links, and build may be one.
 EQCHECK_ROOT    = $(or $(realpath build),$(CURDIR)/build)/frontend$(if $(filter-out design.json,$(DESIGN_JSON)),_$(basename $(DESIGN_JSON)))
 
@@ -66,7 +70,7 @@ equivalence-synth: $(SYNTH_NETLIST)
 	mkdir -p $(EQCHECK_ROOT)/eqcheck_synth/inputs
 	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/words.v $(SYNTH_DIR)/reference.v.boxes $(EQCHECK_ROOT)/eqcheck_synth/inputs/
 	cp $(SYNTH_NETLIST) $(EQCHECK_ROOT)/eqcheck_synth/inputs/netlist.v
-	sed 's|@KIT@|$(SYNTH_KIT)|g' tools/eqcheck/synth.yaml > $(EQCHECK_ROOT)/eqcheck_synth/job.yaml
+	$(EQCHECK_JOB) tools/eqcheck/synth.yaml > $(EQCHECK_ROOT)/eqcheck_synth/job.yaml
 	cd $(EQCHECK_ROOT)/eqcheck_synth && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
 	grep Verdict $(EQCHECK_ROOT)/eqcheck_synth/eqcheck.out
 
@@ -75,9 +79,9 @@ equivalence: $(SYNTH_NETLIST)
 	rm -rf $(EQCHECK_ROOT)/eqcheck_placed
 	mkdir -p $(EQCHECK_ROOT)/eqcheck_placed/inputs
 	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/words.v $(SYNTH_DIR)/reference.v.boxes $(EQCHECK_ROOT)/eqcheck_placed/inputs/
-	PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(EQCHECK_ROOT)/eqcheck_placed/inputs/netlist.v \
+	PLACED_DEF=$(PLACED_DEF) PLACED_MACROS="$(SYNTH_MACROS)" PLACED_NETLIST=$(EQCHECK_ROOT)/eqcheck_placed/inputs/netlist.v \
 	    laypnr -exit -no_init -threads 4 tools/eqcheck/placed_netlist.tcl > $(EQCHECK_ROOT)/eqcheck_placed/netlist.log 2>&1 || (tail -20 $(EQCHECK_ROOT)/eqcheck_placed/netlist.log; exit 1)
-	sed 's|@KIT@|$(SYNTH_KIT)|g' tools/eqcheck/placed.yaml > $(EQCHECK_ROOT)/eqcheck_placed/job.yaml
+	$(EQCHECK_JOB) tools/eqcheck/placed.yaml > $(EQCHECK_ROOT)/eqcheck_placed/job.yaml
 	cd $(EQCHECK_ROOT)/eqcheck_placed && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
 	grep Verdict $(EQCHECK_ROOT)/eqcheck_placed/eqcheck.out
 
@@ -94,7 +98,7 @@ rm -rf $(RELEASE_EQ)/$(1) && mkdir -p $(RELEASE_EQ)/$(1)/inputs
 cp $(RELEASE_EQ)/base/build/synth/words.v $(RELEASE_EQ)/$(1)/inputs/base_words.v
 cp $(RELEASE_EQ)/base/build/synth/reference.v.boxes $(RELEASE_EQ)/$(1)/inputs/base.v.boxes
 cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/reference.v.boxes $(RELEASE_EQ)/$(1)/inputs/
-sed 's|@KIT@|$(SYNTH_KIT)|g' tools/eqcheck/release.yaml > $(RELEASE_EQ)/$(1)/job.yaml
+$(EQCHECK_JOB) tools/eqcheck/release.yaml > $(RELEASE_EQ)/$(1)/job.yaml
 endef
 
 .PHONY: equivalence-release
@@ -124,7 +128,7 @@ rm -rf $(MUTANT_EQ)/$(1) && mkdir -p $(MUTANT_EQ)/$(1)/inputs
 cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/words.v $(SYNTH_DIR)/reference.v.boxes $(MUTANT_EQ)/$(1)/inputs/
 sed -f $(2) $(SYNTH_NETLIST) > $(MUTANT_EQ)/$(1)/inputs/netlist.v
 ! cmp -s $(SYNTH_NETLIST) $(MUTANT_EQ)/$(1)/inputs/netlist.v
-sed 's|@KIT@|$(SYNTH_KIT)|g' tools/eqcheck/mutant.yaml > $(MUTANT_EQ)/$(1)/job.yaml
+$(EQCHECK_JOB) tools/eqcheck/mutant.yaml > $(MUTANT_EQ)/$(1)/job.yaml
 endef
 
 .PHONY: mutant-proof
