@@ -85,12 +85,10 @@ equivalence: $(SYNTH_NETLIST)
 	cd $(EQCHECK_ROOT)/eqcheck_placed && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
 	grep Verdict $(EQCHECK_ROOT)/eqcheck_placed/eqcheck.out
 
-# The netlist against the RTL of an earlier release, synthesized from that
-# commit's own files, with clock gates read as enables. The copy of the
-# netlist takes release 1.0's register names and half-rate gate enable
-# (tools/eqcheck/release_netlist.py). A copy with one gate held shut must be
-# found different (exit 1).
-RELEASE_BASE ?= d283f98
+# The netlist against the RTL of the last release, synthesized from that
+# commit's own files, with clock gates read as enables. A copy with one gate
+# held shut must be found different (exit 1).
+RELEASE_BASE ?= f5e1bd5
 RELEASE_EQ    = $(EQCHECK_ROOT)/eqcheck_release
 
 define release_job
@@ -103,12 +101,12 @@ endef
 
 .PHONY: equivalence-release
 
-equivalence-release: $(SYNTH_NETLIST) tools/eqcheck/release.yaml tools/eqcheck/release_netlist.py tests/cases/netlist_gate_closed.sed
+equivalence-release: $(SYNTH_NETLIST) tools/eqcheck/release.yaml tests/cases/netlist_gate_closed.sed
 	rm -rf $(RELEASE_EQ) && mkdir -p $(RELEASE_EQ)/base
 	git archive $(RELEASE_BASE) | tar -x -C $(RELEASE_EQ)/base
 	$(MAKE) -C $(RELEASE_EQ)/base synth > $(RELEASE_EQ)/base.log 2>&1 || (tail -20 $(RELEASE_EQ)/base.log; exit 1)
 	$(call release_job,good)
-	python3 tools/eqcheck/release_netlist.py $(SYNTH_NETLIST) $(RELEASE_EQ)/good/inputs/netlist.v
+	cp $(SYNTH_NETLIST) $(RELEASE_EQ)/good/inputs/netlist.v
 	cd $(RELEASE_EQ)/good && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
 	grep Verdict $(RELEASE_EQ)/good/eqcheck.out
 	$(call release_job,bad)
