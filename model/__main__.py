@@ -125,12 +125,16 @@ def main():
 
     for command in (scene_parser, run_parser):
         command.add_argument("--bands", type=int, choices=(3, 4), default=4)
+        command.add_argument("--lf", action="store_true",
+                             help="the derivative, four bands in 24-bit sections")
         command.add_argument("--write", type=parse_write, action="append", default=[],
                              metavar="REGISTER=VALUE", help="register write before the first pulse")
         command.add_argument("--out", required=True, help="output folder")
 
     arguments = parser.parse_args()
-    chip = Chip(arguments.bands)
+    if arguments.lf and arguments.bands != 4:
+        parser.error("the derivative has four bands")
+    chip = Chip("lf" if arguments.lf else arguments.bands)
 
     if arguments.command == "scene":
         scene = SCENES[arguments.name]()

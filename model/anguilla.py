@@ -56,6 +56,9 @@ KEPT_BY_SOFT_RESET = ("PULSE_DROPS", "PULSE_ERRORS")
 STATUS_READY       = 0x1
 STATUS_QUEUE_EMPTY = 0x4
 
+# ID by filter format; the base part reads 0xDA50 + NUM_BANDS
+PART_IDS = {4: 0xDA54, 3: 0xDA53, "lf": 0xDA64}
+
 
 # =============================================================================
 # Results
@@ -84,17 +87,19 @@ class PulseResult:
 class Chip:
     """State of the chip after a chip reset, advanced one accepted pulse at a time."""
 
-    def __init__(self, num_bands=4, filter_rounding="nearest",
+    def __init__(self, filter_format=4, filter_rounding="nearest",
                  energy_rounding="stochastic", detector_rounding="nearest"):
-        if num_bands not in arith.FILTER_FORMATS:
-            raise ValueError(f"NUM_BANDS must be 3 or 4, not {num_bands}")
-        self.num_bands = num_bands
+        if not isinstance(filter_format, arith.FilterFormat) \
+                and filter_format not in arith.FILTER_FORMATS:
+            raise ValueError(f"filter format must be 3, 4 or 'lf', not {filter_format!r}")
+        self.filter_format = arith.filter_format(filter_format)
+        self.num_bands = self.filter_format.bands
         self.filter_rounding = filter_rounding
         self.energy_rounding = energy_rounding
         self.detector_rounding = detector_rounding
 
         self.registers = dict(RESET_VALUES)
-        self.registers["ID"] = 0xDA50 + num_bands
+        self.registers["ID"] = PART_IDS.get(filter_format, 0xDA50 + self.num_bands)
         self.tracks = TrackTable()
         self.alarm = False
         self._sweep()
@@ -192,14 +197,14 @@ class Chip:
         if self.position == 0:
             self.frame_length = max(self.registers["FRAME_LEN"], 1)
         gauge = (self.registers["GAUGE"] & 0xF) + 1
-        shifts = arith.filter_shifts(self.registers["SHIFT"], self.num_bands)
+        shifts = arith.filter_shifts(self.registers["SHIFT"], self.filter_format)
         quarters = self.registers["DET_K"] & 0xF
         mean_shift, spread_shift = arith.detector_shifts(self.registers["DET_SHIFT"])
 
         # Strain, tap and bands
         strain = arith.strain(samples, gauge)
-        taps = arith.filter_tap(strain, self.state, self.num_bands)
-        bands = arith.filter_update(self.state, strain, shifts, self.num_bands,
+        taps = arith.filter_tap(strain, self.state, self.filter_format)
+        bands = arith.filter_update(self.state, strain, shifts, self.filter_format,
                                     self.filter_rounding)
 
         # Energy, channel order then band order

@@ -3,16 +3,22 @@
 # =============================================================================
 
 import functools
+from collections import namedtuple
 
 import numpy as np
 
 CHANNELS          = 2048
 SAMPLES_PER_PULSE = 4 * CHANNELS
 
-# Filter formats by band count: state bits, fraction bits, largest shift
+# Filter formats, keyed by band count for the base part's two and by name
+# for the derivative. With rounded outputs the bands and the tap are rounded
+# to 16 bits, otherwise truncated.
+FilterFormat = namedtuple("FilterFormat", "bands bits fraction largest rounded_outputs")
+
 FILTER_FORMATS = {
-    4: (16, 0, 2),
-    3: (21, 5, 6),
+    4:    FilterFormat(bands=4, bits=16, fraction=0, largest=2, rounded_outputs=False),
+    3:    FilterFormat(bands=3, bits=21, fraction=5, largest=6, rounded_outputs=False),
+    "lf": FilterFormat(bands=4, bits=24, fraction=8, largest=8, rounded_outputs=True),
 }
 
 LFSR_SEED   = 0xACE1
@@ -73,24 +79,39 @@ def strain(samples, gauge):
 # Band filter and tap
 # =============================================================================
 
-def filter_shifts(shift_register, num_bands):
-    largest = FILTER_FORMATS[num_bands][2]
-    nibbles = [(shift_register >> (4 * k)) & 0xF for k in range(num_bands)]
-    return [min(max(nibble, 1), largest) for nibble in nibbles]
+def filter_format(key):
+    """The format of a key of FILTER_FORMATS, or the format itself."""
+    return key if isinstance(key, FilterFormat) else FILTER_FORMATS[key]
 
 
-def filter_tap(strain_value, state, num_bands):
-    fraction = FILTER_FORMATS[num_bands][1]
-    return wrap16(strain_value - (state[..., num_bands - 1] >> fraction))
+def filter_shifts(shift_register, key):
+    form = filter_format(key)
+    nibbles = [(shift_register >> (4 * k)) & 0xF for k in range(form.bands)]
+    return [min(max(nibble, 1), form.largest) for nibble in nibbles]
 
 
-def filter_update(state, strain_value, shifts, num_bands, rounding="nearest"):
+def filter_output(value, form):
+    """A state or difference of the format as a 16-bit output word."""
+    if not form.fraction:
+        return wrap16(value)
+    if form.rounded_outputs:
+        return wrap16((value + (1 << (form.fraction - 1))) >> form.fraction)
+    return value >> form.fraction
+
+
+def filter_tap(strain_value, state, key):
+    form = filter_format(key)
+    return wrap16(strain_value - filter_output(state[..., form.bands - 1], form))
+
+
+def filter_update(state, strain_value, shifts, key, rounding="nearest"):
     """Update the sections in place and return the bands, last axis = band."""
-    bits, fraction, _ = FILTER_FORMATS[num_bands]
-    previous = wrap(np.asarray(strain_value, dtype=np.int64) << fraction, bits)
+    form = filter_format(key)
+    bits = form.bits
+    previous = wrap(np.asarray(strain_value, dtype=np.int64) << form.fraction, bits)
     bands = np.empty(state.shape, dtype=np.int64)
 
-    for k in range(num_bands):
+    for k in range(form.bands):
         shift = np.asarray(shifts[k], dtype=np.int64)
         difference = wrap(previous - state[..., k], bits)
         if rounding == "nearest":
@@ -98,7 +119,7 @@ def filter_update(state, strain_value, shifts, num_bands, rounding="nearest"):
         else:
             step = difference >> shift
         state[..., k] = wrap(state[..., k] + step, bits)
-        bands[..., k] = wrap(previous - state[..., k], bits) >> fraction
+        bands[..., k] = filter_output(wrap(previous - state[..., k], bits), form)
         previous = state[..., k]
 
     return bands

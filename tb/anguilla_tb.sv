@@ -65,6 +65,15 @@ module anguilla_tb;
   localparam logic [6:0] EVENT_DROPS  = 7'h14;
   localparam logic [6:0] LAST_ADDRESS = 7'h18;
 
+  // Part: the derivative's cases lie in their own folder
+`ifdef ANGUILLA_LF
+  localparam logic [15:0] CHIP_ID     = 16'hDA64;
+  localparam string       CASE_FOLDER = "tests/cases/lf/";
+`else
+  localparam logic [15:0] CHIP_ID     = 16'hDA54;
+  localparam string       CASE_FOLDER = "tests/cases/";
+`endif
+
   // ==========================================================================
   // Run settings
   // ==========================================================================
@@ -72,6 +81,7 @@ module anguilla_tb;
   real   period_ns = 11.428;
   real   half_ns   = 5.714;
   string test_name = "workload";
+  string then_name = "";
   int    seed      = 1;
   int    errors    = 0;
 
@@ -118,7 +128,11 @@ module anguilla_tb;
   wire         alarm;
   wire         spi_miso;
 
+`ifdef ANGUILLA_LF
+  anguilla_lf_chip dut (
+`else
   anguilla_chip dut (
+`endif
     .clk         (clk),
     .din         (din),
     .din_valid   (din_valid),
@@ -682,7 +696,7 @@ module anguilla_tb;
     string path;
     foreach (script[i])
       script[i] = '0;
-    path = {"tests/cases/", name, ".hex"};
+    path = {CASE_FOLDER, name, ".hex"};
     $readmemh(path, script);
     if (script[0] == 32'h0)
       fail({"no script in ", path});
@@ -1098,7 +1112,7 @@ module anguilla_tb;
 
   function automatic logic [15:0] reset_value(input int address);
     case (address)
-      'h00: return 16'hDA54;
+      'h00: return CHIP_ID;
       'h01: return 16'h0001;
       'h02: return 16'h0005;
       'h03: return 16'h0003;
@@ -1335,7 +1349,7 @@ module anguilla_tb;
     test_mode = 1'b0;
     aligned_reset();
     wait_ready(reset_rise_cycle + 3 + READY_CYCLES + 10);
-    expect_register(ID, 16'hDA54);
+    expect_register(ID, CHIP_ID);
   endtask
 
   // ==========================================================================
@@ -1343,6 +1357,25 @@ module anguilla_tb;
   // ==========================================================================
 
   int watchdog_cycles = 200000;
+
+  function automatic int test_cycles(input string name);
+    case (name)
+      "workload":    return 80000;
+      "stretch":     return 70000;
+      "resets":      return 200000;
+      "softreset":   return 250000;
+      "lastpulse":   return 80000;
+      "tracks":      return 90000;
+      "overflow":    return 60000;
+      "threshold":   return 90000;
+      "registers":   return 160000;
+      "spi_select":  return 90000;
+      "spi_reset":   return 130000;
+      "frames":      return 1200000;
+      "lowfreq":     return 760000;
+      default:       return 0;
+    endcase
+  endfunction
 
   initial begin : watchdog
     #(1.0);
@@ -1363,7 +1396,7 @@ module anguilla_tb;
     rst_n = 1'b1;
     reset_rise_cycle = host.cycle;
     wait_ready(reset_rise_cycle + 3 + READY_CYCLES + 10);
-    expect_register(ID, 16'hDA54);
+    expect_register(ID, CHIP_ID);
   endtask
 
   task automatic report();
@@ -1388,21 +1421,15 @@ module anguilla_tb;
       random_state = 32'h1;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
-    case (test_name)
-      "workload":    watchdog_cycles = 80000;
-      "stretch":     watchdog_cycles = 70000;
-      "resets":      watchdog_cycles = 200000;
-      "softreset":   watchdog_cycles = 250000;
-      "lastpulse":   watchdog_cycles = 80000;
-      "tracks":      watchdog_cycles = 90000;
-      "overflow":    watchdog_cycles = 60000;
-      "threshold":   watchdog_cycles = 90000;
-      "registers":   watchdog_cycles = 160000;
-      "spi_select":  watchdog_cycles = 90000;
-      "spi_reset":   watchdog_cycles = 130000;
-      "frames":      watchdog_cycles = 1200000;
-      default:       fail({"unknown test ", test_name});
-    endcase
+    void'($value$plusargs("then=%s", then_name));
+    watchdog_cycles = test_cycles(test_name);
+    if (watchdog_cycles == 0)
+      fail({"unknown test ", test_name});
+    if (then_name != "") begin
+      if (test_cycles(then_name) == 0)
+        fail({"unknown test ", then_name});
+      watchdog_cycles += test_cycles(then_name) + READY_CYCLES + 1000;
+    end
     idle_noise = test_name != "workload";
 
     power_up();
@@ -1426,6 +1453,18 @@ module anguilla_tb;
     if (test_name == "softreset")
       $display("soft resets landed with %0d, %0d, %0d, %0d words of a record sent",
                aimed_positions[0], aimed_positions[1], aimed_positions[2], aimed_positions[3]);
+
+    // A second script after a chip reset, to keep the number of runs down
+    if (then_name != "") begin
+      wait_cycles(100);
+      report();
+      aligned_reset();
+      wait_ready(reset_rise_cycle + 3 + READY_CYCLES + 10);
+      flush_after_reset();
+      expect_register(ID, CHIP_ID);
+      $display("test %s", then_name);
+      run_script(then_name);
+    end
 
     wait_cycles(100);
     report();

@@ -4,6 +4,9 @@
 # =============================================================================
 
 import argparse
+import contextlib
+import importlib.util
+import io
 import pathlib
 import subprocess
 import sys
@@ -19,8 +22,10 @@ from model import arith, grouping  # noqa: E402
 from model.anguilla import Chip  # noqa: E402
 from model.grouping import CLOSE, CONFIRM, OPEN, UPDATE, Event, TrackTable, find_runs  # noqa: E402
 
+CASES = ROOT / "tests" / "cases"
+
 # Deliberately wrong model settings, each of which must make a check fail
-FAULTS = ("saturate", "gauge", "inherit")
+FAULTS = ("saturate", "gauge", "inherit", "lf-truncate")
 
 failures = []
 
@@ -49,6 +54,8 @@ def apply_fault(fault):
             return merge(self, runs, frame, confirm, classes)
 
         TrackTable.merge = merge_highest_first
+    elif fault == "lf-truncate":
+        arith.FILTER_FORMATS["lf"] = arith.FILTER_FORMATS["lf"]._replace(rounded_outputs=False)
 
 
 # =============================================================================
@@ -128,7 +135,7 @@ def wrap_run(slope, num_bands):
 
 def test_wrap():
     print("\nStatic gauge differences of 8,192 with +/-50 vibration")
-    for num_bands in (4, 3):
+    for num_bands in (4, 3, "lf"):
         bands, taps = wrap_run(2048, num_bands)
         small_bands, small_taps = wrap_run(0, num_bands)
         largest = max(np.abs(bands).max(), np.abs(taps).max())
@@ -301,6 +308,13 @@ def test_registers():
           and chip.read("FRAME_COUNT") == 0, "field widths and read-only registers")
     check(arith.filter_shifts(0xFFF0, 3) == [1, 6, 6] and arith.filter_shifts(0x9F00, 4)
           == [1, 1, 2, 2], "shifts clamped to the range of the format")
+
+    derivative = Chip("lf")
+    check(derivative.read("ID") == 0xDA64 and derivative.read("SHIFT") == 0x2211,
+          "derivative: ID 0xDA64, SHIFT resets to 0x2211")
+    check(arith.filter_shifts(0x9F70, "lf") == [1, 7, 8, 8]
+          and arith.filter_shifts(0x6543, "lf") == [3, 4, 5, 6],
+          "derivative: shifts 1 to 8, 0 taken as 1")
     check(arith.detector_shifts(0xF0) == (1, 12), "detector shifts clamped to 1 to 12")
 
 
@@ -349,6 +363,79 @@ def test_files():
               "scene files replay from their own samples")
 
 
+def lf_filter_reference(strain_values, shifts):
+    """The derivative's sections as written in the interface specification."""
+    state = [0, 0, 0, 0]
+    taps, bands = [], []
+    for strain_value in strain_values:
+        taps.append(int(arith.wrap16(strain_value - arith.wrap16((state[3] + 128) >> 8))))
+        previous = int(arith.wrap(strain_value << 8, 24))
+        row = []
+        for k, shift in enumerate(shifts):
+            quotient = int(arith.wrap(previous - state[k], 24)) >> (shift - 1)
+            state[k] = int(arith.wrap(state[k] + (quotient >> 1) + (quotient & 1), 24))
+            row.append(int(arith.wrap16((int(arith.wrap(previous - state[k], 24)) + 128) >> 8)))
+            previous = state[k]
+        bands.append(row)
+    return taps, bands
+
+
+def test_derivative_filter():
+    print("\nDerivative sections against a literal reference")
+    generator = np.random.default_rng(15)
+    strain_values = np.concatenate([generator.integers(-32768, 32768, 200),
+                                    np.full(300, 32767), np.full(300, -32768),
+                                    np.round(generator.normal(0.0, 20.0, 400)).astype(np.int64)])
+    agree = True
+    for shifts in ([1, 1, 1, 1], [2, 3, 6, 8], [8, 8, 8, 8], [1, 2, 7, 6]):
+        state = np.zeros((1, 4), dtype=np.int64)
+        taps, bands = [], []
+        for strain_value in strain_values:
+            value = np.array([strain_value])
+            taps.append(int(arith.filter_tap(value, state, "lf")[0]))
+            bands.append([int(band) for band in arith.filter_update(state, value, shifts, "lf")[0]])
+        agree &= (taps, bands) == lf_filter_reference(strain_values, shifts)
+    check(agree, "taps and bands for shifts up to 8, full-scale steps and noise")
+
+
+# =============================================================================
+# Test cases
+# =============================================================================
+
+def load_generator():
+    spec = importlib.util.spec_from_file_location("generate", CASES / "generate.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def test_cases():
+    print("\nTest cases regenerate byte for byte")
+    with tempfile.TemporaryDirectory() as folder:
+        fresh_root = pathlib.Path(folder)
+        try:
+            generator = load_generator()
+            with contextlib.redirect_stdout(io.StringIO()):
+                generator.main(["--out", str(fresh_root)])
+        except Exception as error:
+            check(False, f"the generator stopped: {error!r}")
+            return
+
+        for part in generator.PARTS.values():
+            committed = CASES / part.folder
+            fresh = fresh_root / part.folder
+            names = sorted(path.name for path in committed.glob("*.hex"))
+            fresh_names = sorted(path.name for path in fresh.glob("*.hex"))
+            differ = [name for name in names
+                      if not (fresh / name).is_file()
+                      or (fresh / name).read_bytes() != (committed / name).read_bytes()]
+            where = committed.relative_to(ROOT)
+            check(names and names == fresh_names and not differ,
+                  f"{part.name}: {len(names)} cases in {where} equal to a fresh generation"
+                  + (f" (differ: {', '.join(differ)})" if differ else "")
+                  + ("" if names == fresh_names else f" (generated {len(fresh_names)})"))
+
+
 # =============================================================================
 # Main
 # =============================================================================
@@ -372,6 +459,8 @@ def main():
     test_registers()
     test_repeatable()
     test_files()
+    test_derivative_filter()
+    test_cases()
 
     print(f"\n{len(failures)} failed checks, {time.time() - began:.0f} s")
     for text in failures:

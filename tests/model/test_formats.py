@@ -39,21 +39,33 @@ FILTER_SEEDS    = 4
 STALL_LIMIT     = 16.0
 ENERGY_LIMIT_DB = 1.0
 LOG_FLOOR       = 2048
-
+LF_STUDY_SHIFTS = range(1, 9)
+LF_REQUIRED     = range(1, 7)
 
 
 def filter_settings(num_bands):
     """The reset SHIFT value, then every section at each shift of the range."""
-    largest = arith.FILTER_FORMATS[num_bands][2]
+    largest = arith.FILTER_FORMATS[num_bands].largest
+    return reset_and_uniform(num_bands, range(1, largest + 1))
+
+
+def reset_and_uniform(num_bands, shifts):
     nibbles = sum(1 << (4 * k) for k in range(num_bands))
     reset = 0x2211 & ((1 << (4 * num_bands)) - 1)
-    return [reset] + [nibbles * shift for shift in range(1, largest + 1)]
+    return [reset] + [nibbles * shift for shift in shifts]
 
 
-def filter_study(num_bands, rounding):
-    settings = filter_settings(num_bands)
+def cascade_stall(form, setting):
+    """Largest offset of the last section from the strain, in LSB."""
+    shifts = arith.filter_shifts(setting, form)
+    return sum(2.0 ** (shift - 1 - form.fraction) for shift in shifts)
+
+
+def filter_study(key, settings, rounding, title):
+    form = arith.filter_format(key)
+    num_bands = form.bands
     rows = len(settings) * FILTER_SEEDS
-    shifts = [np.repeat([arith.filter_shifts(setting, num_bands)[k] for setting in settings],
+    shifts = [np.repeat([arith.filter_shifts(setting, form)[k] for setting in settings],
                         FILTER_SEEDS)
               for k in range(num_bands)]
     divisors = [2.0 ** shift for shift in shifts]
@@ -74,11 +86,13 @@ def filter_study(num_bands, rounding):
         strain = noise + level[pulse]
 
         # Bit-true sections
-        tap = arith.filter_tap(strain, state, num_bands)
-        bands = arith.filter_update(state, strain, shifts, num_bands, rounding)
+        tap = arith.filter_tap(strain, state, form)
+        bands = arith.filter_update(state, strain, shifts, form, rounding)
 
         # Double-precision sections
         tap_exact = strain - exact[:, -1]
+        if form.rounded_outputs:
+            tap_exact = strain - np.floor(exact[:, -1] + 0.5)
         previous = strain.astype(np.float64)
         bands_exact = np.empty((rows, num_bands))
         for k in range(num_bands):
@@ -97,7 +111,7 @@ def filter_study(num_bands, rounding):
         error_db = np.abs(10.0 * np.log10(energy / energy_exact))
     error_db = np.where(visible, error_db, 0.0)
 
-    print(f"\nDR-7  {num_bands} bands, {FILTER_PULSES} pulses, frames of {FILTER_FRAME},"
+    print(f"\nDR-7  {title}, {FILTER_PULSES} pulses, frames of {FILTER_FRAME},"
           f" {FILTER_SEEDS} channels per setting, filter rounding {rounding}")
     print(f"  {'SHIFT':>6s}  {'tap mean':>8s}  {'worst frame error per band, dB':34s}"
           f"  {'frames over 1 dB':s}")
@@ -109,15 +123,47 @@ def filter_study(num_bands, rounding):
         over = (error_db[:, rows_of] > ENERGY_LIMIT_DB).sum() / visible[:, rows_of].sum()
         results[setting] = (tap_mean, worst, over)
         worst_text = " ".join(f"{value:7.2f}" for value in worst)
-        print(f"  0x{setting:04X}  {tap_mean:8.2f}  {worst_text:34s}  {100 * over:5.1f} %")
+        precision = 4 if form.rounded_outputs else 2
+        print(f"  0x{setting:04X}  {tap_mean:8.{precision}f}  {worst_text:34s}  {100 * over:5.1f} %")
+    return results
 
+
+def filter_checks(label, results, stall_limit, precision=2):
     for setting, (tap_mean, worst, over) in results.items():
-        check(tap_mean <= STALL_LIMIT,
-              f"{num_bands} bands SHIFT 0x{setting:04X}: tap mean error {tap_mean:.2f} LSB"
-              f" within {STALL_LIMIT:.0f}")
+        limit = stall_limit(setting)
+        check(tap_mean <= limit,
+              f"{label} SHIFT 0x{setting:04X}: tap mean error {tap_mean:.{precision}f} LSB"
+              f" within {limit:.{precision}g}")
         check(worst.max() <= ENERGY_LIMIT_DB,
-              f"{num_bands} bands SHIFT 0x{setting:04X}: band energies within 1 dB in every"
+              f"{label} SHIFT 0x{setting:04X}: band energies within 1 dB in every"
               f" counted frame (worst {worst.max():.2f} dB)")
+
+
+def derivative_study(rounding):
+    # Every shift of the study is run, whatever the model's clamp
+    form = arith.FILTER_FORMATS["lf"]._replace(largest=max(LF_STUDY_SHIFTS))
+    settings = reset_and_uniform(4, LF_STUDY_SHIFTS)
+    results = filter_study(form, settings, rounding, "derivative, 24-bit sections")
+    filter_checks("derivative", results, lambda setting: cascade_stall(form, setting), 4)
+
+    passing = [shift for shift in LF_STUDY_SHIFTS
+               if results[0x1111 * shift][0] <= cascade_stall(form, 0x1111 * shift)
+               and results[0x1111 * shift][1].max() <= ENERGY_LIMIT_DB]
+    legal = 0
+    while legal + 1 in passing:
+        legal += 1
+    print(f"  shifts 1 to {legal} meet DR-7 in every band")
+    check(legal == arith.FILTER_FORMATS["lf"].largest,
+          f"derivative: the model clamps at the largest passing shift ({legal})")
+    check(legal >= max(LF_REQUIRED), f"derivative: shifts 1 to {max(LF_REQUIRED)} are legal")
+
+    # The base part's format over the same transient misses at shift 6
+    base = arith.FILTER_FORMATS[4]._replace(largest=6)
+    results = filter_study(base, [0x6666], rounding, "base part's 16-bit sections at shift 6")
+    tap_mean, worst, _ = results[0x6666]
+    check(tap_mean > STALL_LIMIT or worst.max() > ENERGY_LIMIT_DB,
+          f"16-bit sections at shift 6 miss DR-7 (tap mean {tap_mean:.2f} LSB,"
+          f" worst {worst.max():.2f} dB)")
 
 
 # =============================================================================
@@ -297,7 +343,10 @@ def main():
     detector_rounding = "floor" if arguments.fault == "detector-floor" else "nearest"
 
     for num_bands in (4, 3):
-        filter_study(num_bands, filter_rounding)
+        results = filter_study(num_bands, filter_settings(num_bands), filter_rounding,
+                               f"{num_bands} bands")
+        filter_checks(f"{num_bands} bands", results, lambda setting: STALL_LIMIT)
+    derivative_study(filter_rounding)
 
     energy_study(energy_rounding)
     errors = steady_band_case()
