@@ -2,7 +2,21 @@
 // anguilla_chip.sv  Anguilla-DAS pad ring and core
 // ============================================================================
 
-module anguilla_chip (
+// The derivative LF is the same chip with 24-bit filter sections, two
+// fraction banks, a wider shift range and an ID of its own.
+`ifdef ANGUILLA_LF
+module anguilla_lf_chip #(
+  localparam int          STATE_FRACTION = 8,
+  localparam int          SHIFT_MAX      = 8,
+  localparam logic [15:0] CHIP_ID        = 16'hDA64
+) (
+`else
+module anguilla_chip #(
+  localparam int          STATE_FRACTION = anguilla_pkg::BASE_FRACTION,
+  localparam int          SHIFT_MAX      = anguilla_pkg::BASE_SHIFT_MAX,
+  localparam logic [15:0] CHIP_ID        = anguilla_pkg::BASE_CHIP_ID
+) (
+`endif
   input  logic        clk,
   input  logic [15:0] din,
   input  logic        din_valid,
@@ -42,7 +56,11 @@ module anguilla_chip (
   // Core
   // ==========================================================================
 
-  anguilla_core u_core (
+  anguilla_core #(
+    .STATE_FRACTION (STATE_FRACTION),
+    .SHIFT_MAX      (SHIFT_MAX),
+    .CHIP_ID        (CHIP_ID)
+  ) u_core (
     .clk         (clk_core),
     .din         (din_core),
     .din_valid   (din_valid_core),

@@ -4,7 +4,11 @@
 
 module anguilla_core
   import anguilla_pkg::*;
-(
+#(
+  parameter int          STATE_FRACTION = BASE_FRACTION,
+  parameter int          SHIFT_MAX      = BASE_SHIFT_MAX,
+  parameter logic [15:0] CHIP_ID        = BASE_CHIP_ID
+) (
   input  logic        clk,
   input  logic [15:0] din,
   input  logic        din_valid,
@@ -128,6 +132,8 @@ module anguilla_core
   logic [10:0] state_addr;
   logic [63:0] state_wdata;
   logic [63:0] state_rdata;
+  logic [31:0] fraction_wdata;
+  logic [31:0] fraction_rdata;
   logic        energy_enable;
   logic        energy_write;
   logic [10:0] energy_addr;
@@ -208,7 +214,9 @@ module anguilla_core
     .rd_toggle (rd_toggle)
   );
 
-  control_regs u_regs (
+  control_regs #(
+    .CHIP_ID (CHIP_ID)
+  ) u_regs (
     .clk              (clk),
     .rst_n            (rst_core_n),
     .rst_proc_n       (rst_proc_n),
@@ -290,7 +298,10 @@ module anguilla_core
     .pulse_count          (pulse_count)
   );
 
-  band_filter u_band (
+  band_filter #(
+    .STATE_FRACTION (STATE_FRACTION),
+    .SHIFT_MAX      (SHIFT_MAX)
+  ) u_band (
     .clk                  (clk),
     .rst_n                (rst_proc_n),
     .test_mode            (test_mode),
@@ -317,6 +328,8 @@ module anguilla_core
     .state_ram_addr       (state_addr),
     .state_ram_wdata      (state_wdata),
     .state_ram_rdata      (state_rdata),
+    .fraction_ram_wdata   (fraction_wdata),
+    .fraction_ram_rdata   (fraction_rdata),
     .energy_ram_enable    (energy_enable),
     .energy_ram_write     (energy_write),
     .energy_ram_addr      (energy_addr),
@@ -481,6 +494,54 @@ module anguilla_core
     .wdata  (state_wdata),
     .rdata  (state_rdata)
   );
+
+  // Fraction banks
+  if (fraction_banks(STATE_FRACTION)) begin : g_fraction
+    logic [1:0]       bank_enable;
+    logic             bank_write;
+    logic [9:0]       bank_addr;
+    logic [31:0]      bank_wdata;
+    logic [1:0][31:0] bank_rdata;
+
+    fraction_port u_frac_port (
+      .clk         (clk),
+      .rst_n       (rst_proc_n),
+      .test_mode   (test_mode),
+      .enable      (state_enable),
+      .write       (state_write),
+      .addr        (state_addr),
+      .wdata       (fraction_wdata),
+      .rdata       (fraction_rdata),
+      .bank_enable (bank_enable),
+      .bank_write  (bank_write),
+      .bank_addr   (bank_addr),
+      .bank_wdata  (bank_wdata),
+      .bank_rdata  (bank_rdata)
+    );
+
+    sram_1024x32 u_frac_ram0 (
+      .clk    (clk),
+      .enable (bank_enable[0]),
+      .write  (bank_write),
+      .addr   (bank_addr),
+      .wdata  (bank_wdata),
+      .rdata  (bank_rdata[0])
+    );
+
+    sram_1024x32 u_frac_ram1 (
+      .clk    (clk),
+      .enable (bank_enable[1]),
+      .write  (bank_write),
+      .addr   (bank_addr),
+      .wdata  (bank_wdata),
+      .rdata  (bank_rdata[1])
+    );
+  end else begin : g_no_fraction
+    logic unused_fraction;
+
+    assign fraction_rdata  = '0;
+    assign unused_fraction = ^fraction_wdata;
+  end
 
   sram_2048x64 u_energy_ram (
     .clk    (clk),

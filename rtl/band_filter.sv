@@ -4,7 +4,10 @@
 
 module band_filter
   import anguilla_pkg::*;
-(
+#(
+  parameter int STATE_FRACTION = BASE_FRACTION,
+  parameter int SHIFT_MAX      = BASE_SHIFT_MAX
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -37,6 +40,8 @@ module band_filter
   output logic [10:0] state_ram_addr,
   output logic [63:0] state_ram_wdata,
   input  logic [63:0] state_ram_rdata,
+  output logic [31:0] fraction_ram_wdata,
+  input  logic [31:0] fraction_ram_rdata,
 
   output logic        energy_ram_enable,
   output logic        energy_ram_write,
@@ -46,8 +51,9 @@ module band_filter
 );
 
   localparam int N          = NUM_BANDS;
-  localparam int W          = STATE_BITS;
+  localparam int W          = 16 + STATE_FRACTION;
   localparam int SHIFT_BITS = $clog2(SHIFT_MAX);
+  localparam bit BANKS      = fraction_banks(STATE_FRACTION);
 
   typedef logic [W-1:0] state_t;
 
@@ -163,15 +169,79 @@ module band_filter
     end
   end
 
+  // Old states and the tap's y(N)
+  state_t      state_old [1:N];
+  logic [15:0] previous_output;
+
+  if (BANKS) begin : g_fraction_read
+    localparam int F = STATE_FRACTION;
+
+    logic [1:0]     fraction_delay_q;
+    logic [N*F-1:0] fraction_read_q;
+    logic [15:0]    rounded_output_q;
+    logic           fraction_clk;
+    logic           rounded_clk;
+
+    // The fraction banks answer one cycle after the state word
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fraction_delay_q <= '0;
+      end else begin
+        fraction_delay_q <= {fraction_delay_q[0], read_delay_q[1]};
+      end
+    end
+
+    clock_gate u_fraction_gate (
+      .clk         (clk),
+      .enable      (fraction_delay_q[0]),
+      .test_enable (test_mode),
+      .gated_clk   (fraction_clk)
+    );
+
+    always_ff @(posedge fraction_clk) begin
+      if (fraction_delay_q[0]) begin
+        fraction_read_q <= fraction_ram_rdata[N*F-1:0];
+      end
+    end
+
+    always_comb begin
+      for (int band = 1; band <= N; band++) begin
+        state_old[band] = {state_read_q[16*(band-1) +: 16], fraction_read_q[F*(band-1) +: F]};
+      end
+    end
+
+    // The tap takes y(N) rounded to 16 bits, registered one cycle before
+    // the tap so that the tap path keeps its stages.
+    clock_gate u_rounded_gate (
+      .clk         (clk),
+      .enable      (fraction_delay_q[1]),
+      .test_enable (test_mode),
+      .gated_clk   (rounded_clk)
+    );
+
+    always_ff @(posedge rounded_clk) begin
+      if (fraction_delay_q[1]) begin
+        rounded_output_q <= state_read_q[16*(N-1) +: 16] + 16'(fraction_read_q[N*F-1]);
+      end
+    end
+
+    assign previous_output = rounded_output_q;
+  end else begin : g_whole_read
+    logic unused_fraction;
+
+    always_comb begin
+      for (int band = 1; band <= N; band++) begin
+        state_old[band] = state_read_q[W*(band-1) +: W];
+      end
+    end
+
+    assign previous_output = 16'(state_old[N] >>> STATE_FRACTION);
+    assign unused_fraction = ^fraction_ram_rdata;
+  end
+
   // ==========================================================================
   // Tap
   // ==========================================================================
-
-  state_t      last_state_old;
-  logic [15:0] previous_output;
-
-  assign last_state_old  = state_read_q[W*(N-1) +: W];
-  assign previous_output = 16'(last_state_old >>> STATE_FRACTION);
 
   always_ff @(posedge clk) begin
     tap_data <= strain_value - previous_output;
@@ -209,7 +279,7 @@ module band_filter
   always_comb begin
     entry_state[0] = state_t'($signed(strain_value)) << STATE_FRACTION;
     for (int band = 1; band <= N; band++) begin
-      entry_state[band] = state_read_q[W*(band-1) +: W];
+      entry_state[band] = state_old[band];
     end
   end
 
@@ -317,6 +387,7 @@ module band_filter
   state_t      band_upper;
   state_t      band_lower;
   state_t      band_difference;
+  logic [15:0] band_value;
 
   assign emit_step = stage_valid_q[STAGES] | (emit_count_q != 2'd0);
   assign emit_band = stage_valid_q[STAGES] ? 2'd0 : emit_count_q;
@@ -332,6 +403,13 @@ module band_filter
   assign band_upper      = stage_state_q[STAGES][ENTRY_BITS'(emit_band)];
   assign band_lower      = stage_state_q[STAGES][ENTRY_BITS'(emit_band) + ENTRY_BITS'(1)];
   assign band_difference = band_upper - band_lower;
+
+  // The wide format rounds each band to 16 bits
+  if (BANKS) begin : g_band_round
+    assign band_value = band_difference[W-1 -: 16] + 16'(band_difference[STATE_FRACTION-1]);
+  end else begin : g_band_whole
+    assign band_value = 16'($signed(band_difference) >>> STATE_FRACTION);
+  end
 
   // Old energies, zero at the first pulse of a frame
   logic [63:0] old_codes_q;
@@ -369,7 +447,7 @@ module band_filter
     band_index_q    <= emit_band;
     band_channel_q  <= stage_channel_q[STAGES];
     band_last_q     <= last_bank_q[stage_bank_q[STAGES]];
-    band_value_q    <= 16'($signed(band_difference) >>> STATE_FRACTION);
+    band_value_q    <= band_value;
     band_old_code_q <= old_codes_q[16*emit_band +: 16];
   end
 
@@ -445,14 +523,29 @@ module band_filter
   logic [63:0] energy_write_data_q;
   logic        energy_complete;
   logic [63:0] state_write_data;
+  logic [31:0] fraction_write_data;
 
   assign energy_complete = energy_valid & (energy_band == 2'(N - 1));
 
-  always_comb begin
-    state_write_data = '0;
-    for (int band = 1; band <= N; band++) begin
-      state_write_data[W*(band-1) +: W] = stage_state_q[STAGES][band];
+  if (BANKS) begin : g_fraction_write
+    always_comb begin
+      state_write_data    = '0;
+      fraction_write_data = '0;
+      for (int band = 1; band <= N; band++) begin
+        state_write_data[16*(band-1) +: 16] = stage_state_q[STAGES][band][W-1 -: 16];
+        fraction_write_data[STATE_FRACTION*(band-1) +: STATE_FRACTION]
+          = stage_state_q[STAGES][band][STATE_FRACTION-1:0];
+      end
     end
+  end else begin : g_whole_write
+    always_comb begin
+      state_write_data = '0;
+      for (int band = 1; band <= N; band++) begin
+        state_write_data[W*(band-1) +: W] = stage_state_q[STAGES][band];
+      end
+    end
+
+    assign fraction_write_data = '0;
   end
 
   logic energy_write_clk;
@@ -498,23 +591,25 @@ module band_filter
 
   always_comb begin
     if (sweep_active) begin
-      state_ram_enable  = 1'b1;
-      state_ram_write   = 1'b1;
-      state_ram_addr    = sweep_addr;
-      state_ram_wdata   = '0;
-      energy_ram_enable = 1'b1;
-      energy_ram_write  = 1'b1;
-      energy_ram_addr   = sweep_addr;
-      energy_ram_wdata  = '0;
+      state_ram_enable   = 1'b1;
+      state_ram_write    = 1'b1;
+      state_ram_addr     = sweep_addr;
+      state_ram_wdata    = '0;
+      fraction_ram_wdata = '0;
+      energy_ram_enable  = 1'b1;
+      energy_ram_write   = 1'b1;
+      energy_ram_addr    = sweep_addr;
+      energy_ram_wdata   = '0;
     end else begin
-      state_ram_enable  = chan_start | state_write_now;
-      state_ram_write   = ~chan_start;
-      state_ram_addr    = chan_start ? chan_index : stage_channel_q[STAGES];
-      state_ram_wdata   = state_write_data;
-      energy_ram_enable = energy_read | energy_write_now;
-      energy_ram_write  = ~energy_read;
-      energy_ram_addr   = energy_read ? energy_read_addr : energy_write_addr_q;
-      energy_ram_wdata  = energy_write_data_q;
+      state_ram_enable   = chan_start | state_write_now;
+      state_ram_write    = ~chan_start;
+      state_ram_addr     = chan_start ? chan_index : stage_channel_q[STAGES];
+      state_ram_wdata    = state_write_data;
+      fraction_ram_wdata = fraction_write_data;
+      energy_ram_enable  = energy_read | energy_write_now;
+      energy_ram_write   = ~energy_read;
+      energy_ram_addr    = energy_read ? energy_read_addr : energy_write_addr_q;
+      energy_ram_wdata   = energy_write_data_q;
     end
   end
 

@@ -4,7 +4,9 @@
 
 module control_regs
   import anguilla_pkg::*;
-(
+#(
+  parameter logic [15:0] CHIP_ID = BASE_CHIP_ID
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_proc_n,
@@ -74,8 +76,6 @@ module control_regs
   localparam logic [6:0] ADDR_FRAME_COUNT  = 7'h16;
   localparam logic [6:0] ADDR_PULSE_COUNT  = 7'h17;
   localparam logic [6:0] ADDR_TRACKS_OPEN  = 7'h18;
-
-  localparam logic [15:0] CHIP_ID = 16'hDA50 + 16'(NUM_BANDS);
 
   logic [1:0]  toggle_sync;
   logic        wr_seen_q;
