@@ -141,17 +141,22 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # Register names
 # ----------------------------------------------------------------------------
 
-# The band filter's stage arrays are two-dimensional arrays of 16-bit words
-# (rtl/band_filter.sv). Synthesis names their bits by element, as
-# stage_state_q[2][0][5]; the RTL reading of the sign-off counts over each
-# row, as stage_state_q[2][5], so 563 registers find no partner by name and
-# what they feed is reported as different. Nothing is retimed: the
-# equivalence check of the flow (make equivalence) proves the synthesized and
-# the placed netlists equal to the RTL register by register, and here the
-# unit's registers and what they feed rest on the random runs.
+# The band filter's stage arrays are packed since release 1.1 and pair by
+# name, but its stage valid flags are an unpacked array indexed 1 to 8.
+# Synthesis names those bits by index and the sign-off's RTL reading counts
+# from 0, so each flag meets its neighbour's partner and the stages behind
+# them differ. Run without this entry on the routed base part (release 1.1
+# layout), the rtl check reports 693 registers and 15 macro inputs, all in
+# the band filter and what it feeds:
+#   differs registers u_core.u_band.stage_valid_q[1]
+#   only in the final netlist: u_core.u_band.stage_valid_q[8]
+#   4 registers of the RTL have no partner: u_core.u_band.stage_valid_q[0], ...
+# Nothing is retimed: the flow's equivalence check (make equivalence) proves
+# the synthesized and placed netlists equal to the RTL register by register,
+# and here the unit's registers rest on the random runs.
 [[retimed]]
 registers = ["u_core.u_band.*"]
-reason    = "synthesis names the bits of the band filter's two-dimensional stage arrays by element and the RTL reading counts over the row, so the unit's registers are paired by the random runs; make equivalence proves them by name"
+reason    = "synthesis names the band filter's unpacked stage valid flags (indexed 1 to 8) by index and the RTL reading counts from 0, so the flags pair with their neighbours; the unit's registers are paired by the random runs, and make equivalence proves them by name"
 
 [[allow]]
 what   = "latch"
