@@ -16,7 +16,9 @@ track events share the output port with the strain.
 This document gives everything seen at the pins and in the registers, bit-true,
 so that a testbench and a reference model can be written from it alone.
 ``NUM_BANDS`` is 4 in this release. Where a rule depends on it, the three-band
-form is given too.
+form is given too. The derivative Anguilla-DAS LF has the same pins, registers
+and records, with wider filter sections (sections 3.2 and 3.3) and an ``ID`` of
+its own (section 6).
 
 1. Pins
 =======
@@ -126,10 +128,14 @@ the new value of the one before:
                                                              D = wrap16(y(k-1) - y(k))
    3           21-bit, 16 integer and 5 fraction  1 to 6     y(k) = wrap21(y(k) + ((D + 2^(s-1)) >>> s)),
                bits, modulo 2^21                             D = wrap21(y(k-1) - y(k)), with y(0) = 32 s(c)
+   4 (LF)      24-bit, 16 integer and 8 fraction  1 to 8     y(k) = wrap24(y(k) + ((D + 2^(s-1)) >>> s)),
+               bits, modulo 2^24                             D = wrap24(y(k-1) - y(k)), with y(0) = 256 s(c)
    ==========  =================================  =========  ==========================================
 
 The band values use the updated states. With four bands,
 b(k) = wrap16(y(k-1) - y(k)). With three bands, b(k) = wrap21(y(k-1) - y(k)) >>> 5.
+In the LF format each band is rounded half up to 16 bits as it leaves the
+filter, b(k) = wrap16((wrap24(y(k-1) - y(k)) + 128) >>> 8).
 b(k) always lies in -32,768 to 32,767.
 
 The rounded update stops moving while D lies between -2^(s-1) and
@@ -137,17 +143,20 @@ The rounded update stops moving while D lies between -2^(s-1) and
 from its input. That offset shows as a DC term in the deep bands of a quiet
 channel, which carry only a few LSB, so the shift ranges come from the format
 study of the reference model (doc/model.rst). Every band energy stays within
-1 dB of a double-precision filter for shifts of 1 and 2 with four bands and
-for shifts up to 6 with three. At a 10 kHz pulse rate the lowest corner is
-therefore about 400 Hz with four bands and about 25 Hz with three. A shift
-above the range is taken as the largest, and 0 as 1. With three bands
+1 dB of a double-precision filter for shifts of 1 and 2 with four bands, for
+shifts up to 6 with three and for shifts up to 8 in the LF format, where a
+section settles at most 2^(s-9) LSB of the strain away. At a 10 kHz pulse
+rate the lowest corner is therefore about 400 Hz with four bands, about 25 Hz
+with three and about 6 Hz in the LF format (25 Hz at shift 6). A shift above
+the range is taken as the largest, and 0 as 1. With three bands
 ``SHIFT[15:12]`` is stored but not used.
 
 3.3 Tap
 -------
 
 The tap of channel c is t(c) = wrap16(s(c) - Y), where Y is y(N) as it was
-before this pulse's update: y(N) itself with four bands, y(N) >>> 5 with three.
+before this pulse's update: y(N) itself with four bands, y(N) >>> 5 with three,
+and wrap16((y(N) + 128) >>> 8), rounded half up, in the LF format.
 After the memory sweep Y is 0, so the first pulse's taps equal the strain.
 
 3.4 Energy
@@ -367,7 +376,7 @@ start of each accepted pulse, ``FRAME_LEN`` at the start of each frame.
    =======  ==============  ======  =========  ===================================================
    Address  Name            Access  Reset      Fields
    =======  ==============  ======  =========  ===================================================
-   0x00     ID              RO      0xDA54     0xDA50 + NUM_BANDS
+   0x00     ID              RO      0xDA54     0xDA50 + NUM_BANDS, 0xDA64 in Anguilla-DAS LF
    0x01     CTRL            RW      0x0001     [0] ENABLE, [1] SOFT_RESET (write 1 to start, reads
                                                1 until the sweep has ended)
    0x02     STATUS          RO      live       [0] READY, [1] GROUPING_BUSY, [2] QUEUE_EMPTY

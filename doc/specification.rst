@@ -128,10 +128,41 @@ input (the pad pin's rising edge 1.14 ns after the port with the project's
 extraction against 0.12 ns with the sign-off's), which moves the falling
 edge that ``out_clk_q`` carries. The 0.6 ns target bounds the tree's own
 skew, and the sign-off clocks check judges ``clock_skew_ns`` by its own
-rule. In release 1.1 (run R17) the figure is 1.450 ns, set in the shift mode
-by the lockup latch ``scan_lockup_1``, which takes ``clk`` through the SPI
-test clock mux there, against ``out_clk_q``; in the functional mode it is
-0.930 ns, from the same pair as in release 1.0.
+rule.
+
+In release 1.1 the figure is 1.450 ns (run R17, and again on the base part's
+layout rebuilt from the same netlist, run R18), set in the shift mode. In the
+functional mode it is 0.930 ns, from the same pair as in release 1.0. In scan
+shift the SPI registers and the lockup latch ``scan_lockup_1`` in front of
+them take ``clk`` through the SPI test clock mux, so the SPI's own small
+tree hangs below a leaf of the ``clk`` tree and counts against it. Both
+extreme pins again see the falling edge. The table below follows the two
+clock paths from the last buffer they share (``clkbuf_0_clock_trunk_net_4``,
+the root below the placed trunk) at the slow corner, on the sign-off run's
+layout, parasitics and shift constraints, early arrivals first.
+
+.. table:: Sign-off clock skew in the shift mode, run R18, slow corner
+
+   ==============================================  ======  ==========================================
+   Contribution                                    ns      Path
+   ==============================================  ======  ==========================================
+   Tree levels 2, 3 and the leaf to the SPI mux     0.46   ``clkbuf_2_0``, ``clkbuf_3_1``,
+                                                           ``clkbuf_leaf_1``
+   SPI test clock mux                               0.18   ``u_spi_clock_mux``
+   SPI tree behind the mux, four buffers            0.55   ``clkbuf_*_u_core__1809_``
+   SPI armed-flag clock mux                         0.20   ``u_arm_clock_mux``
+   Two buffers to ``scan_lockup_1``                 0.25   ``clkbuf_*_u_core_u_spi__001_``
+   Less the path to ``out_clk_q``                  -0.27   ``clkbuf_2_1_0`` and its own inverter
+   Early-arrival difference                         1.37   3.32 ns against 1.95 ns
+   Half the derated spread of the two branches      0.08   late arrivals 3.71 ns against 2.18 ns
+   Sign-off figure                                  1.450  midpoints 3.515 ns against 2.065 ns
+   ==============================================  ======  ==========================================
+
+The next latest pin is the SPI's ``miso_q`` (3.074 ns, on the same tree),
+and 98% of the ``clk`` pins lie between 2.458 and 2.728 ns. The shift clock's
+period is 50 ns, so the 1.45 ns costs the shift paths nothing that the
+sign-off slack check does not already count, and the SPI tree is balanced
+against ``spi_sck`` in the functional mode, where it serves.
 
 1.4 Board clock
 ---------------
@@ -609,3 +640,112 @@ The synthesized netlist is compared with the 1.1 RTL as before. The locked
 testbench, coverage and mutants, the scan and four-state simulations and the
 full sign-off run judge the rest.
 
+
+10. Derivative Anguilla-DAS LF
+==============================
+
+Anguilla-DAS LF is a second product built from the same RTL and flow. Its
+filter sections hold 24 bits instead of 16, so that four bands reach a 25 Hz
+corner at a 10 kHz pulse rate, and two more SRAMs hold the fraction parts.
+It departs from the hand-off sheet by design in its memory count (ten SRAMs
+against eight) and in its outline. The base part remains the hand-off sheet's
+part, with eight SRAMs, and is signed off again from the same checkout at
+each release of either part. Everything not given in this section is the
+base part's: ports, pads and pin order, clocks, modes, register map, record
+formats, energy, detector, grouping, event queue, output stage and
+throughput.
+
+10.1 Names
+----------
+
+Both parts are built from one checkout, each by its own design file and
+sign-off configuration. ``make LEVEL=anguilla_lf`` selects the derivative.
+
+.. table:: Names of the two parts
+
+   ===================  ==========================  ===============================
+   Item                 Base part                   Derivative
+   ===================  ==========================  ===============================
+   Sign-off level       ``anguilla``                ``anguilla_lf``
+   Top module, GDS top  ``anguilla_chip``           ``anguilla_lf_chip``
+   Design file          ``design.json``             ``design_lf.json``
+   Configuration        ``signoff/anguilla.toml``   ``signoff/anguilla_lf.toml``
+   Build folder         ``build/anguilla``          ``build/anguilla_lf``
+   ``ID`` register      0xDA54                      0xDA64
+   Legal ``SHIFT``      1 to 2                      1 to 8
+   SRAMs                8                           10
+   ===================  ==========================  ===============================
+
+The top file names its module by the design define ``ANGUILLA_LF`` and sets
+the derivative's parameters there (state fraction 8, largest shift 8, ID).
+The units take them as parameters, and the derivative's structures stand in
+generate branches that the base part's parameters switch off, so the base
+part elaborates as in release 1.1.
+
+10.2 Filter format
+------------------
+
+Each section holds 16 integer and 8 fraction bits, modulo 2^24, with the
+rounded update of the base part. A settled section then stalls at most
+2^(s-9) LSB of the strain from its input, and the format study of the
+reference model passes for every shift from 1 to 8 in every band (model
+document, section 4). Each band value and the tap's y(4) are rounded to 16
+bits, half up, where they leave the filter, so the energy accumulator and
+everything after it are the base part's. The interface specification,
+sections 3.2 and 3.3, gives the bit-true rules.
+
+10.3 Memories
+-------------
+
+``u_state_ram`` keeps the integer part of each section in the base part's
+word layout, section k in bits [16k-1:16k-16]. Two more single-port macros
+hold the fraction parts, section k in bits [8k-1:8k-8] of a 32-bit word.
+
+.. table:: Fraction banks
+
+   ====================================  =================================  ======================
+   Instance                              Macro                              Channels
+   ====================================  =================================  ======================
+   ``u_core/g_fraction.u_frac_ram0``     RM_IHPSG13_1P_1024x32_c2_bm_bist   0 to 1023 (bit 10 low)
+   ``u_core/g_fraction.u_frac_ram1``     RM_IHPSG13_1P_1024x32_c2_bm_bist   1024 to 2047
+   ====================================  =================================  ======================
+
+The banks' wrapper (``sram_1024x32``) ties off the BIST inputs, sets A_DLY to
+1, holds the bit masks high and registers the read data beside the macro, as
+the other wrappers do. The bank-end registers (``fraction_port``, instance
+``u_core/g_fraction.u_frac_port``) sit beside the banks. They take the same
+enable, write, address and data as ``u_state_ram`` and present them to the
+banks one cycle later, so each bank sees its reads and writes in the order
+that ``u_state_ram`` sees them. The memory sweep therefore clears the banks
+with the others, the last word one cycle after the sweep's end, long before
+the first read of a pulse.
+
+10.4 Fraction path
+------------------
+
+The fraction read has one cycle of its own. The first raw sample of a channel
+is captured at edge k-2, so ``u_state_ram`` samples the channel's address at
+k-1. The tap path keeps its eight stages of section 3.2.
+
+.. table:: Fraction path, read of one channel
+
+   ======  =============================================================  ==========================
+   Edge    Register or sample                                             Place
+   ======  =============================================================  ==========================
+   k-1     ``u_state_ram`` samples the address; the bank-end registers    state SRAM, east column
+           load the same address and enable
+   k       a fraction bank samples the address; the state word is         fraction bank, state SRAM
+           registered beside ``u_state_ram``
+   k+1     integer parts in the band filter (``state_read_q``); the       band filter, fraction bank
+           fraction word is registered beside its bank
+   k+2     fraction parts in the band filter (``fraction_read_q``),       band filter
+           after the bank select and the fraction bus
+   k+3     y(4) rounded to 16 bits (``rounded_output_q``)                 band filter
+   k+4     tap register; the first section's difference stage             band filter
+   ======  =============================================================  ==========================
+
+A write of a channel's new state reaches ``u_state_ram`` in the cycle that the
+band filter's port selects it and the bank one cycle later, from the
+bank-end registers. The read-data select is the address register's bank bit
+delayed by two cycles, since the next access may reload the address register
+before the data arrive.
