@@ -34,6 +34,7 @@ clock's latency. A record of each run follows in this folder.
    R15   4628b4e      sign-off    +1.181 / -           0.000              +0.090     -         0          8.63 die     015-first-release-attempt (6)
    R16   f5e1bd5      route       +1.264 / -           0.000              +0.101     -         0          8.63 die     016-release-layout
    R17   f5e1bd5      sign-off    +1.264 / +6.182      0.000              +0.101     -         0          8.63 die     017-release-1.1
+   R18   3326c67      build       +1.264 / -           0.000              +0.101     -         0          8.63 die     018-base-rebuild
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that
