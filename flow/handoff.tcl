@@ -15,7 +15,7 @@
 # constraints or delays from another.
 set view    $::env(HANDOFF_VIEW)
 set out_dir $::env(HANDOFF_DIR)
-set design  anguilla_chip
+set design  $::env(DESIGN_NAME)
 set_thread_count $::env(NUM_CORES)
 
 proc corner_libraries { corner } {

@@ -42,9 +42,14 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # The SRAM supply pins run upright on Metal4. Metal5 straps across them reach
 # the TopMetal1 straps above.
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getType] == "BLOCK" } {
+    lappend sram_masters [[$inst getMaster] getName]
+  }
+}
 define_pdn_grid -macro -name sram_grid -voltage_domains CORE \
-  -cells {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-          RM_IHPSG13_1P_64x64_c2_bm_bist} \
+  -cells [lsort -unique $sram_masters] \
   -halo {1 1 1 1} -grid_over_boundary
 add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -spacing 4.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}

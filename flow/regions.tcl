@@ -9,7 +9,9 @@
 # and leaves the east column empty. The regions are taken from the placed
 # SRAMs, so they follow the outline. They are inclusive: the units must
 # stay inside, and other cells and the buffers of later repairs may use the
-# same rows.
+# same rows. In the derivative the fraction banks take the north end of the
+# column, so the SPI slave and the registers move to its middle and the
+# bank-end registers are held in the channel between the banks.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,8 +29,12 @@ proc ::region_macro { block wrapper } {
 }
 
 # Box edges from the SRAM rows: the north row's lower edge, the middle
-# row's upper edge and the east edge of the energy SRAM.
+# row's upper edge and the east edge of the north row.
 set north_row  [[::region_macro $block u_energy_ram] getBBox]
+set state_box  [[::region_macro $block u_state_ram] getBBox]
+if { [$state_box xMax] > [$north_row xMax] } {
+  set north_row $state_box
+}
 set middle_row [[::region_macro $block u_spread_ram] getBBox]
 set column_x0  [expr {[$north_row xMax] + $gap}]
 set column_x1  [expr {[$core xMax] - $ring}]
@@ -44,6 +50,17 @@ set region_plan [list \
     [list [expr {[$north_row xMax] - $station_depth}] $channel_y0 [$north_row xMax] $channel_y1] \
   tap_station_b {u_station_b} \
     [list $column_x0 [$middle_row yMin] $column_x1 [expr {[$middle_row yMin] + $station_depth}]]]
+
+if { [env_var_exists_and_non_empty FLOORPLAN_VARIANT] } {
+  set upper_bank [[::region_macro $block u_frac_ram0] getBBox]
+  set lower_bank [[::region_macro $block u_frac_ram1] getBBox]
+  set region_plan [lreplace $region_plan 0 2 \
+    east_column_middle {u_spi u_regs} \
+      [list $column_x0 [expr {[$middle_row yMin] + $station_depth + $gap}] \
+            $column_x1 [expr {[$lower_bank yMin] - $gap}]] \
+    bank_channel {g_fraction.u_frac_port} \
+      [list [$upper_bank xMin] [$lower_bank yMax] [$upper_bank xMax] [$upper_bank yMin]]]
+}
 
 foreach {name units box} $region_plan {
   set region [odb::dbRegion_create $block $name]

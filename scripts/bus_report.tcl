@@ -9,10 +9,18 @@ foreach library $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(BUS_ODB)
 
-set ::clock_tree_built 1
-read_sdc $::env(BUS_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(BUS_SPEF)
+# BUS_SPEF=placement times a placed database on estimated wires and ideal
+# clocks, so that a level can be checked before it is routed.
+if { $::env(BUS_SPEF) == "placement" } {
+  read_sdc $::env(BUS_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(BUS_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(BUS_SPEF)
+}
 
 source [file join [file dirname [info script]] bus_stages.tcl]
 
@@ -105,6 +113,50 @@ proc trace_tree {pin} {
   return [list $nets $repeaters $sinks]
 }
 
+# A stage whose fifth field is "capture" starts in logic of several units,
+# so its bus is traced back from the data inputs of the capturing registers
+# through repeaters and the logic of their own unit, to the cells of other
+# units that drive it, which stand as its launch.
+proc trace_back {pin} {
+  global registers
+  set unit [unit_of [get_full_name [get_cells -of_objects $pin]]]
+  set nets {}
+  set repeaters {}
+  set drivers {}
+  set queue [list $pin]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net == "" } {
+      continue
+    }
+    lappend nets $net
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set master [get_lib_cells -quiet -of_objects $cell]
+      if { $master == "" } {
+        continue
+      }
+      set name [get_full_name $cell]
+      set repeater [expr {[get_property $master is_buffer]
+                          || ([get_property $master is_inverter] && [from_repair $name])}]
+      if { $repeater } {
+        lappend repeaters $cell
+      }
+      if { $repeater || ([unit_of $name] == $unit && ![dict exists $registers $name]) } {
+        foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+          if { [lsearch -exact $nets [get_nets -quiet -of_objects $input]] < 0 } {
+            lappend queue $input
+          }
+        }
+      } else {
+        lappend drivers $cell
+      }
+    }
+  }
+  return [list $nets $repeaters $drivers]
+}
+
 # ----------------------------------------------------------------------------
 # Wires
 # ----------------------------------------------------------------------------
@@ -172,7 +224,7 @@ set bus_repeaters [dict create]
 set bus_failures  [dict create]
 
 foreach stage $stages {
-  lassign $stage name from to bus
+  lassign $stage name from to bus reach
   if { ![dict exists $length $bus] } {
     lappend buses $bus
     foreach layer $layers {
@@ -190,7 +242,31 @@ foreach stage $stages {
 
   # Trees that reach the capturing set or leave their unit
   set launch {}
-  foreach source $from {
+  if { $reach == "capture" } {
+    set drivers [dict create]
+    foreach cell $to {
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+        if { [get_name $pin] != "D" } {
+          continue
+        }
+        lassign [trace_back $pin] nets repeaters cells
+        foreach net $nets {
+          dict set bus_nets $bus [get_full_name $net] $net
+        }
+        foreach repeater $repeaters {
+          dict set bus_repeaters $bus [get_full_name $repeater] $repeater
+        }
+        foreach driver $cells {
+          dict set drivers [get_full_name $driver] $driver
+        }
+      }
+    }
+    set launch [dict values $drivers]
+    set from_trees {}
+  } else {
+    set from_trees $from
+  }
+  foreach source $from_trees {
     if { ![catch {get_property $source direction}] } {
       set pins [list $source]
       set unit [get_full_name $source]

@@ -9,10 +9,18 @@ foreach library $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(BUS_ODB)
 
-set ::clock_tree_built 1
-read_sdc $::env(BUS_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(BUS_SPEF)
+# BUS_SPEF=placement times a placed database on estimated wires and ideal
+# clocks, so that a level can be checked before it is routed.
+if { $::env(BUS_SPEF) == "placement" } {
+  read_sdc $::env(BUS_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(BUS_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(BUS_SPEF)
+}
 
 # ----------------------------------------------------------------------------
 # Bus stages

@@ -18,3 +18,17 @@ set stages [list \
   [list "output to pad registers" [get_cells u_core/u_output/align_*]  [get_cells $output_pad_registers] "Output"] \
   [list "configuration"       [get_cells u_core/u_regs/*]              [all_registers] "Configuration"] \
 ]
+
+# The derivative's fraction bus carries the state port's access to the
+# bank-end registers beside the fraction banks, and the banks' read data
+# back to the filter. Its request stage starts in several units, so only
+# the nets that reach the bank-end registers count as the bus (fifth field).
+if { [[ord::get_db_block] getName] == "anguilla_lf_chip" } {
+  set fraction_sources [get_cells {u_core/u_capture/* u_core/u_strain/* u_core/u_band/* u_core/u_clocks/*}]
+  set bank_registers [get_cells {u_core/g_fraction.u_frac_port/*_q*}]
+  set bank_read_registers [get_cells {u_core/g_fraction.u_frac_ram*/rdata* u_core/g_fraction.u_frac_port/read_bank_q*}]
+  set filter_fraction_registers [get_cells u_core/u_band/g_fraction_read.fraction_read_q*]
+  lappend stages \
+    [list "fraction to bank registers" $fraction_sources $bank_registers "Fraction" capture] \
+    [list "fraction read to filter" $bank_read_registers $filter_fraction_registers "Fraction"]
+}

@@ -31,12 +31,14 @@ PIN_ORDER = {
 SUPPLY_MASTERS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss",
                   "IOVDD": "sg13g2_IOPadIOVdd", "IOVSS": "sg13g2_IOPadIOVss"}
 
-# SRAM rows in um from the core's lower left corner: orientation, x range of
-# the lower left corner, y range of the macro. "top" counts from the core's
-# upper edge.
-SRAM_PLAN = {
-    "u_state_ram":  ("R0", (100, 884), ("top", 100)),
-    "u_energy_ram": ("R0", (944, 1729), ("top", 100)),
+# SRAM places in um from the core's lower left corner, for each top and
+# floorplan variant: orientation, range of the lower left corner's x, and
+# range of the macro's y. ("top", d) and ("right", d) count d from the
+# core's upper or right edge.
+NORTH_ROW = (("top", 760), ("top", 100))
+BASE_PLAN = {
+    "u_state_ram":  ("R0", (100, 884), NORTH_ROW),
+    "u_energy_ram": ("R0", (944, 1729), NORTH_ROW),
     "u_mean_ram":   ("MX", (100, 884), (540, 1167)),
     "u_spread_ram": ("MX", (944, 1729), (540, 1167)),
     "u_run_ram0":   ("MX", (100, 2190), (100, 540)),
@@ -44,6 +46,31 @@ SRAM_PLAN = {
     "u_track_ram":  ("R0", (100, 2190), (100, 540)),
     "u_event_ram":  ("MX", (100, 2190), (100, 540)),
 }
+
+# The derivative's fraction banks stack at the north end of the east column,
+# the upper one pins down and the lower one pins up, facing a channel of 40
+# to 120 um between them.
+BANK_X = (1769, ("right", 516.64))
+PROPOSAL_PLAN = dict(BASE_PLAN)
+PROPOSAL_PLAN.update({
+    "u_run_ram0":   ("MX", (100, ("right", 100)), (100, 540)),
+    "u_run_ram1":   ("MX", (100, ("right", 100)), (100, 540)),
+    "u_track_ram":  ("R0", (100, ("right", 100)), (100, 540)),
+    "u_event_ram":  ("MX", (100, ("right", 100)), (100, 540)),
+    "u_frac_ram0":  ("R0", BANK_X, (("top", 440), ("top", 100))),
+    "u_frac_ram1":  ("MX", BANK_X, (("top", 900), ("top", 476))),
+})
+SWAPPED_PLAN = dict(PROPOSAL_PLAN)
+SWAPPED_PLAN.update({
+    "u_state_ram":  ("R0", (944, 1729), NORTH_ROW),
+    "u_energy_ram": ("R0", (100, 884), NORTH_ROW),
+})
+SRAM_PLANS = {
+    ("anguilla_chip", None): BASE_PLAN,
+    ("anguilla_lf_chip", "proposal"): PROPOSAL_PLAN,
+    ("anguilla_lf_chip", "swapped"): SWAPPED_PLAN,
+}
+FACING_BANKS = {"anguilla_lf_chip": [("u_frac_ram0", "u_frac_ram1", 40.0, 120.0)]}
 RING_CHANNEL = 100.0
 CHAIN_COUNT = 16
 ROUTING_LAYERS = ("Metal2", "Metal5")
@@ -55,6 +82,7 @@ DEF_ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY",
 class Design:
     def __init__(self, path):
         text = open(path).read()
+        self.name = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
         self.unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         self.die = [int(v) / self.unit for v in die.groups()]
@@ -126,8 +154,13 @@ def read_lef_sizes(paths):
 
 
 def read_settings(path):
+    # An included file of the same folder is read first, so that the
+    # including file's settings win.
     settings = {}
-    for m in re.finditer(r"^export\s+(\w+)\s*[:?]?=\s*(.*)$", open(path).read(), re.M):
+    text = open(path).read()
+    for m in re.finditer(r"^include\s.*?([\w.]+\.mk)\s*$", text, re.M):
+        settings.update(read_settings(os.path.join(os.path.dirname(path), m.group(1))))
+    for m in re.finditer(r"^export\s+(\w+)\s*[:?]?=\s*(.*)$", text, re.M):
         settings[m.group(1)] = m.group(2).strip()
     return settings
 
@@ -141,10 +174,11 @@ def overlap(a, b):
 # ----------------------------------------------------------------------------
 
 class Checker:
-    def __init__(self, design, sizes, settings):
+    def __init__(self, design, sizes, settings, plan):
         self.design = design
         self.sizes = sizes
         self.settings = settings
+        self.plan = plan
         self.failures = []
         xs = [r[0] for r in design.rows]
         ys = [r[1] for r in design.rows]
@@ -231,28 +265,34 @@ class Checker:
                  max(s[2] for s in self.design.ring), max(s[3] for s in self.design.ring)]
         print("ring: core ring from (%.2f, %.2f) to (%.2f, %.2f), inside the pad cells" % tuple(outer))
 
+    def from_edge(self, value):
+        if isinstance(value, tuple):
+            edge, distance = value
+            size = self.core[2] - self.core[0] if edge == "right" else self.core[3] - self.core[1]
+            return size - distance
+        return value
+
     def check_macros(self):
         halo = float(self.settings.get("MACRO_HALO", "0"))
         core = self.core
         macros = {n: c for n, c in self.design.components.items()
                   if c[0] in self.sizes and self.sizes[c[0]][2] == "BLOCK"}
         seen = set()
+        places = {}
         for name, (master, location) in sorted(macros.items()):
-            wrapper = next((w for w in SRAM_PLAN if re.search(r"(^|\W)%s\W" % w, name)), None)
+            wrapper = next((w for w in self.plan if re.search(r"(^|\W)%s\W" % w, name)), None)
             if wrapper is None:
                 self.fail(f"macros: {name} is not in the SRAM plan")
                 continue
             seen.add(wrapper)
             status, x, y, orient = location
             orient = DEF_ORIENT.get(orient, orient)
-            want_orient, (x_low, x_high), rows = SRAM_PLAN[wrapper]
+            want_orient, x_range, y_range = self.plan[wrapper]
+            x_low, x_high = (self.from_edge(v) for v in x_range)
+            y_low, y_high = (self.from_edge(v) for v in y_range)
             x0, y0, x1, y1 = self.box(name)
             rel_x, rel_y0, rel_y1 = x0 - core[0], y0 - core[1], y1 - core[1]
-            if rows[0] == "top":
-                y_high = core[3] - core[1] - rows[1]
-                y_low = y_high - 660.0
-            else:
-                y_low, y_high = rows
+            places[wrapper] = (x0, y0, x1, y1)
             if status != "FIXED":
                 self.fail(f"macros: {wrapper} is {status}, not FIXED")
             if orient != want_orient:
@@ -262,8 +302,17 @@ class Checker:
             if min(rel_x, rel_y0, core[2] - x1, core[3] - y1) < RING_CHANNEL - 0.5:
                 self.fail(f"macros: {wrapper} enters the ring channel")
             print(f"macros: {wrapper:<13} {orient:<3} at ({rel_x:8.2f}, {rel_y0:8.2f}) in the core")
-        for missing in sorted(set(SRAM_PLAN) - seen):
+        for missing in sorted(set(self.plan) - seen):
             self.fail(f"macros: {missing} is not placed")
+        for upper, lower, low, high in FACING_BANKS.get(self.design.name, []):
+            if upper not in places or lower not in places:
+                continue
+            channel = places[upper][1] - places[lower][3]
+            if not low <= channel <= high or abs(places[upper][0] - places[lower][0]) > 0.5:
+                self.fail(f"macros: {upper} and {lower} face a channel of {channel:.2f} um, "
+                          f"the plan wants {low:.0f} to {high:.0f} um with aligned edges")
+            else:
+                print(f"macros: {upper} and {lower} face a channel of {channel:.2f} um")
         boxes = {n: self.box(n) for n in macros}
         names = sorted(boxes)
         for i, a in enumerate(names):
@@ -395,6 +444,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", default="build/anguilla/placed.def")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--variant", help="floorplan variant, if the flow ran with another than the config's")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
@@ -407,7 +457,17 @@ def main():
             return 1
 
     design = Design(args.def_file)
-    checker = Checker(design, read_lef_sizes(lefs), read_settings(args.config))
+    settings = read_settings(args.config)
+    if settings.get("DESIGN_NAME") != design.name:
+        print(f"FAIL  {args.config} sets up {settings.get('DESIGN_NAME')}, the DEF holds {design.name}")
+        return 1
+    variant = args.variant or settings.get("FLOORPLAN_VARIANT")
+    plan = SRAM_PLANS.get((design.name, variant))
+    if plan is None:
+        print(f"FAIL  no SRAM plan for {design.name}, floorplan variant {variant}")
+        return 1
+    print(f"plan: {design.name}" + (f", floorplan variant {variant}" if variant else ""))
+    checker = Checker(design, read_lef_sizes(lefs), settings, plan)
     unknown = {c[0] for c in design.components.values()} - set(checker.sizes)
     if unknown:
         checker.fail(f"inputs: no LEF for {sorted(unknown)}")

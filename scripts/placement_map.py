@@ -30,6 +30,9 @@ UNIT_COLOURS = {
     "u_spi": (0, 255, 255),
     "u_regs": (0, 255, 255),
     "u_clocks": (255, 255, 255),
+    "u_frac_port": (255, 150, 200),
+    "u_frac_ram0": (255, 150, 200),
+    "u_frac_ram1": (255, 150, 200),
 }
 OTHER_COLOUR = (110, 110, 110)
 MACRO_COLOUR = (70, 70, 90)
@@ -84,9 +87,11 @@ def read_def(path):
 
 
 def unit_of(name):
+    # A unit inside a generate block is named by its instance alone
+    # (u_core/g_fraction.u_frac_port is u_frac_port).
     parts = re.split(r"/", name)
     if len(parts) > 2 and parts[0] == "u_core":
-        return parts[1]
+        return parts[1].split(".")[-1]
     return None
 
 
@@ -115,6 +120,9 @@ def main():
 
     sizes = read_sizes(args.lef)
     units, die, components = read_def(args.def_path)
+    missing = sorted({master for _, master, _, _, _ in components if master not in sizes})
+    if missing:
+        raise SystemExit("placement_map: no LEF gives the size of %s" % ", ".join(missing))
     size = args.size
     scale = size * units / max(die)  # pixels per um
     pixels = bytearray(BACKGROUND * (size * size))
@@ -127,7 +135,7 @@ def main():
     cells = 0
     big = 0
     for name, master, x, y, orient in components:
-        width, height = sizes.get(master, (0.0, 0.0))
+        width, height = sizes[master]
         if width * height > 400.0:
             # Macros, pads and bond pads as filled boxes with an edge
             big += 1

@@ -18,10 +18,18 @@ foreach library $libraries {
 }
 read_db $::env(TAP_ODB)
 
-set ::clock_tree_built 1
-read_sdc $::env(TAP_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(TAP_SPEF)
+# TAP_SPEF=placement times a placed database on estimated wires and ideal
+# clocks, so that a level can be checked before it is routed.
+if { $::env(TAP_SPEF) == "placement" } {
+  read_sdc $::env(TAP_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(TAP_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(TAP_SPEF)
+}
 
 # ----------------------------------------------------------------------------
 # Launch paths of the host port
