@@ -749,3 +749,60 @@ band filter's port selects it and the bank one cycle later, from the
 bank-end registers. The read-data select is the address register's bank bit
 delayed by two cycles, since the next access may reload the address register
 before the data arrive.
+
+10.5 Size and outline
+---------------------
+
+The derivative's first synthesis has 26,649 cells and 526,697 um2 of cells
+with every flop at its scan size, against the base part's 24,008 cells. The
+ten SRAMs take 2,446,855 um2. A square core at 52% is therefore 2,391 um a
+side (2391.36 x 2392.74 um on the site and row grid), and the die 3,073 um.
+The 68 pads keep their sides and order at a pitch of 139 um. The outline is
+fixed at the derivative's RTL freeze (README) and held by the core and die
+goals of its sign-off configuration.
+
+10.6 Floorplan and buses
+------------------------
+
+The base part's rows keep their anchors, so channel 1 (core y 1167 to 1663)
+and the east column (x 1769 to 2291) take the extra 138 um. The fraction
+banks stand at the north end of the east column, flush with the ring
+channel, ``u_frac_ram0`` R0 above and ``u_frac_ram1`` MX below, with their pins
+facing an 80 um channel between them that holds the bank-end registers in
+a region of their own. The SPI slave and registers move to a region in the
+middle of the east column (core y 780 to 1498). The alternative with
+``u_state_ram`` and ``u_energy_ram`` swapped was placed and judged against
+this plan and not taken (run R19).
+
+.. table:: Derivative's regions that differ from the base part
+
+   =====================  ===================================  =============================================
+   Region                 Place                                Holds
+   =====================  ===================================  =============================================
+   Bank channel           x 1874 to 2291, between the banks    bank-end registers, bank read-data registers
+   East column, middle    y 780 to 1498                        SPI slave and registers
+   Fraction corridor      146 um gap between ``u_energy_ram``  fraction bus, from the bank channel to the
+                          and the banks, 290 um long           northeast corner of channel 1
+   =====================  ===================================  =============================================
+
+The fraction bus carries the state port's request (enable, write, address
+and 32 bits of fraction data) from the band filter and strain unit to the
+bank-end registers, and 32 bits of read data back to the band filter's
+fraction register. Each is one register stage, and each must show the same
+routed margin as every planned bus (1.143 ns at the slow corner). The
+request is about 3.0 mm of pin-to-pin length, the read data about 1.4 mm.
+
+.. table:: Fraction bus
+
+   ===========================  ======  =====================================  ====================
+   Stage                        Bits    Route                                  Stations
+   ===========================  ======  =====================================  ====================
+   Request to the banks         45      channel 1 east, fraction corridor      bank-end registers
+                                        north, into the bank channel
+   Read data to the filter      32      bank channel, fraction corridor,       band filter's
+                                        channel 1 west                         fraction register
+   ===========================  ======  =====================================  ====================
+
+The banks' clock pins lie 1.6 to 1.7 mm from the trunk's tap, inside the
+2.2 mm that the tree already spans to the south strip, so the tree builder
+serves them from the same tap.
