@@ -716,9 +716,13 @@ the other wrappers do. The bank-end registers (``fraction_port``, instance
 ``u_core/g_fraction.u_frac_port``) sit beside the banks. They take the same
 enable, write, address and data as ``u_state_ram`` and present them to the
 banks one cycle later, so each bank sees its reads and writes in the order
-that ``u_state_ram`` sees them. The memory sweep therefore clears the banks
-with the others, the last word one cycle after the sweep's end, long before
-the first read of a pulse.
+that ``u_state_ram`` sees them. The one exception is an access in the cycle
+in which the processing reset asserts: ``u_state_ram`` takes it and the bank
+does not, since the bank enable register resets at once. Every such reset
+starts a memory sweep, which rewrites both. The sweep clears the banks with
+the others, the last word one cycle after the state SRAM's. The first read
+of a pulse may follow the sweep's last write by one cycle in either memory,
+which the one-cycle delay keeps in order.
 
 10.4 Fraction path
 ------------------

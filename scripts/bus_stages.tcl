@@ -25,7 +25,9 @@ set stages [list \
 # the nets that reach the bank-end registers count as the bus (fifth field).
 if { [[ord::get_db_block] getName] == "anguilla_lf_chip" } {
   set fraction_sources [get_cells {u_core/u_capture/* u_core/u_strain/* u_core/u_band/* u_core/u_clocks/*}]
-  set bank_registers [get_cells {u_core/g_fraction.u_frac_port/*_q*}]
+  # The access gate's enable travels with the request, so the gate counts as
+  # a capturing end too.
+  set bank_registers [get_cells {u_core/g_fraction.u_frac_port/*_q* u_core/g_fraction.u_frac_port/u_access_gate/*}]
   set bank_read_registers [get_cells {u_core/g_fraction.u_frac_ram*/rdata* u_core/g_fraction.u_frac_port/read_bank_q*}]
   set filter_fraction_registers [get_cells u_core/u_band/g_fraction_read.fraction_read_q*]
   lappend stages \
