@@ -2,22 +2,18 @@
 # counts.tcl  Cell counts of a netlist by unit
 # ============================================================================
 
-# Arguments: netlist, report
+# Arguments: netlist, report. The environment gives the top and macros.
 set netlist [lindex $argv 0]
 set report  [lindex $argv 1]
 set kit     $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach macro {
-    RM_IHPSG13_1P_2048x64_c2_bm_bist
-    RM_IHPSG13_1P_256x32_c2_bm_bist
-    RM_IHPSG13_1P_64x64_c2_bm_bist
-} {
+foreach macro $env(SYNTH_MACROS) {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
-read_rtl -top anguilla_chip $netlist
+read_rtl -top $env(SYNTH_TOP) $netlist
 link_design -as_written
 
 # ----------------------------------------------------------------------------

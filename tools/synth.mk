@@ -56,7 +56,7 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(SYNTH_RT
 counts: $(SYNTH_DIR)/counts.txt
 
 $(SYNTH_DIR)/counts.txt: $(SYNTH_NETLIST) tools/counts.tcl
-	gatesyn tools/counts.tcl $(SYNTH_NETLIST) $@ > $(SYNTH_DIR)/counts.log 2>&1 || (tail -30 $(SYNTH_DIR)/counts.log; exit 1)
+	SYNTH_TOP=$(SYNTH_TOP) SYNTH_MACROS="$(SYNTH_MACROS)" gatesyn tools/counts.tcl $(SYNTH_NETLIST) $@ > $(SYNTH_DIR)/counts.log 2>&1 || (tail -30 $(SYNTH_DIR)/counts.log; exit 1)
 	cat $@
 
 # ----------------------------------------------------------------------------
