@@ -173,3 +173,149 @@ its 64 random runs of 20,000 cycles, because synthesis names the bits of
 the filter's two-dimensional stage arrays otherwise than the sign-off's
 RTL reading; the equivalence check of the flow (``make equivalence``) proves
 those registers by name.
+
+5. Derivative Anguilla-DAS LF
+=============================
+
+The derivative is verified by the same testbench, built with the design
+define ``ANGUILLA_LF``. The bench then instantiates ``anguilla_lf_chip``,
+expects the ID 0xDA64 and reads its cases from ``tests/cases/lf``, which the
+generator writes from the reference model in the LF filter format (interface
+specification, sections 3.2 and 3.3).
+
+5.1 Runs
+--------
+
+The derivative has twelve runs, those of section 1 with the differences
+below. Together they took 18.9 s of simulation in the run of section 5.3.
+
+.. table:: Runs of the derivative that differ from the base part
+
+   ==============  ==================================================================
+   Run             Content at the derivative
+   ==============  ==================================================================
+   ``lastpulse``   followed, after a chip reset, by ``lowfreq``: ``SHIFT`` at 0x6111,
+                   a strain of 3,000 LSB in channels 1000 to 1063 and 80 quiet
+                   pulses (model document, section 4.4)
+   ``tracks``      followed, after a chip reset, by ``banks``: four back-to-back
+                   pulses with ``SHIFT`` written in each so that shifts of 1 and 8
+                   alternate in every band, strains of about 12,000 LSB in the
+                   first and last 16 channels, every tap checked
+   ``registers``   ``SHIFT`` at 0xA103 for the last two pulses, where the base part
+                   takes 0x5A3C; 21 event records
+   ==============  ==================================================================
+
+At 0x5A3C the derivative's shifts of 8 and 3 flag no band, and the registers
+run had no event record, so the record fields of that run went unchecked.
+At 0xA103 (shifts 3, 1, 1 and 8, one nibble of 0 and one above 8) band 4
+lies near its threshold in channels 4 to 40. The run then checks 21 records
+of all four types, with speeds of -2 and 3. The generator stops if the case
+has no record.
+
+The ``banks`` case holds the last channels of one pulse in the sections
+while the next pulse enters with other shifts. An RTL copy in which one band
+4 bit of either bank loads at every pulse entry fails this run alone. The
+same change to a bit of band 1, 2 or 3 (four bits tried) passes every run,
+because those sections of the last channel are done before the next pulse
+enters.
+
+5.2 Band rounding
+-----------------
+
+The tap's y(4) and each band are rounded half up to 16 bits where they leave
+the filter. A missing tap rounding changes tap words, whose checksum every
+run compares. A missing band rounding changes only the energies, and shows
+in the event records where a band lies near its threshold. The generator
+builds the ``threshold`` and ``registers`` cases a second time with the bands
+truncated and stops unless their records change. With truncated bands 1 of
+127 records of ``threshold`` and all 21 records of ``registers`` differ. The
+check was seen to stop with ``SHIFT`` at 0x5A3C (no record) and at 0x1A1C
+(9 records, none changed).
+
+The bench was run on the bad inputs of the table below.
+
+.. table:: Bad inputs for the rounding of the derivative
+
+   ============================================  ===========================================
+   Bad input                                     Runs that fail
+   ============================================  ===========================================
+   RTL copy without the band rounding            ``threshold`` (one record and
+                                                 ``TRACK_DROPS``), ``registers``, ``frames``
+   cases generated with truncated bands          ``threshold``, ``registers``, ``frames``
+   RTL copy without the tap rounding             ten runs, all but ``softreset`` and
+                                                 ``spi_reset``
+   ============================================  ===========================================
+
+5.3 Coverage and mutants
+------------------------
+
+The table below gives the function checks of the sign-off command (lock,
+design, bench, coverage and mutants) for each part, on the RTL of commit
+3431f29 with the cases and runs of this section.
+
+.. table:: Coverage and mutants of both parts
+
+   ============================  ===================  ===================
+   Figure                        Base part            Derivative
+   ============================  ===================  ===================
+   Lines                         99.8% (1120/1122)    99.8% (1149/1151)
+   Branches                      99.3% (426/429)      99.3% (438/441)
+   Mutants over all modules      27 of 30             27 of 30
+   Mutants in control logic      19 of 20             19 of 20
+   Proved to change no output    1 and 1              1 and 1
+   Set aside (SRAM idle pins)    1                    1
+   ============================  ===================  ===================
+
+The uncovered points are those of section 3. The draw is taken from the text
+of each expression, so the derivative draws the four survivors of section 3,
+for the reasons given there. Its draw also reaches the fraction path. A
+bank-end enable stuck at 0 is caught by ``overflow``, a bit of the banks'
+write data stuck at 1 by ``workload``, and the fraction port gate's test
+enable stuck at 0 is proved to change no output.
+
+A second draw (``--seed 2``) catches 25 of 30 mutants over all modules, under
+the bar, and 17 of 20 in control logic. It is not a sign-off figure. One of
+its survivors is a shift bank bit that the ``banks`` run does not reach
+(section 5.1). The others are four missing resets, a bit of the energy
+randomizer, a condition of the pending state write and a load condition in
+the detector, which have not been analysed.
+
+5.4 Own checks
+--------------
+
+The four-state reset bench, the scan shift bench and the tap bench with
+delays take the same define. Each then instantiates ``anguilla_lf_chip`` and
+expects the ID 0xDA64, and the tap bench reads the derivative's workload
+case. The chain trace reads the SRAM views of the level from ``SCAN_MACROS``
+and stops if it is empty. The table below gives the runs made for the
+derivative so far.
+
+.. table:: Own checks of the derivative
+
+   =======================  =============================  ===================================
+   Check                    Result                         Bad input
+   =======================  =============================  ===================================
+   four-state reset, RTL    no unknown output in 33,409    SPI read register without reset
+                            samples, 16,349 cycles, 2,048  (``spi_miso`` unknown 28 times),
+                            tap words, 40 event words      ID 0xDA54 expected
+   scan shift, placed DEF   16 chains, 5,233 flops, 2      open chain rejected by the trace,
+   of a floorplan trial     lockup latches, 48 of 48       cut chain and open lockup each
+                            chain and chip select cases    fail 3 of 48 cases
+   tap bench, RTL without   4,096 tap words by value,      the base part's workload case
+   delays                   eight edges from sample to     (tap 10 of pulse 1 differs)
+                            word
+   =======================  =============================  ===================================
+
+The tap simulation with delays and the scan shift on the routed netlist wait
+for the derivative's layout.
+
+5.5 Known gaps
+--------------
+
+The ``registers`` run flags band 4 alone, so it checks one class entry
+(``CLASS2``, nibble 0). The other entries are checked by ``workload`` with
+its own class registers. The band rounding is seen in the records of three
+runs only, and in ``threshold`` by a single record. ``lowfreq`` checks taps
+and no records. The base part has the same shift banks but no ``banks``
+case, because its cases are locked, so a band 4 bank bit that loads at
+every pulse entry is not caught there.

@@ -1373,6 +1373,7 @@ module anguilla_tb;
       "spi_reset":   return 130000;
       "frames":      return 1200000;
       "lowfreq":     return 760000;
+      "banks":       return 45000;
       default:       return 0;
     endcase
   endfunction

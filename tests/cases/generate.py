@@ -6,9 +6,12 @@
 # Run from the project root: python3 tests/cases/generate.py
 
 import argparse
+import contextlib
 import copy
+import io
 import pathlib
 import sys
+import tempfile
 from collections import namedtuple
 
 import numpy as np
@@ -131,6 +134,7 @@ class Script:
         self.frame_busy_until = 0
         self.previous_runs = 0
         self.event_total = 0
+        self.records = []
         self.pulses = 0
         self.alarms = []
 
@@ -266,6 +270,7 @@ class Script:
                 flag = EVENTS_DROPS if len(result.events) > 64 else 0
                 self.op(OP_EVENTS, flag | len(result.events), *records)
                 self.event_total += len(result.events)
+                self.records += [event.record for event in result.events]
         return result
 
     def guard_skip(self, begin):
@@ -379,6 +384,7 @@ def workload(part, output):
     script.check("STATUS", 0x0005, 0x0005)
     script.end()
     script.save()
+    return script
 
 
 # =============================================================================
@@ -404,6 +410,7 @@ def stretch(part, output):
     script.check_counters()
     script.end()
     script.save()
+    return script
 
 
 # =============================================================================
@@ -470,6 +477,7 @@ def resets(part, output):
     script.check_counters()
     script.end()
     script.save()
+    return script
 
 
 # =============================================================================
@@ -507,6 +515,7 @@ def softreset(part, output):
     script.check_counters()
     script.end()
     script.save()
+    return script
 
 
 # =============================================================================
@@ -549,6 +558,7 @@ def lastpulse(part, output):
     script.check_counters()
     script.end()
     script.save()
+    return script
 
 
 # =============================================================================
@@ -583,6 +593,7 @@ def tracks(part, output):
     script.check("TRACK_DROPS")
     script.end()
     script.save()
+    return script
 
 
 # =============================================================================
@@ -615,6 +626,7 @@ def overflow(part, output):
     script.check_counters()
     script.end()
     script.save()
+    return script
 
 
 # =============================================================================
@@ -642,11 +654,18 @@ def threshold(part, output):
     script.check_counters()
     script.end()
     script.save()
+    return script
 
 
 # =============================================================================
 # Registers: latched fields, input errors, drops and counters
 # =============================================================================
+
+# SHIFT of the last two pulses, with nibbles that the part clamps. The
+# derivative's shifts of 8 and 3 at 0x5A3C flag no band, so it takes 0xA103,
+# which puts band 4 near its threshold in channels 4 to 40.
+LATE_SHIFT = {"anguilla": 0x5A3C, "anguilla_lf": 0xA103}
+
 
 def registers(part, output):
     script = Script("registers", part, output)
@@ -669,7 +688,7 @@ def registers(part, output):
     script.pulse(8001, ranges, offset=0x1234, flags=PULSE_RESTART, ramp_shift=9)
     script.at(3000 + PULSE_PERIOD)
     script.write("GAUGE", 7)
-    script.write("SHIFT", 0x5A3C)
+    script.write("SHIFT", LATE_SHIFT[part.name])
     script.write("DET_K", 0x1F)
     script.write("DET_SHIFT", 0x0F3F)
     script.at(100 + 2 * PULSE_PERIOD)
@@ -711,7 +730,9 @@ def registers(part, output):
     script.drain()
     script.check_counters()
     script.end()
+    assert script.event_total > 0, "registers: no event records, so their fields go unchecked"
     script.save()
+    return script
 
 
 # =============================================================================
@@ -735,6 +756,7 @@ def traffic(part, output):
     script.check_counters()
     script.end()
     script.save()
+    return script
 
 
 # =============================================================================
@@ -779,6 +801,7 @@ def frames(part, output):
     script.check_counters()
     script.end()
     script.save()
+    return script
 
 
 # =============================================================================
@@ -794,6 +817,7 @@ def testmode(part, output):
     script.at(2100 + SAMPLES + 200)
     script.end()
     script.save()
+    return script
 
 
 # =============================================================================
@@ -860,6 +884,66 @@ def lowfreq(part, output):
     script.check_counters()
     script.end()
     script.save()
+    return script
+
+
+# =============================================================================
+# Band rounding of the derivative
+# =============================================================================
+
+# Cases whose event records change where the derivative's bands are
+# truncated to 16 bits instead of rounded. The tap is rounded on its own
+# path, so only the records are compared.
+ROUNDING_CASES = (threshold, registers)
+
+
+def band_rounding(part, scripts):
+    truncated = part._replace(
+        filter_format=arith.filter_format(part.filter_format)._replace(rounded_outputs=False))
+    with tempfile.TemporaryDirectory() as folder:
+        for build in ROUNDING_CASES:
+            name = build.__name__
+            with contextlib.redirect_stdout(io.StringIO()):
+                records = build(truncated, pathlib.Path(folder)).records
+            rounded = scripts[name].records
+            lost = len(set(rounded) - set(records))
+            added = len(set(records) - set(rounded))
+            print(f"{name}: with truncated bands {lost} of {len(rounded)} event records differ"
+                  f" and {added} others appear")
+            assert records != rounded, f"{name}: the records do not show the rounding of the bands"
+
+
+# =============================================================================
+# Shift banks: back-to-back pulses with other shifts (derivative only)
+# =============================================================================
+
+# The last channels of a pulse are still in the sections when the next pulse
+# enters, each with its own pulse's shifts. Shifts of 1 and 8 alternate in
+# every band, so every bit of a bank changes from one pulse to the next.
+BANK_SHIFTS = (0x8181, 0x1818)
+BANK_PULSES = 4
+
+
+def banks(part, output):
+    script = Script("banks", part, output)
+    script.at(100)
+    script.write("SHIFT", BANK_SHIFTS[0])
+
+    ranges = [(1, 15, 1, 1500), (2032, 2047, 1, 1500)]
+    start = script.time + 100
+    for pulse in range(BANK_PULSES):
+        script.at(start)
+        script.pulse(13000 + pulse, ranges, noise_bits=8)
+        if pulse < BANK_PULSES - 1:
+            script.at(start + 3000)
+            script.write("SHIFT", BANK_SHIFTS[(pulse + 1) % 2])
+        start += SAMPLES
+
+    script.at(start + 1000)
+    script.check_counters(("PULSE_DROPS", "PULSE_ERRORS", "PULSE_COUNT"))
+    script.end()
+    script.save()
+    return script
 
 
 def main(arguments=None):
@@ -875,9 +959,10 @@ def main(arguments=None):
         builds = [workload, stretch, resets, softreset, lastpulse, tracks, overflow,
                   threshold, registers, traffic, frames, testmode]
         if part.filter_format == "lf":
-            builds.append(lowfreq)
-        for build in builds:
-            build(part, arguments.out)
+            builds += [lowfreq, banks]
+        scripts = {build.__name__: build(part, arguments.out) for build in builds}
+        if arith.filter_format(part.filter_format).rounded_outputs:
+            band_rounding(part, scripts)
 
 
 if __name__ == "__main__":

@@ -31,6 +31,15 @@ module tap_sdf_tb;
   localparam logic [6:0] CTRL   = 7'h01;
   localparam logic [6:0] STATUS = 7'h02;
 
+  // Part: the derivative's cases lie in their own folder
+`ifdef ANGUILLA_LF
+  localparam logic [15:0] CHIP_ID     = 16'hDA64;
+  localparam string       CASE_FOLDER = "tests/cases/lf/";
+`else
+  localparam logic [15:0] CHIP_ID     = 16'hDA54;
+  localparam string       CASE_FOLDER = "tests/cases/";
+`endif
+
   // ==========================================================================
   // Run settings
   // ==========================================================================
@@ -40,7 +49,7 @@ module tap_sdf_tb;
   real   hold_ns        = 2.0;
   real   limit_ns       = 102.85;
   int    pulses         = 2;
-  string script_path    = "tests/cases/workload.hex";
+  string script_path    = {CASE_FOLDER, "workload.hex"};
   int    errors         = 0;
 
   initial begin
@@ -82,7 +91,11 @@ module tap_sdf_tb;
   wire         alarm;
   wire         spi_miso;
 
+`ifdef ANGUILLA_LF
+  anguilla_lf_chip dut (
+`else
   anguilla_chip dut (
+`endif
     .clk         (clk),
     .din         (din),
     .din_valid   (din_valid),
@@ -453,8 +466,8 @@ module tap_sdf_tb;
     watching = 1'b1;
 
     spi_read(ID, id);
-    if (id !== 16'hDA54)
-      fail($sformatf("ID reads %04h", id));
+    if (id !== CHIP_ID)
+      fail($sformatf("ID reads %04h, expected %04h", id, CHIP_ID));
 
     run_script();
     for (int c = 0; c < 100 && taps_seen < sample_times.size(); c++)

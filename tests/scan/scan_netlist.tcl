@@ -9,11 +9,11 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/sg13g2_io.lef
 read_lef $platform/lef/bondpad_70x70.lef
-foreach macro {
-    RM_IHPSG13_1P_2048x64_c2_bm_bist
-    RM_IHPSG13_1P_256x32_c2_bm_bist
-    RM_IHPSG13_1P_64x64_c2_bm_bist
-} {
+# The level's SRAMs, as its design file lists them
+if {![info exists env(SCAN_MACROS)] || [llength $env(SCAN_MACROS)] == 0} {
+    error "SCAN_MACROS names no SRAM"
+}
+foreach macro $env(SCAN_MACROS) {
     read_lef $sram/lef/$macro.lef
 }
 

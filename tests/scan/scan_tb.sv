@@ -23,7 +23,11 @@ module scan_tb;
   wire         alarm;
   wire         spi_miso;
 
+`ifdef ANGUILLA_LF
+  anguilla_lf_chip dut (
+`else
   anguilla_chip dut (
+`endif
     .clk         (clk),
     .din         (din),
     .din_valid   (1'b0),

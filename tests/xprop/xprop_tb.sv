@@ -6,7 +6,6 @@
 
 module xprop_tb;
 
-  import anguilla_pkg::NUM_BANDS;
   import anguilla_pkg::PULSE_SAMPLES;
 
   localparam real PERIOD_NS    = 11.428;
@@ -32,6 +31,13 @@ module xprop_tb;
   localparam logic [6:0] ADDR_CONFIRM     = 7'h0B;
   localparam logic [6:0] ADDR_PULSE_COUNT = 7'h17;
 
+  // Part
+`ifdef ANGUILLA_LF
+  localparam logic [15:0] CHIP_ID = 16'hDA64;
+`else
+  localparam logic [15:0] CHIP_ID = anguilla_pkg::BASE_CHIP_ID;
+`endif
+
   // Every input is unknown until reset is applied
   logic        clk         = 1'b0;
   logic [15:0] din         = 'x;
@@ -50,7 +56,11 @@ module xprop_tb;
   wire         alarm;
   wire         spi_miso;
 
+`ifdef ANGUILLA_LF
+  anguilla_lf_chip dut (
+`else
   anguilla_chip dut (
+`endif
     .clk         (clk),
     .din         (din),
     .din_valid   (din_valid),
@@ -206,8 +216,8 @@ module xprop_tb;
     // Settings that let one pulse end a frame and flag channels, applied by
     // a soft reset so that the second sweep uses them
     spi_read(ADDR_ID, value);
-    if (value !== 16'hDA50 + NUM_BANDS)
-      fail($sformatf("ID reads %h", value));
+    if (value !== CHIP_ID)
+      fail($sformatf("ID reads %h, expected %h", value, CHIP_ID));
     spi_write(ADDR_FRAME_LEN, 16'd1);
     spi_write(ADDR_WARMUP, 16'd0);
     spi_write(ADDR_CONFIRM, 16'd1);
