@@ -149,3 +149,70 @@ findings below are on counts, checks, the clock tree and the text.
                      hand-off, four-state start and                                                      locked testbench
                      glitches worked through
    ======  ========  ========================================  ========================================  ====================================
+
+4. Derivative review
+====================
+
+The plan for Anguilla-DAS LF (specification, section 10) was reviewed before
+the RTL was written, and its specification, model study and RTL were then
+reviewed by a reviewer who had no part in them, against the hand-off sheet
+and the plan. The plan review's findings are LR-1 to LR-6, the
+specification review's LS-1 to LS-6.
+
+.. table:: Derivative review findings
+
+   ======  ========  ========================================  ========================================  ====================================
+   Item    Severity  Failing case                              Fix                                       Covered by
+   ======  ========  ========================================  ========================================  ====================================
+   LR-1    serious   With a register at each end of the        The bank-end registers load straight      tap latency of 8 cycles in every
+                     fraction bus and another beside the       from the state port, so a bank samples    run of the derivative's bench;
+                     macro, the tap register moves to k+5      at k and the fraction reaches the         ``make tap-latency`` and ``make
+                     and the tap to about 111.9 ns pad to      filter at k+2; writes are delayed         tap-sim`` at ``LEVEL=anguilla_lf``
+                     pad                                       alike (specification, 10.4)
+   LR-2    serious   Ten SRAMs and a second top against        No change: a second product by design;    the base part's sign-off at each
+                     the hand-off sheet's eight SRAMs and      the base part stays the sheet's part      release
+                     one design                                (specification, 10)
+   LR-3    serious   The shared RTL and scripts change, so     The derivative's structures stand in      netlist and DEF compared byte for
+                     the base part is rebuilt from them        generate branches and flow branches       byte with release 1.1 (run R18);
+                                                               that the base part switches off           ``make equivalence-release``
+                                                                                                         against f5e1bd5
+   LR-4    minor     An extra pipeline stage decided before    Decided from synthesis (-0.18 ns          synthesis and placed timing,
+                     the first placement                       before repair) and placed timing          run R19
+                                                               (+0.091 ns): none added
+   LR-5    minor     Size taken from sign-off's count of the   Size from synthesis: 26,691 cells         ``make counts``; specification,
+                     routed netlist                            against about 25,500 estimated            10.5
+   LR-6    minor     The fraction bus has no corridor out of   Corridor named: the gap between           run R19; specification, 10.6
+                     the east column                           ``u_energy_ram`` and the banks
+   ======  ========  ========================================  ========================================  ====================================
+
+.. table:: Derivative specification review findings
+
+   ======  ========  ========================================  ========================================  ====================================
+   Item    Severity  Failing case                              Fix                                       Covered by
+   ======  ========  ========================================  ========================================  ====================================
+   LS-1    serious   The four-state, scan and delay-annotated  The benches take the derivative's top     ``make xprop-sim``, ``scan-sim`` and
+                     tap benches instantiate                   and ``ID`` under its define, and the      ``tap-sim`` at ``LEVEL=anguilla_lf``
+                     ``anguilla_chip``, so none runs for the   cell counts take the level's top
+                     derivative
+   LS-2    minor     An access at the edge where the           Specification 10.3 states the             ``resets`` and ``softreset`` runs
+                     processing reset asserts reaches          exception: every such reset starts a      (sweep, then bit-true taps)
+                     ``u_state_ram`` and not the bank          sweep
+   LS-3    minor     "Long before the first read": the first   Sentence corrected (10.3)                 ``resets`` run
+                     read follows the sweep's last write by
+                     one cycle
+   LS-4    minor     No run defers a state write (a read       Case with short gaps between pulses       the derivative's ``backgap`` case
+                     meeting a draining write)                 added to the derivative's cases
+   LS-5    minor     The fraction request stage leaves out     Bus stage also ends at the gate           ``make bus-slack`` and ``bus-plan``
+                     the access gate's enable, which travels                                             at ``LEVEL=anguilla_lf``
+                     as far
+   LS-6    minor     The format study ran uniform shift        Ten mixed settings added to the study     ``make model-test``
+                     settings only
+   ======  ========  ========================================  ========================================  ====================================
+
+Checked and found sound by the specification review: the cycle of every
+fraction-path register in the runs of the derivative's bench (state SRAM
+at k-1, bank at k, fraction register at k+2, rounded y(4) at k+3, tap at
+k+4), the order of bank accesses against the state SRAM's through back-to-back
+pulses, deferred writes and the sweep, the 24-bit rounding and wrap, the
+clock gates, test mode and resets of the new registers, and the base part's
+netlist against release 1.1's.
