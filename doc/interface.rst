@@ -484,3 +484,8 @@ after ``STATUS.READY`` rises is accepted.
    ``rst_n`` during an SPI write's transfer to the core  the write is lost and all registers are reset
    ``spi_cs_n`` rising right after the 24th bit          the write lands once
    ====================================================  ======================================================
+
+A pulse that starts 1, 5 or 9 cycles after the earliest next start of section
+2.1 reads the filter state of its first channels in the cycles in which the
+last three, two or one channels of the previous pulse write theirs, and each of
+those writes waits one cycle without changing any tap or band.

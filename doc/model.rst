@@ -366,15 +366,53 @@ rounding, which leaves each section half a unit (2^-9 LSB) above its input.
 Note that a limit of 2^(s-9) LSB for the tap alone, without the sum over the
 sections, would fail shifts 1 and 2 on this bias.
 
+The sections of one channel may also take different shifts. The study was
+therefore repeated on the 14 settings that mix shifts of 1 and 8 over the four
+bands, in a run of its own so that the figures of the uniform settings keep
+their noise. Each setting is judged as the uniform ones, against the sum of
+its four stalls. The figures are given in the table below.
+
+.. table:: Derivative, 24-bit sections, mixed shifts
+
+   ========  ==============  ===========  ======  ======  ======  ======  ================
+   SHIFT     Tap mean (LSB)  Limit (LSB)  Band 1  Band 2  Band 3  Band 4  Frames over 1 dB
+   ========  ==============  ===========  ======  ======  ======  ======  ================
+   0x1118    0.0173          0.512        0.06    0.10    0.10    0.09    0
+   0x1181    0.0115          0.512        0.08    0.08    0.07    0.09    0
+   0x1188    0.0249          1.008        0.06    0.11    0.00    0.00    0
+   0x1811    0.0133          0.512        0.09    0.17    0.10    0.08    0
+   0x1818    0.0203          1.008        0.05    0.10    0.17    0.00    0
+   0x1881    0.0441          1.008        0.10    0.07    0.31    0.00    0
+   0x1888    0.0722          1.504        0.07    0.16    0.14    0.00    0
+   0x8111    0.0099          0.512        0.08    0.15    0.09    0.12    0
+   0x8118    0.0168          1.008        0.07    0.06    0.08    0.24    0
+   0x8181    0.0168          1.008        0.07    0.08    0.09    0.17    0
+   0x8188    0.1394          1.504        0.06    0.19    0.00    0.13    0
+   0x8811    0.0301          1.008        0.09    0.16    0.12    0.39    0
+   0x8818    0.0839          1.504        0.06    0.07    0.23    0.24    0
+   0x8881    0.0512          1.504        0.08    0.09    0.42    0.13    0
+   ========  ==============  ===========  ======  ======  ======  ======  ================
+
+Every mixed setting meets DR-7 in every band, with 0.42 dB as the worst frame
+error, so no combination of legal shifts needs a limit of its own. With the
+section update rounded down instead of half up (``--fault filter-floor``), 11
+of the 14 mixed settings fail.
+
 The base part's 16-bit sections fail the same test at a shift of 6 in every
 band, with a tap mean of 50.34 LSB and a worst frame error of 60.36 dB in
 band 4 (70.5% of counted frames over 1 dB). ``test_formats.py`` checks that
 this failure occurs.
 
-The derivative's test cases add ``lowfreq``, which the base format fails.
-With ``SHIFT`` at 0x6111, one pulse gives channels 1000 to 1063 a strain of
-3,000 LSB, alternating in sign from channel to channel, and 80 quiet pulses
-follow. Over the last ten of them the taps of
+The derivative's test cases add ``lowfreq``, which the base format fails, and
+``banks``. In ``lowfreq``, with ``SHIFT`` at 0x6111, one pulse gives channels
+1000 to 1063 a strain of 3,000 LSB, alternating in sign from channel to
+channel, and 80 quiet pulses follow. Over the last ten of them the taps of
 these channels differ from a double-precision cascade by 0.25 LSB on
 average, and by 14.08 LSB with 16-bit sections, whose fourth section has
 stalled. The generator checks both figures.
+
+The ``banks`` case drives four back-to-back pulses with ``SHIFT`` alternating
+between 0x8181 and 0x1818, two of the mixed settings above, so that every
+section changes between shifts of 1 and 8 from one pulse to the next. The
+last channels of each pulse are still in the sections, with their own pulse's
+shifts, while the next pulse enters, and every tap is checked.

@@ -187,7 +187,7 @@ specification, sections 3.2 and 3.3).
 --------
 
 The derivative has twelve runs, those of section 1 with the differences
-below. Together they took 18.9 s of simulation in the run of section 5.3.
+below. Together they took 18.3 s of simulation in the run of section 5.3.
 
 .. table:: Runs of the derivative that differ from the base part
 
@@ -201,6 +201,9 @@ below. Together they took 18.9 s of simulation in the run of section 5.3.
                    pulses with ``SHIFT`` written in each so that shifts of 1 and 8
                    alternate in every band, strains of about 12,000 LSB in the
                    first and last 16 channels, every tap checked
+   ``overflow``    followed, after a chip reset, by ``backgap``: 14 pulses in frames
+                   of two, with every gap from back to back to 12 cycles between
+                   them, every tap checked, 24 event records
    ``registers``   ``SHIFT`` at 0xA103 for the last two pulses, where the base part
                    takes 0x5A3C; 21 event records
    ==============  ==================================================================
@@ -218,6 +221,43 @@ while the next pulse enters with other shifts. An RTL copy in which one band
 same change to a bit of band 1, 2 or 3 (four bits tried) passes every run,
 because those sections of the last channel are done before the next pulse
 enters.
+
+The ``backgap`` case drives the gaps at which the band filter's memory writes
+wait for the reads of the next pulse (interface specification, section 8). A
+channel's states are written 13 cycles after they are read. At gaps of 1, 5
+and 9 cycles the state writes of the last three, two and one channels meet the
+first reads of the next pulse and wait one cycle, and at gaps of 3, 7 and 11
+cycles their energy writes do the same. ``SHIFT`` is 0x4321, so that y(4) of
+the last channels moves at every pulse. Channels 1 and 2047 carry a strong
+strain only in the pulse before an energy gap, which opens a frame. The
+generator stops unless a lost state write of the last three channels would
+change the next pulse's taps and a lost energy write of channel 2047 would
+change the frame's records.
+
+Pulses at every gap from 0 to 16 cycles, generated in both formats outside the
+committed cases, passed on both parts, with six waiting state writes at gaps
+of 1, 5 and 9 cycles, six waiting energy writes at 3, 7 and 11 and none at
+other gaps. The derivative's runs, and ``backgap`` on its own, were run on the
+RTL copies of the table below.
+
+.. table:: Bad inputs for the waiting writes
+
+   ===================================================  =====================================
+   Bad input                                            Runs that fail
+   ===================================================  =====================================
+   RTL copy whose waiting state write is dropped        ``backgap`` only (taps of channels
+                                                        2045 to 2047)
+   RTL copy whose state write takes the port from the   ``backgap`` only (taps of channels
+   read                                                 0 to 2)
+   RTL copy whose waiting energy write is dropped       ``backgap`` only (records of channel
+                                                        2047)
+   RTL copy whose energy write takes the port from the  ``backgap`` only (records of channels
+   read                                                 1 and 2)
+   ===================================================  =====================================
+
+With ``SHIFT`` at 0x8765 the same case passes both copies of the state write,
+because the rounded y(4) of the last channels then changes too little for a
+lost write to reach a tap.
 
 5.2 Band rounding
 -----------------
@@ -251,7 +291,8 @@ The bench was run on the bad inputs of the table below.
 
 The table below gives the function checks of the sign-off command (lock,
 design, bench, coverage and mutants) for each part, on the RTL of commit
-3431f29 with the cases and runs of this section.
+3431f29 with the cases and runs of this section. The derivative's column was
+repeated with ``backgap`` in the ``overflow`` run and did not change.
 
 .. table:: Coverage and mutants of both parts
 
@@ -278,7 +319,10 @@ the bar, and 17 of 20 in control logic. It is not a sign-off figure. One of
 its survivors is a shift bank bit that the ``banks`` run does not reach
 (section 5.1). The others are four missing resets, a bit of the energy
 randomizer, a condition of the pending state write and a load condition in
-the detector, which have not been analysed.
+the detector. The ``backgap`` run leaves this draw unchanged. The pending
+state write's condition stuck at 1 only repeats each state write one cycle
+later with the word that the last stage still holds, so by inspection it
+changes no output. The other survivors have not been analysed.
 
 5.4 Own checks
 --------------
@@ -318,4 +362,6 @@ its own class registers. The band rounding is seen in the records of three
 runs only, and in ``threshold`` by a single record. ``lowfreq`` checks taps
 and no records. The base part has the same shift banks but no ``banks``
 case, because its cases are locked, so a band 4 bank bit that loads at
-every pulse entry is not caught there.
+every pulse entry is not caught there. For the same reason the base part's
+waiting state and energy writes are not exercised. A monitor on its twelve
+runs found no pulse that meets the writes of the pulse before.

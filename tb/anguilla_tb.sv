@@ -1374,6 +1374,7 @@ module anguilla_tb;
       "frames":      return 1200000;
       "lowfreq":     return 760000;
       "banks":       return 45000;
+      "backgap":     return 140000;
       default:       return 0;
     endcase
   endfunction

@@ -946,6 +946,77 @@ def banks(part, output):
     return script
 
 
+# =============================================================================
+# Short gaps: memory writes that wait for the next pulse's reads (derivative only)
+# =============================================================================
+
+# A channel's new states are written 13 cycles after its states are read,
+# so the last channels of a pulse are still writing when a pulse that
+# follows closely reads its first channels. The read wins, and a write that
+# meets one waits a cycle: at gaps of 1, 5 and 9 cycles for the states and
+# 3, 7 and 11 for the energies. Every gap up to 12 cycles is driven, with
+# every tap checked. Small shifts move y(4) at every pulse, so that a lost
+# state write shows in the next pulse's taps; at 0x8765 it would not.
+GAP_SHIFT    = 0x4321
+GAP_CYCLES   = (12,) + tuple(range(12))
+ENERGY_GAPS  = (3, 7, 11)
+GAP_CHANNELS = 3
+GAP_STRONG   = 2500
+GAP_WEAK     = 200
+
+
+def backgap(part, output):
+    script = Script("backgap", part, output)
+
+    # Frames of two pulses, ordered so that each energy gap follows the
+    # first pulse of a frame. Channels 1 and 2047 are strong only in the
+    # pulse before an energy gap. A lost energy write of that pulse would
+    # leave the frame with the weak energies of the frame before, and change
+    # the flags and the record of channel 2047. A lost read at channel 1
+    # would do the same there.
+    detection_setup(script, SHIFT=GAP_SHIFT, FRAME_LEN=2, CONFIRM=1, MEAN_INIT=0x6000)
+    first = script.time + 100
+    starts = first + np.cumsum([0] + [SAMPLES + gap for gap in GAP_CYCLES])
+    gaps_after = list(GAP_CYCLES) + [None]
+    kept_energy = None
+    for index, start in enumerate(starts):
+        seed = 14000 + index
+        edge = GAP_STRONG if gaps_after[index] in ENERGY_GAPS else GAP_WEAK
+        ranges = [(1, 1, 1, edge), (100, 130, 1, 3000), (2032, 2046, 1, GAP_WEAK),
+                  (2047, 2047, 1, edge)]
+        script.at(int(start))
+
+        if kept_energy is not None:
+            lost = copy.deepcopy(script.chip)
+            lost.energy[-1] = kept_energy
+            lost_records = [event.record for event in
+                            lost.pulse(raw_samples(seed, 0, 8, ranges)).events]
+        taps_before = last_outputs(script.chip)
+        energy_before = script.chip.energy[-1].copy()
+
+        result = script.pulse(seed, ranges, noise_bits=8, flags=PULSE_TAPS)
+
+        # Lost writes of the last channels must show at the pins
+        assert np.all(last_outputs(script.chip) != taps_before), \
+            f"backgap: pulse {index} leaves the tap of a last channel unchanged"
+        if kept_energy is not None:
+            assert lost_records != [event.record for event in result.events], \
+                f"backgap: pulse {index} has the same records without the energy write"
+        kept_energy = energy_before if edge == GAP_STRONG else None
+
+    script.at(max(int(starts[-1]) + SAMPLES, script.frame_busy_until) + 1000)
+    script.drain()
+    script.check_counters()
+    script.end()
+    script.save()
+    return script
+
+
+def last_outputs(chip):
+    form = chip.filter_format
+    return arith.filter_output(chip.state[-GAP_CHANNELS:, form.bands - 1], form)
+
+
 def main(arguments=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=pathlib.Path, default=CASES,
@@ -959,7 +1030,7 @@ def main(arguments=None):
         builds = [workload, stretch, resets, softreset, lastpulse, tracks, overflow,
                   threshold, registers, traffic, frames, testmode]
         if part.filter_format == "lf":
-            builds += [lowfreq, banks]
+            builds += [lowfreq, banks, backgap]
         scripts = {build.__name__: build(part, arguments.out) for build in builds}
         if arith.filter_format(part.filter_format).rounded_outputs:
             band_rounding(part, scripts)

@@ -42,6 +42,10 @@ LOG_FLOOR       = 2048
 LF_STUDY_SHIFTS = range(1, 9)
 LF_REQUIRED     = range(1, 7)
 
+# Every mix of the shortest and longest shift over the four bands
+LF_MIXED        = [setting for setting in range(0x1111, 0x8889)
+                   if {(setting >> (4 * k)) & 0xF for k in range(4)} == {1, 8}]
+
 
 def filter_settings(num_bands):
     """The reset SHIFT value, then every section at each shift of the range."""
@@ -156,6 +160,10 @@ def derivative_study(rounding):
     check(legal == arith.FILTER_FORMATS["lf"].largest,
           f"derivative: the model clamps at the largest passing shift ({legal})")
     check(legal >= max(LF_REQUIRED), f"derivative: shifts 1 to {max(LF_REQUIRED)} are legal")
+
+    # Mixed shifts, run apart so that the figures of uniform shifts keep their noise
+    results = filter_study(form, LF_MIXED, rounding, "derivative, 24-bit sections, mixed shifts")
+    filter_checks("derivative", results, lambda setting: cascade_stall(form, setting), 4)
 
     # The base part's format over the same transient misses at shift 6
     base = arith.FILTER_FORMATS[4]._replace(largest=6)
