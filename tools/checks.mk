@@ -48,7 +48,7 @@ tap-latency: $(TAP_ODB) $(LAYOUT_RESULTS)/route_slow.spef $(LAYOUT_RESULTS)/rout
 
 BUS_RUN_NAME   ?= $(error BUS_RUN_NAME must name the run, e.g. R8)
 BUS_PLAN_CSV   ?= $(LAYOUT_DIR)/bus_report.csv
-BUS_PLAN_TABLE ?= doc/bus_routed.rst
+BUS_PLAN_TABLE ?= doc/bus_routed$(LEVEL_SUFFIX).rst
 BUS_PLAN_RUN    = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/bus_report.tcl) \
                   BUS_ODB=$(abspath $(BUS_ODB)) BUS_SPEF=$(abspath $(BUS_SPEF)) BUS_SDC=$(abspath $(LAYOUT_SDC))
 
@@ -61,7 +61,7 @@ bus-plan: $(BUS_ODB) $(BUS_SPEF)
 	  > $(LAYOUT_DIR)/bus_report.log 2>&1 || (grep -E '^bus ' $(LAYOUT_DIR)/bus_report.log; tail -5 $(LAYOUT_DIR)/bus_report.log; exit 1)
 	grep -E '^bus ' $(LAYOUT_DIR)/bus_report.log
 	python3 scripts/bus_table.py --csv $(BUS_PLAN_CSV) --run $(BUS_RUN_NAME) \
-	  --command "make bus-plan BUS_RUN_NAME=$(BUS_RUN_NAME)" --out $(BUS_PLAN_TABLE)
+	  --command "make bus-plan $(if $(LEVEL_SUFFIX),LEVEL=$(LEVEL) )BUS_RUN_NAME=$(BUS_RUN_NAME)" --out $(BUS_PLAN_TABLE)
 	if $(BUS_PLAN_RUN) RUN_LOG_NAME_STEM=bus_report_bad BUS_MARGIN_NS=20 \
 	    BUS_CSV=$(abspath $(LAYOUT_DIR))/bus_report_bad.csv > $(LAYOUT_DIR)/bus_report_bad.log 2>&1; then \
 	  echo "bus plan check passed a margin of 20 ns"; exit 1; fi

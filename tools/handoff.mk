@@ -2,17 +2,15 @@
 # handoff.mk  Hand-off views of the routed chip with laypnr
 # ============================================================================
 
-HANDOFF_DIR   ?= build/handoff
+HANDOFF_DIR   ?= build/handoff$(LEVEL_SUFFIX)
 HANDOFF_ODB   ?= $(LAYOUT_RESULTS)/6_final.odb
-HANDOFF_GDS   ?= $(LAYOUT_DIR)/anguilla.gds
+HANDOFF_GDS   ?= $(LAYOUT_GDS)
 HANDOFF_LOGS   = $(HANDOFF_DIR)/logs
 HANDOFF_RUN    = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/handoff.tcl) \
                  HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
                  HANDOFF_WORK=$(abspath $(HANDOFF_LOGS))
-HANDOFF_VIEWS  = anguilla_chip.gds anguilla_chip.lef anguilla_chip.v anguilla_chip_pg.v \
-                 anguilla_chip_slow.spef anguilla_chip_typ.spef anguilla_chip_fast.spef \
-                 anguilla_chip_pads.csv anguilla_chip_func.sdc anguilla_chip_shift.sdc \
-                 anguilla_chip_slow.lib anguilla_chip_typ.lib anguilla_chip_fast.lib
+HANDOFF_VIEWS  = $(addprefix $(SYNTH_TOP),.gds .lef .v _pg.v _slow.spef _typ.spef _fast.spef \
+                 _pads.csv _func.sdc _shift.sdc _slow.lib _typ.lib _fast.lib)
 
 # $(1) session name, $(2) session variables
 define handoff_session
@@ -43,7 +41,7 @@ handoff-views:
 	  || { echo "no routed database or GDS in $(LAYOUT_DIR)"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_LOGS)
-	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/anguilla_chip.gds
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(SYNTH_TOP).gds
 	$(call handoff_session,layout,HANDOFF_VIEW=layout)
 	for mode in func shift; do \
 	  sdc=$(abspath $(LAYOUT_SDC)); [ $$mode = shift ] && sdc=$(abspath $(LAYOUT_SHIFT_SDC)); \
@@ -65,8 +63,8 @@ handoff-views:
 # each SPEF once, with the functional constraints at every corner and the
 # shift constraints at the slow one.
 handoff-read: handoff-views
-	$(call handoff_session,read_netlist_pg,HANDOFF_VIEW=netlist HANDOFF_NETLIST=anguilla_chip_pg.v)
-	$(call handoff_session,read_netlist,HANDOFF_VIEW=netlist HANDOFF_NETLIST=anguilla_chip.v)
+	$(call handoff_session,read_netlist_pg,HANDOFF_VIEW=netlist HANDOFF_NETLIST=$(SYNTH_TOP)_pg.v)
+	$(call handoff_session,read_netlist,HANDOFF_VIEW=netlist HANDOFF_NETLIST=$(SYNTH_TOP).v)
 	$(call handoff_session,read_abstract,HANDOFF_VIEW=abstract)
 	for corner in slow typ fast; do \
 	  $(call handoff_session,read_model_$$corner,HANDOFF_VIEW=model HANDOFF_CORNER=$$corner); \
@@ -81,8 +79,8 @@ handoff-read: handoff-views
 
 # The check must also reject a list with two pads swapped.
 handoff-pads: handoff-views
-	python3 scripts/check_pads.py --pads $(HANDOFF_DIR)/anguilla_chip_pads.csv
-	sed -f tests/cases/pads_swapped.sed $(HANDOFF_DIR)/anguilla_chip_pads.csv > $(HANDOFF_LOGS)/pads_swapped.csv
+	python3 scripts/check_pads.py --pads $(HANDOFF_DIR)/$(SYNTH_TOP)_pads.csv
+	sed -f tests/cases/pads_swapped.sed $(HANDOFF_DIR)/$(SYNTH_TOP)_pads.csv > $(HANDOFF_LOGS)/pads_swapped.csv
 	if python3 scripts/check_pads.py --pads $(HANDOFF_LOGS)/pads_swapped.csv > $(HANDOFF_LOGS)/pads_swapped.log; then \
 	  echo "pad check passed two swapped pads"; exit 1; fi
 	grep -q 'lead 2: din\[14\] where the pad order has din\[15\]' $(HANDOFF_LOGS)/pads_swapped.log

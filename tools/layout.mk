@@ -2,17 +2,22 @@
 # layout.mk  Floorplan and placement with laypnr
 # ============================================================================
 
-LAYOUT_DIR       ?= build/anguilla
-LAYOUT_NETLIST   ?= build/synth/anguilla_synth.v
+LAYOUT_DIR       ?= build/$(LEVEL)
+LAYOUT_NETLIST   ?= $(SYNTH_NETLIST)
 LAYOUT_SDC       ?= constraints/func.sdc
 LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
 LAYOUT_CORES     ?= 4
 
+# The design file names the flow's settings, whose nickname names the
+# flow's results folder.
+LAYOUT_CONFIG    := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["flow"]["config"])')
+LAYOUT_NICKNAME  := $(or $(shell sed -n -E 's/^ *(export +)?DESIGN_NICKNAME *[:?]?= *([^ ]+).*/\2/p' $(LAYOUT_CONFIG) 2>/dev/null),$(LEVEL))
+
 LAYOUT_WORK      = $(abspath $(LAYOUT_DIR))/flow
-LAYOUT_RESULTS   = $(LAYOUT_WORK)/results/ihp-sg13g2/anguilla/base
-LAYOUT_REPORTS   = $(LAYOUT_WORK)/reports/ihp-sg13g2/anguilla/base
+LAYOUT_RESULTS   = $(LAYOUT_WORK)/results/ihp-sg13g2/$(LAYOUT_NICKNAME)/base
+LAYOUT_REPORTS   = $(LAYOUT_WORK)/reports/ihp-sg13g2/$(LAYOUT_NICKNAME)/base
 LAYOUT_MAKE      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                   DESIGN_CONFIG=$(abspath flow/config.mk) \
+                   DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
                    WORK_HOME=$(LAYOUT_WORK) \
                    OPENROAD_EXE=/usr/local/bin/laypnr \
                    NUM_CORES=$(LAYOUT_CORES) \
@@ -27,7 +32,7 @@ LAYOUT_MAKE      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # The netlist and constraints are copied in as the synthesis step's results,
 # and -o keeps the flow from running its own synthesis.
-place: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
+place: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_CONFIG)
 	rm -rf $(LAYOUT_WORK)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v

@@ -6,6 +6,7 @@ ROUTE_CORES      ?= 8
 ROUTE_MAKE        = $(LAYOUT_MAKE) NUM_CORES=$(ROUTE_CORES)
 ROUTE_RUN         = $(LAYOUT_MAKE) run
 KLAYOUT_KIT       = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+LAYOUT_GDS       ?= $(LAYOUT_DIR)/$(LEVEL).gds
 SIGNOFF_FULL_OUT ?= $(SIGNOFF_OUT)/full
 
 CTS_HOOKS         = flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/modes.tcl
@@ -39,7 +40,7 @@ endef
 
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 
-$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_DIR)/placed.odb $(CTS_HOOKS) flow/config.mk
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_DIR)/placed.odb $(CTS_HOOKS) $(LAYOUT_CONFIG)
 	rm -f $(LAYOUT_REPORTS)/stage_timing.txt
 	$(ROUTE_MAKE) do-4_1_cts do-4_cts
 	$(call stage_timing,cts,4_cts.odb,placement)
@@ -106,9 +107,9 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_RESULTS)/5_4_eco.odb flow/final.tcl
 
 # The flow's merge, then the kit's seal ring around the die and the own
 # tiled fill inside it.
-route gds: $(LAYOUT_DIR)/anguilla.gds
+route gds: $(LAYOUT_GDS)
 
-$(LAYOUT_DIR)/anguilla.gds: $(LAYOUT_DIR)/final.def flow/gds/fill.py
+$(LAYOUT_GDS): $(LAYOUT_DIR)/final.def flow/gds/fill.py
 	$(ROUTE_MAKE) do-gds
 	die=$$(awk '/^UNITS/ {units = $$4} /^DIEAREA/ {printf "%.3f", $$7 / units; exit}' $<); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz \

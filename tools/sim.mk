@@ -3,26 +3,28 @@
 # ============================================================================
 
 SIM_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SIM_DIR      ?= build/dftsim
+SIM_DIR      ?= build/dftsim$(LEVEL_SUFFIX)
 SIM_SEED     ?= 1
-SIM_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-LAYOUT_DIR   ?= build/anguilla
+SIM_RTL      := $(call design_key,files)
 SCAN_DEF     ?= $(LAYOUT_DIR)/placed.def
 
 SCAN_DIR     = $(SIM_DIR)/scan
 XPROP_DIR    = $(SIM_DIR)/xprop
 
-# Kit primitives, pads and SRAMs, the SRAMs in their functional form
+# Kit primitives, pads and the level's SRAMs, the SRAMs in their
+# functional form
 SIM_MACROS   = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(SIM_KIT)/sg13g2_io/verilog/sg13g2_io.v \
                $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
-               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+               $(foreach macro,$(SYNTH_MACROS),$(SIM_KIT)/sg13g2_sram/verilog/$(macro).v)
+
+# The design file's defines reach every bench, so that each instantiates
+# and checks the level's own top.
+SIM_DEFINES  = $(addprefix +define+,$(SYNTH_DEFINES))
 
 # Four states, no timing checks, at most two minutes a run
 SIM_RUN      = timeout 120 poppy sim --threads 4 --build-threads 4 --seed $(SIM_SEED) \
-               -nospecify +define+FUNCTIONAL
+               -nospecify +define+FUNCTIONAL $(SIM_DEFINES)
 
 SCAN_SIM     = $(SIM_RUN) --timescale 1ns/10ps --top scan_tb -f $(SCAN_DIR)/chains.f \
                $(SCAN_DIR)/sg13g2_stdcell.v $(SIM_MACROS) tests/scan/scan_tb.sv
@@ -43,14 +45,14 @@ scan-sim: $(SCAN_DEF) tests/scan/scan_netlist.tcl tests/scan/scan_tb.sv tests/sc
           $(foreach name,$(SCAN_CASES) scan_open_def,tests/cases/$(name).sed)
 	rm -rf $(SCAN_DIR)
 	mkdir -p $(SCAN_DIR)
-	SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_DIR)/placed.v SCAN_CHAINS=$(SCAN_DIR)/chains.f \
+	SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_DIR)/placed.v SCAN_CHAINS=$(SCAN_DIR)/chains.f SCAN_MACROS="$(SYNTH_MACROS)" \
 	    openroad -exit -no_init -threads 4 tests/scan/scan_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
 	    || (tail -20 $(SCAN_DIR)/netlist.log; exit 1)
 	grep -E '^[0-9]+ chains' $(SCAN_DIR)/netlist.log
 	sed -f tests/cases/scan_open_def.sed $(SCAN_DEF) > $(SCAN_DIR)/scan_open_def.def
 	if cmp -s $(SCAN_DEF) $(SCAN_DIR)/scan_open_def.def; then echo "scan_open_def.sed changes nothing"; exit 1; fi
 	if SCAN_DEF=$(SCAN_DIR)/scan_open_def.def SCAN_NETLIST=$(SCAN_DIR)/scan_open_def.v SCAN_CHAINS=$(SCAN_DIR)/scan_open_def.f \
-	    openroad -exit -no_init -threads 4 tests/scan/scan_netlist.tcl > $(SCAN_DIR)/scan_open_def.log 2>&1; then \
+	    SCAN_MACROS="$(SYNTH_MACROS)" openroad -exit -no_init -threads 4 tests/scan/scan_netlist.tcl > $(SCAN_DIR)/scan_open_def.log 2>&1; then \
 	  echo "chain trace passed the open chain of scan_open_def"; exit 1; fi
 	grep -q 'is open after' $(SCAN_DIR)/scan_open_def.log || (tail -5 $(SCAN_DIR)/scan_open_def.log; exit 1)
 	echo "Bad DEF scan_open_def rejected: $$(grep -o 'chain [0-9]* is open after [0-9]* flops' $(SCAN_DIR)/scan_open_def.log)"
@@ -93,7 +95,7 @@ xprop-sim: $(SIM_RTL) tests/xprop/xprop_tb.sv tests/cases/xprop_no_reset.sed
 
 TAP_SIM_DIR    ?= $(LAYOUT_DIR)/tap_sim
 TAP_SIM_ODB    ?= $(LAYOUT_RESULTS)/6_final.odb
-TAP_SIM_SCRIPT ?= tests/cases/workload.hex
+TAP_SIM_SCRIPT ?= tests/cases/$(if $(LEVEL_SUFFIX),lf/)workload.hex
 TAP_SIM_DELAYS  = 1.0 4.6
 TAP_SIM_RESET   = 101000
 
@@ -104,7 +106,7 @@ TAP_SDF_RUN     = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/write_sdf.tcl)
 # notifiers rest, so that a timing check is reported without making a flop
 # unknown.
 TAP_SIM         = timeout 900 poppy sim --threads 4 --build-threads 4 --seed $(SIM_SEED) \
-                  --timescale 1ns/1ps +neg_tchk +no_notifier --top tap_sdf_tb \
+                  --timescale 1ns/1ps +neg_tchk +no_notifier $(SIM_DEFINES) --top tap_sdf_tb \
                   $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_MACROS) \
                   $(TAP_SIM_DIR)/routed.v tests/gate/tap_sdf_tb.sv +script=$(TAP_SIM_SCRIPT)
 
