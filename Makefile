@@ -14,19 +14,25 @@ SHELL         := /bin/bash
 LEVEL ?= anguilla
 
 ifeq ($(LEVEL),anguilla)
-DESIGN_JSON    := design.json
-SYNTH_DIR      ?= build/synth
-SIGNOFF_OUT    := build/signoff
+LEVEL_SUFFIX   :=
 else ifeq ($(LEVEL),anguilla_lf)
-DESIGN_JSON    := design_lf.json
-SYNTH_DIR      ?= build/synth_lf
-SIGNOFF_OUT    := build/signoff_lf
+LEVEL_SUFFIX   := _lf
 else
 $(error LEVEL must be anguilla or anguilla_lf)
 endif
 
+DESIGN_JSON    := design$(LEVEL_SUFFIX).json
+SYNTH_DIR      ?= build/synth$(LEVEL_SUFFIX)
+SIGNOFF_OUT    := build/signoff$(LEVEL_SUFFIX)
+SIM_DIR        ?= build/dftsim$(LEVEL_SUFFIX)
+HANDOFF_DIR    ?= build/handoff$(LEVEL_SUFFIX)
+FIGURES        ?= doc/figures
 LAYOUT_DIR     ?= build/$(LEVEL)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+
+ifeq ($(wildcard $(DESIGN_JSON)),)
+$(error level $(LEVEL) has no design file $(DESIGN_JSON))
+endif
 
 include tools/synth.mk
 include tools/layout.mk
@@ -36,13 +42,32 @@ include tools/route.mk
 include tools/handoff.mk
 include tools/clocks.mk
 
-.PHONY: ci model-test function early floorplan-check picture signoff routed-picture
+.PHONY: ci ci-level model-test function early floorplan-check picture signoff signoff-level routed-picture
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test function xprop-sim place equivalence early floorplan-check scan-sim
+# LEVEL on the command line picks one level, and both are taken otherwise.
+LEVELS = $(if $(filter command line environment,$(origin LEVEL)),$(LEVEL),anguilla anguilla_lf)
+
+# The levels run side by side, each in its own build, layout, simulation and
+# sign-off folders, with their lines marked by the level's name.
+ci: model-test
+	declare -A job; \
+	for level in $(LEVELS); do \
+	  ( set -o pipefail; $(MAKE) --no-print-directory LEVEL=$$level ci-level 2>&1 | sed -u "s/^/$$level: /" ) & \
+	  job[$$level]=$$!; \
+	done; \
+	passed=0; failed=0; \
+	for level in $(LEVELS); do \
+	  if wait $${job[$$level]}; then passed=$$((passed + 1)); echo "ci level $$level passed"; \
+	  else failed=$$((failed + 1)); echo "ci level $$level FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-level: function xprop-sim place equivalence early floorplan-check scan-sim
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -70,23 +95,25 @@ early: $(LAYOUT_DIR)/placed.def
 # FLOORPLAN_DEF=$(LAYOUT_DIR)/final.def holds the routed chip to it.
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/placed.def
 FLOORPLAN_BAD  = $(basename $(FLOORPLAN_DEF))_rotated_sram
+FLOORPLAN_RUN  = python3 scripts/check_floorplan.py --config $(LAYOUT_CONFIG) --def
 
-floorplan-check: $(FLOORPLAN_DEF)
-	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF)
+floorplan-check: $(FLOORPLAN_DEF) $(LAYOUT_CONFIG)
+	$(FLOORPLAN_RUN) $(FLOORPLAN_DEF)
 	sed -f tests/cases/placed_rotated_sram.sed $(FLOORPLAN_DEF) > $(FLOORPLAN_BAD).def
-	if python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD).def > $(FLOORPLAN_BAD).log; then \
+	if cmp -s $(FLOORPLAN_DEF) $(FLOORPLAN_BAD).def; then echo "placed_rotated_sram.sed changes nothing"; exit 1; fi
+	if $(FLOORPLAN_RUN) $(FLOORPLAN_BAD).def > $(FLOORPLAN_BAD).log; then \
 	  echo "floorplan check passed a turned SRAM"; exit 1; fi
 	grep -c '^FAIL' $(FLOORPLAN_BAD).log
 
 # The placed cells as dots in the colour of their unit, over the SRAMs and
 # pads; the legend is in doc/specification.rst, section 5.2.
-PICTURE_LEFS = $(foreach m,2048x64 256x32 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef) \
+PICTURE_LEFS = $(foreach macro,$(SYNTH_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
                $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_io.lef bondpad_70x70.lef sg13g2_stdcell.lef)
 
 picture: $(LAYOUT_DIR)/placed.def
-	mkdir -p doc/figures
+	mkdir -p $(FIGURES)
 	python3 scripts/placement_map.py --def $(LAYOUT_DIR)/placed.def $(addprefix --lef ,$(PICTURE_LEFS)) \
-	  --out doc/figures/placed.png
+	  --out $(FIGURES)/placed$(LEVEL_SUFFIX).png
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -95,12 +122,25 @@ picture: $(LAYOUT_DIR)/placed.def
 # The run's name in the generated bus tables: the commit, unless given.
 SIGNOFF_RUN_NAME ?= $(shell git rev-parse --short HEAD)
 
+# The release's RTL is a golden of the base part alone.
+SIGNOFF_CHECKS = $(if $(filter anguilla,$(LEVEL)),equivalence-release) mutant-proof floorplan-check \
+                 bus-slack bus-plan tap-latency duty-cycle port-margins tap-sim scan-sim xprop-sim handoff
+
+# The levels run one after the other, because whole sign-off runs must
+# never overlap on this machine.
+signoff:
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) LEVEL=$$level signoff-level || status=1; \
+	done; \
+	exit $$status
+
 # From a clean checkout to GDS, the full sign-off run, then the own checks
 # on the routed chip and the hand-off views. Every check runs even when an
 # earlier one fails.
-signoff:
+signoff-level:
 	$(MAKE) signoff-build; status=$$?; \
-	for check in equivalence-release mutant-proof floorplan-check bus-slack bus-plan tap-latency duty-cycle port-margins tap-sim scan-sim xprop-sim handoff; do \
+	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check SCAN_DEF=$(LAYOUT_DIR)/final.def FLOORPLAN_DEF=$(LAYOUT_DIR)/final.def \
 	    BUS_RUN_NAME=$(SIGNOFF_RUN_NAME) || status=1; \
 	done; \
@@ -108,5 +148,6 @@ signoff:
 
 # KLayout draws the routed chip from the flow's GDS, before fill.
 routed-picture: $(LAYOUT_DIR)/final.def
-	klayout -zz -rd input_gds=$(LAYOUT_RESULTS)/6_final.gds -rd output_png=doc/figures/routed.png \
+	mkdir -p $(FIGURES)
+	klayout -zz -rd input_gds=$(LAYOUT_RESULTS)/6_final.gds -rd output_png=$(FIGURES)/routed$(LEVEL_SUFFIX).png \
 	  -rd size=700 -r flow/gds/picture.py
