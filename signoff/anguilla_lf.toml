@@ -217,5 +217,16 @@ extra_rules = false
 # Outline
 # ----------------------------------------------------------------------------
 
-# The outline is fixed at the derivative's RTL freeze, with its core and
-# die goals.
+# Frozen with the derivative's RTL: 52% of the frozen netlist's cells at
+# scan size and the ten macros (specification, section 10.5)
+[[goal]]
+figure = "core_width_um"
+max    = 2391.4
+
+[[goal]]
+figure = "core_height_um"
+max    = 2392.8
+
+[[goal]]
+figure = "die_width_um"
+max    = 3073.2
