@@ -19,19 +19,19 @@ SRAM_MACROS            += RM_IHPSG13_1P_1024x32_c2_bm_bist
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core side from the first synthesis of the derivative (26,649 cells):
+# Core side, fixed at the derivative's RTL freeze from its netlist (26,691
+# cells):
 #
-#   cells, flops at their scan size      526,697 um2
+#   cells, flops at their scan size      527,043 um2
 #   SRAMs  4 x 784.48 x 626.70         1,966,534 um2
 #          2 x 416.64 x 336.46           280,365 um2
 #          2 x 416.64 x 118.78            98,977 um2
 #          2 x 784.48 x  64.36           100,978 um2
-#   total                              2,973,552 um2
-#   side   sqrt(2,973,552 / 0.52)          2,391 um
+#   total                              2,973,898 um2
+#   side   sqrt(2,973,898 / 0.52)          2,391 um
 #
 # On the site and row grid the core is 2391.36 x 2392.74 um (52.0%) and the
-# die 3073.14 um a side. The side stays open until the derivative's RTL
-# freeze.
+# die 3073.14 um a side.
 export CORE_SIDE        = 2391
 
 # proposal  fraction banks at the north end of the east column
