@@ -115,8 +115,8 @@ $(LAYOUT_GDS): $(LAYOUT_DIR)/final.def flow/gds/fill.py
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz \
 	  -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd input=$(LAYOUT_RESULTS)/6_final.gds \
 	  -rd output=$(LAYOUT_RESULTS)/6_sealed.gds -rd width=$$die -rd height=$$die
-	python3 flow/gds/fill.py --input $(LAYOUT_RESULTS)/6_sealed.gds --output $@ \
-	  --threads $(ROUTE_CORES) | tee $(LAYOUT_DIR)/fill.log
+	set -o pipefail; python3 flow/gds/fill.py --input $(LAYOUT_RESULTS)/6_sealed.gds --output $@ \
+	  --threads $(ROUTE_CORES) $(addprefix --second-pass ,$(FILL_SECOND_PASSES)) | tee $(LAYOUT_DIR)/fill.log
 
 # ----------------------------------------------------------------------------
 # Clock tree check
