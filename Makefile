@@ -17,6 +17,9 @@ ifeq ($(LEVEL),anguilla)
 LEVEL_SUFFIX   :=
 else ifeq ($(LEVEL),anguilla_lf)
 LEVEL_SUFFIX   := _lf
+# Channel 1 and the middle row leave 800 um windows short of Metal2 beside
+# the state and energy SRAMs, so the fill adds smaller rectangles there.
+FILL_SECOND_PASSES := Metal2 Metal3
 else
 $(error LEVEL must be anguilla or anguilla_lf)
 endif

@@ -34,6 +34,14 @@ FILL_RULES = [
 ]
 FILL_DATATYPE = 22
 
+# Second passes of smaller rectangles, for a layer named by --second-pass.
+# They fit between routes where the first pattern does not, and are given
+# only to a layout whose windows need them, so that others keep their fill.
+SECOND_PASSES = {
+    "Metal2": (1.20, 1.20, 1.80, 1.80, 0.90),
+    "Metal3": (1.20, 1.20, 1.80, 1.80, 0.90),
+}
+
 # The kit's density limits: global (min, max) and over every 800 um window
 # stepped by 400 um (min, max).
 GLOBAL_LIMITS = {
@@ -163,6 +171,7 @@ def main():
     parser.add_argument("--input", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--second-pass", action="append", default=[], choices=sorted(SECOND_PASSES))
     args = parser.parse_args()
 
     started = time.time()
@@ -202,6 +211,8 @@ def main():
     print(f"{'layer':<10} {'squares':>9} {'global':>7} {'windows':>15}  limits")
     with multiprocessing.get_context("fork").Pool(args.threads) as pool:
         for name, layer, space, over_macros, passes in FILL_RULES:
+            if name in args.second_pass:
+                passes = passes + [SECOND_PASSES[name]]
             tasks = [(name, layer, space, over_macros, passes, x, y) for x, y in origins]
             fill_index = layer_index(layer, FILL_DATATYPE)
             shapes = top.shapes(fill_index)
