@@ -810,3 +810,39 @@ request is about 3.0 mm of pin-to-pin length, the read data about 1.4 mm.
 The banks' clock pins lie 1.6 to 1.7 mm from the trunk's tap, inside the
 2.2 mm that the tree already spans to the south strip, so the tree builder
 serves them from the same tap.
+
+10.7 Clock tree
+---------------
+
+The derivative keeps the base part's trunk and tree settings. The tree
+builder serves the fraction banks and their bank-end registers from the
+same tap, and the flow's balance of gated branches (section 9.2) applies
+unchanged. The targets are the base part's (section 1.3). The figures of the
+routed derivative are in the README.
+
+The sign-off command's ``clock_skew_ns`` of the derivative's first full
+pass (run R20) is 1.171 ns, set in the shift mode by the SPI's falling-edge
+``miso_q`` (3.053 ns) against ``out_clk_q`` (1.882 ns); in the functional
+mode it is 1.085 ns, from ``scan_lockup_1`` against ``out_clk_q``. The flow
+hangs ``out_clk_q`` from the tree's root in the derivative, one level higher
+than in the base part, and the SPI register again takes ``clk`` through the
+SPI test clock mux below a leaf of the tree. The table follows the two paths
+from the root (``clkbuf_0_clock_trunk_net_4``) at the slow corner with the
+sign-off run's parasitics and shift constraints, early arrivals first.
+
+.. table:: Sign-off clock skew of the derivative in the shift mode, run R20, slow corner
+
+   ==============================================  ======  ==========================================
+   Contribution                                    ns      Path
+   ==============================================  ======  ==========================================
+   Tree levels 2 to 5 and the leaf to the SPI mux   0.67   ``clkbuf_2_0``, ``clkbuf_leaf_0``,
+                                                           ``clkbuf_4_2_0``, ``clkbuf_5_3``,
+                                                           ``clkbuf_leaf_8``
+   SPI test clock mux                               0.19   ``u_spi_clock_mux``
+   SPI tree behind the mux, four stages             0.38   ``clkbuf_*_u_core__1955_``
+   The register's own inverter                      0.03   falling-edge ``miso_q``
+   Less the path to ``out_clk_q``                  -0.16   root net and its own inverter
+   Early-arrival difference                         1.11   2.89 ns against 1.78 ns
+   Half the derated spread of the two branches      0.06   midpoints
+   Sign-off figure                                  1.171  midpoints 3.053 ns against 1.882 ns
+   ==============================================  ======  ==========================================

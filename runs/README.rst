@@ -36,6 +36,7 @@ clock's latency. A record of each run follows in this folder.
    R17   f5e1bd5      sign-off    +1.264 / +6.182      0.000              +0.101     -         0          8.63 die     017-release-1.1
    R18   3326c67      build       +1.264 / -           0.000              +0.101     -         0          8.63 die     018-base-rebuild
    R19   b512b3e (7)  placement   +0.091 / +7.364      0.000              -          6         -          9.44 die     019-lf-floorplan
+   R20   2a4bf9d (7)  sign-off    +1.205 / +6.114      0.000              +0.080     -         1          9.44 die     020-lf-first-full-pass
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that
@@ -57,8 +58,8 @@ which was not committed as such.
 (6) Stopped after the power check with the rtl check in error and the
 mutant check failed; setup and hold are those recorded from its layout.
 
-(7) The derivative Anguilla-DAS LF (level ``anguilla_lf``), candidate A of
-two floorplans.
+(7) The derivative Anguilla-DAS LF (level ``anguilla_lf``); R19 is
+candidate A of two floorplans.
 
 Runs R13 to R16 are release 1.1's power recovery. Release 1.0 is commit
 d283f98, whose figures came from R11 and R12.
