@@ -148,12 +148,16 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # name, but its stage valid flags are an unpacked array indexed 1 to 8.
 # Synthesis names those bits by index and the sign-off's RTL reading counts
 # from 0, so each flag meets its neighbour's partner and the stages behind
-# them differ. Run without this entry on the routed base part (release 1.1
-# layout), the rtl check reports 693 registers and 15 macro inputs, all in
-# the band filter and what it feeds:
+# them differ. Run without this entry on the derivative's first routed
+# layout (run R20), the rtl check reports 994 of 5,225 registers and 15
+# macro inputs, in the band filter and what it feeds:
 #   differs registers u_core.u_band.stage_valid_q[1]
 #   only in the final netlist: u_core.u_band.stage_valid_q[8]
-#   4 registers of the RTL have no partner: u_core.u_band.stage_valid_q[0], ...
+#   6 registers of the RTL have no partner: u_core.g_fraction.bank_enable[1], ...
+# The fraction port's bank enables, whose register drives an output port
+# straight, take the port's name in the RTL reading (bank_enable) and keep
+# their own in synthesis (enable_q); with the entry the check pairs them by
+# the random runs and passes.
 # Nothing is retimed: the flow's equivalence check (make equivalence) proves
 # the synthesized and placed netlists equal to the RTL register by register,
 # and here the unit's registers rest on the random runs.
