@@ -37,6 +37,7 @@ clock's latency. A record of each run follows in this folder.
    R18   3326c67      build       +1.264 / -           0.000              +0.101     -         0          8.63 die     018-base-rebuild
    R19   b512b3e (7)  placement   +0.091 / +7.364      0.000              -          6         -          9.44 die     019-lf-floorplan
    R20   2a4bf9d (7)  sign-off    +1.205 / +6.114      0.000              +0.080     -         1          9.44 die     020-lf-first-full-pass
+   R21   8f18b6d      sign-off    +1.264 / +6.182      0.000              +0.101     -         0          8.63 die     021-base-release-rerun
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that
