@@ -117,3 +117,38 @@ SRAMs block Metal1 to Metal4 only, so Metal5 is allowed there, and the
 sign-off DRC of the same layout passed. The tap bus keeps 7.295 ns of
 slack, so the wire does not matter either. No other bus wire reaches into
 an SRAM outline.
+
+3. Derivative
+=============
+
+Anguilla-DAS LF keeps every bus of section 1 on the same routes, in a core
+138 um wider each way, and adds the fraction bus between the band filter
+and the fraction banks at the north end of the east column (design
+specification, section 10.6). Its request stage carries the state SRAM's
+enable, write, address and the four fraction parts from the band filter's
+port to the bank-end registers; its read stage carries 32 bits from the
+banks' read registers to the band filter's fraction register. Both run
+through the 146 um corridor between ``u_energy_ram`` and the banks. The
+slacks below were measured by ``make bus-slack LEVEL=anguilla_lf`` on the
+routed database of run R22, and the routed layers are in
+``doc/bus_routed_lf.rst``.
+
+.. table:: Bus stages of the derivative, run R22
+
+   ==============  ===============================  ==========
+   Bus             Stage                            Slack (ns)
+   ==============  ===============================  ==========
+   Sample input    pads to capture registers        1.467
+   Tap             tap register to station A        9.178
+   Tap             station A to station B           9.350
+   Tap             station B to alignment           7.384
+   Energy          accumulator to detector          8.671
+   Flags           detector to grouping             8.565
+   Output          alignment to pad registers       9.479
+   Configuration   registers to every register      3.711
+   Fraction        request to bank-end registers    5.855
+   Fraction        bank read data to band filter    5.843
+   ==============  ===============================  ==========
+
+Every stage meets 1.143 ns. The request stage ends at the bank-end
+registers and at the clock gate whose enable travels with them.

@@ -9,6 +9,15 @@ background, groups flagged channels into tracks, and sends the high-passed
 strain of every channel and the track events on a 16-bit port at half the
 core clock. It has eight SRAMs and 68 pads.
 
+The same RTL and flow also build a second product, Anguilla-DAS LF (level
+`anguilla_lf`, top module `anguilla_lf_chip`), whose filter sections hold
+24 bits so that all four bands reach a 25 Hz corner at a 10 kHz pulse rate.
+It has two more SRAMs for the fraction parts and its own outline, and
+departs from the hand-off sheet in those two points by design; the base
+part remains the hand-off sheet's part (specification, section 10).
+`make LEVEL=anguilla_lf ...` builds the derivative, and `make ci` and `make
+signoff` take both parts.
+
 <img src="doc/figures/routed.png" width="320" alt="Routed layout of anguilla_chip"> <img src="doc/figures/placed.png" width="320" alt="Placed cells of anguilla_chip by unit">
 
 The left picture shows the routed chip of the release layout before metal
@@ -29,6 +38,111 @@ right picture shows its placed cells coloured by unit (`make picture`):
 | white | input capture and clock cells |
 | grey | scan, clock tree and repair cells outside the units; SRAMs and pads |
 
+## Base part with the derivative
+
+The shared RTL and scripts leave the base part as released. The derivative's
+structures stand in generate branches and flow branches that the base
+part's settings switch off, and at commit 8f18b6d the base part's
+synthesized netlist and routed DEF are byte-identical to release 1.1's
+(runs R18 and R21). `make equivalence-release` proves the netlist equal to
+release 1.1's RTL (f5e1bd5) register by register, with clock gates read as
+enables, and finds a copy with one gate held shut different.
+`make LEVEL=anguilla signoff SIGNOFF_FLAGS=--release` on a clean clone of
+8f18b6d beside the locked limits (run R21) gave **SIGNOFF PASS**, 30 checks
+with the lock compared, every own check and the hand-off passed, in 54
+minutes. Its figures equal release 1.1's, so the targets table below stands
+for the base part at that commit.
+
+## Anguilla-DAS LF, RTL freeze
+
+The derivative's RTL is frozen as it stands at commit b512b3e, after its
+first full pass (run R20), and its outline was fixed with it at commit
+459f602. The frozen netlist has 26,691 cells (5,234 registers) and 527,043
+um2 of cells with every flop at its scan size. With 2,446,855 um2 of SRAM,
+a square core at 52% is 2391.36 x 2392.74 um and the die 3073.14 um a side,
+with the 68 pads on their sides in order at a 139 um pitch. The outline is
+set in `flow/config_lf.mk` and held by the core and die goals of
+`signoff/anguilla_lf.toml`. Every later RTL change needs a reason from a
+report, a review or a failing test.
+
+Before the freeze the derivative was placed in both floorplans of the plan
+(run R19). The proposal, with the fraction banks at the north end of the
+east column, was taken at +0.091 ns of placed setup slack at the slow
+corner with scan, clock gates, 5% derates and 0.35 ns of uncertainty. The
+24-bit section update was judged at synthesis (-0.18 ns before repair, in
+a difference stage) and at placement, and needs no extra pipeline stage.
+The first full pass routed the chip with +1.205 ns of setup slack and
++0.080 ns of hold, wrote its GDS and ran the whole sign-off in both modes:
+27 checks passed, one Metal2 density window of the fill failed DRC, and the
+record check found no recorded run of the derivative. Neither called for an
+RTL change; the fill was mended (run record R20).
+
+## Anguilla-DAS LF, status
+
+A clean checkout of commit 8f18b6d built the derivative from synthesis to
+GDS and the whole sign-off run with its configuration gave **SIGNOFF
+PASS**, 29 checks with the lock compared, in both modes at both corners
+(run R22, which also wrote the derivative's first record into
+`runs/signoff.csv`). Every own check and the hand-off views passed. The
+figures below come from that run and commit. The release run of the
+derivative, release 2.0, follows in a later step.
+
+<img src="doc/figures/routed_lf.png" width="320" alt="Routed layout of anguilla_lf_chip"> <img src="doc/figures/placed_lf.png" width="320" alt="Placed cells of anguilla_lf_chip by unit">
+
+The fraction banks stand at the north end of the east column with their
+bank-end registers (pink) in the channel between them, and the SPI slave
+and registers (cyan) in the middle of the column.
+
+| Target | Limit | Measured (R22, 8f18b6d) | Source |
+|---|---|---|---|
+| Tap words per 1,000 cycles | at least 250 | 250 | bench workload run |
+| Tap latency | 8 cycles | 8 on every channel | bench workload run |
+| Tap latency pad to pad | at most 102.85 ns | 100.408 ns slow, 94.546 ns fast | `make tap-latency` |
+| Tap latency, cross-check | at most 102.85 ns | 99.032 to 99.534 ns slow | `make tap-sim` (simulation with delays) |
+| Setup slack, slow corner | at least 0 | func +1.205 ns, shift +6.114 ns | sign-off |
+| Hold slack, fast corner | at least 0 | func +0.099 ns, shift +0.080 ns | sign-off |
+| Bus stage slack, fraction bus included | at least 1.143 ns | 1.467 ns sample input (worst); fraction 5.855 and 5.843 ns | `make bus-slack`, `make bus-plan` |
+| Host port at 45% to 55% duty | setup and hold at least 0 | 5.614 ns setup, 1.096 ns hold (slow) | `make duty-cycle`, `make port-margins` |
+| Clock insertion | at most 3.5 ns | 2.557 ns slow, 1.622 ns typical, 1.116 ns fast | `make clock-tree-check` |
+| Clock skew, the tree's own | at most 0.6 ns | 0.460 ns slow, 0.266 ns typical, 0.188 ns fast | `make clock-tree-check` |
+| Clock skew, sign-off's figure | reported | 1.171 ns (shift) | sign-off `clock_skew_ns` |
+| Static IR drop (estimate) | 3% per rail | 0.46% (5.5 mV) | sign-off |
+| Top signal layer | Metal5 | Metal5 | flow settings, sign-off routing |
+| DRC and LVS, with seal ring and fill | clean | 0 markers, LVS clean | sign-off |
+| Core and die | square at 52% | 2391.36 x 2392.74 um core, 3073.14 um die | sign-off goals |
+| Cells | ceiling 51,000 | 26,659 at synthesis (sign-off's count) | sign-off `size` |
+| Line and branch coverage | 90% | 99.8% and 99.3% | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off |
+| Power, workload (estimate) | recorded | 52.67 mW (core 28.79 mW, 1.1: 25.24 mW) | sign-off power check |
+
+Power by unit against release 1.1 (R21), typical corner, as an estimate
+(`scripts/power_by_unit.py`): the band filter draws 4.88 mW (4.29 mW), the
+clock tree's buffers 4.10 mW (3.75 mW), the two fraction banks 2.21 mW and
+their bank-end registers 0.12 mW; the state and energy SRAMs, detector,
+grouping and the rest are unchanged within 0.1 mW, and the pads draw
+23.87 mW (23.92 mW). Run record R22 has the table.
+
+Closed for the derivative: specification (section 10), format study and
+legal shift range 1 to 8, the review findings LR-1 to LR-6 and LS-1 to LS-6
+(design review, section 4), RTL by parameter with the base part unchanged,
+its cases including a low-frequency case that the 16-bit format fails,
+coverage and mutants, the floorplan decision (R19), the RTL freeze and
+outline, and a full pass to SIGNOFF PASS with every target of the plan
+measured by its own check.
+
+Still open for the derivative:
+
+- The release run (`SIGNOFF_FLAGS=--release`) and release 2.0 have not been
+  made; R22 is a recorded development run of the same commit.
+- Power and IR drop are estimates, as for the base part.
+- The base part's locked cases exercise neither deferred write (a read
+  meeting a draining state or energy write); only the derivative's
+  `backgap` case does (verification, section 5).
+- The fraction port's bank enables and the band filter's stage valid flags
+  pair with the RTL by the random runs of the sign-off rtl check, not by
+  name (`[[retimed]]` in `signoff/anguilla_lf.toml`, with the report that
+  gives the reason).
+
 ## Release 1.1
 
 Release 1.1 recovers power with clock gating and keeps every target of
@@ -48,8 +162,9 @@ and ran the full sign-off run and every own check (run R17). The verdict
 was **SIGNOFF PASS** with the lock compared and 30 checks passed, none
 open, and there is no `signoff/pending`; every own check passed and `make`
 ended with exit code 0 (about 100 minutes). The figures it compared were
-recorded from the same layout in run R16 (`runs/signoff.csv`). The commits after f5e1bd5 change only documents and
-records.
+recorded from the same layout in run R16 (`runs/signoff.csv`). Later
+commits add the derivative and leave the base part's netlist and layout as
+they were (section "Base part with the derivative").
 
 The workload's power fell from 55.04 mW to 49.16 mW at the typical
 corner, and the core's (all but the output pads) from 31.12 mW to
@@ -110,12 +225,8 @@ Still open:
   per-corner timing.
 - The strict antenna deck is run by hand (0 markers on the 1.1 GDS), not
   by `make signoff`.
-- The sign-off command's skew rose from 0.933 ns to 1.450 ns, set in the
-  shift mode by a lockup latch that takes `clk` through the SPI test clock
-  mux; the sign-off clocks check passed, and this pair was not broken down
-  as release 1.0's was.
-- Four bands meet DR-7 only with shifts 1 and 2, a choice for the
-  architects.
+- Four bands meet DR-7 only with shifts 1 and 2 in the base part; the
+  derivative Anguilla-DAS LF widens the sections instead.
 
 ## Sample window at the pins
 
@@ -157,14 +268,20 @@ spread of two falling-edge sinks: the scan lockup latch `scan_lockup_0`,
 which opens on the falling edge and gets the clock pad's slower fall
 (2.816 ns), and `out_clk_q`, fed by its own inverter high in the tree
 (1.883 ns). The rising-edge registers alone span 0.334 ns. Specification,
-section 1.3, gives the table. On release 1.1 (R17) the figure is
-1.450 ns, set in the shift mode by the lockup latch `scan_lockup_1`, which
-takes `clk` through the SPI test clock mux there (3.515 ns), against
-`out_clk_q` (2.065 ns). In the functional mode it is 0.930 ns, from the
-same pair as in release 1.0. The sign-off clocks check passed; the
-shift-mode pair was not broken down further.
+section 1.3, gives the table. On release 1.1 (R17, and R18 on the same
+layout) the figure is 1.450 ns, set in the shift mode by the lockup latch
+`scan_lockup_1` (3.515 ns) against `out_clk_q` (2.065 ns). In scan shift
+the SPI registers and that latch take `clk` through the SPI test clock mux,
+so the SPI's own small tree hangs below a leaf of the `clk` tree: from the
+last shared buffer, the latch's path has 0.46 ns of tree levels, 0.18 ns of
+mux, 0.55 ns of SPI tree, 0.20 ns of the armed-flag clock mux and 0.25 ns
+of buffers, against 0.27 ns to `out_clk_q`, which with half the derated
+spread (0.08 ns) gives 1.450 ns. In the functional mode it is 0.930 ns, from
+the same pair as in release 1.0. The derivative's figure on its first full
+pass (R20) is 1.171 ns, set the same way by the SPI's `miso_q` against
+`out_clk_q` (specification, sections 1.3 and 10.7).
 
-## Targets
+## Targets of the base part
 
 Every figure below is from the release layout of 1.1 (R16 recorded it, R17
 rebuilt it exactly and signed it off), with the run and the commit that
@@ -219,7 +336,8 @@ from a report, a review or a failing test.
 - `doc/integration.rst`: notes for the board, the host firmware and chip
   integration, with the hand-off views.
 - `doc/bus_plan.rst`: the long buses, their stations, routed layers and
-  slack.
+  slack; `doc/bus_routed.rst` and `doc/bus_routed_lf.rst` are the routed
+  tables of each part, generated by `make bus-plan`.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/verification.rst`: the test plan, own checks, coverage, surviving
   mutants and known gaps.
@@ -235,12 +353,13 @@ The test command is
     make ci
 
 which `.ci/run` calls after installing what it needs. It runs the model
-tests, the sign-off command's lock, design, bench, coverage and mutant
-checks, the four-state reset simulation, synthesis, the flow through global
-placement, equivalence of the placed netlist with the RTL, the early
-sign-off run on the placed DEF, the floorplan and scan check and the scan
-shift simulation. It took 6 minutes from a clean checkout on a shared
-machine.
+tests once, then both levels side by side, each in its own folders: the
+sign-off command's lock, design, bench, coverage and mutant checks, the
+four-state reset simulation, synthesis, the flow through global placement,
+equivalence of the placed netlist with the RTL, the early sign-off run on
+the placed DEF, the floorplan and scan check and the scan shift simulation.
+`make ci LEVEL=anguilla_lf` runs one level. Both levels took 5 min 42 s
+from a clean checkout with an empty home folder (commit e924a90).
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2
 kit at `$PDK_ROOT`, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator and the
@@ -249,16 +368,17 @@ never committed.
 
 | Target | What it does |
 |---|---|
+| `LEVEL=anguilla` or `LEVEL=anguilla_lf` | the part that a target builds or checks (default `anguilla`); `make ci` and `make signoff` take both unless it is given |
 | `make synth`, `make counts` | synthesis and the cell count by unit |
 | `make place` | floorplan, pad ring, grid, scan and placement |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
-| `make equivalence-release` | equivalence of the synthesized netlist with the RTL of release 1.0, clock gates as enables |
+| `make equivalence-release` | equivalence of the base part's synthesized netlist with the RTL of release 1.1 (f5e1bd5), clock gates as enables; a netlist with one gate held shut must be found different |
 | `make mutant-proof` | equivalence of the netlist carrying a gate's test-enable mutant with the RTL, `test_mode` free |
 | `make early` | early sign-off of the placed DEF |
 | `make function` | sign-off checks of RTL and testbench |
 | `make picture`, `make routed-picture` | the layout pictures |
 | `make route` | clock tree, routing, the ECO stage, fill, seal ring and GDS |
-| `make signoff` | the chip from a clean checkout to GDS, the full sign-off run, every own check on the routed chip and the hand-off views (about 90 minutes); `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make signoff` | each part in turn from a clean checkout to GDS, the full sign-off run, every own check on the routed chip and the hand-off views (about 90 minutes a part); `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make floorplan-check`, `make bus-slack`, `make bus-plan`, `make tap-latency`, `make duty-cycle`, `make port-margins`, `make clock-tree-check`, `make tap-sim`, `make scan-sim` | own checks on the routed chip (`FLOORPLAN_DEF` and `SCAN_DEF` name the routed DEF) |
-| `make handoff` | hand-off views in `build/handoff/`, each read back: GDS, LEF abstract, netlists with and without supplies, SPEF of each corner, SDC of both modes, a Liberty model at each corner and the checked pad list |
+| `make handoff` | hand-off views in `build/handoff/` (`build/handoff_lf/` for the derivative), each read back: GDS, LEF abstract, netlists with and without supplies, SPEF of each corner, SDC of both modes, a Liberty model at each corner and the checked pad list |
 | `make model-test` | reference model tests and the format study |
