@@ -154,3 +154,10 @@ min    = 250
 [[goal]]
 figure = "bench_tap_latency_cycles"
 max    = 9
+
+# Outline at the derivative's RTL freeze: a square core at 52% utilization of
+# the frozen netlist's cells and the ten SRAMs, inside the 68-pad frame (die
+# side 3073.14 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 9444200
