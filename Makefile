@@ -45,7 +45,8 @@ include tools/route.mk
 include tools/handoff.mk
 include tools/clocks.mk
 
-.PHONY: ci ci-level model-test function early floorplan-check picture signoff signoff-level routed-picture
+.PHONY: ci ci-level model-test function early floorplan-check picture signoff signoff-level routed-picture \
+        spare-table
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -127,7 +128,8 @@ SIGNOFF_RUN_NAME ?= $(shell git rev-parse --short HEAD)
 
 # The release's RTL is a golden of the base part alone.
 SIGNOFF_CHECKS = $(if $(filter anguilla,$(LEVEL)),equivalence-release) mutant-proof floorplan-check \
-                 bus-slack bus-plan tap-latency duty-cycle port-margins tap-sim scan-sim xprop-sim handoff
+                 bus-slack bus-plan tap-latency duty-cycle port-margins tap-sim scan-sim xprop-sim handoff \
+                 $(if $(filter anguilla_lf,$(LEVEL)),spare-table)
 
 # The levels run one after the other, because whole sign-off runs must
 # never overlap on this machine.
@@ -145,9 +147,19 @@ signoff-level:
 	$(MAKE) signoff-build; status=$$?; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check SCAN_DEF=$(LAYOUT_DIR)/final.def FLOORPLAN_DEF=$(LAYOUT_DIR)/final.def \
-	    BUS_RUN_NAME=$(SIGNOFF_RUN_NAME) || status=1; \
+	    BUS_RUN_NAME=$(SIGNOFF_RUN_NAME) SPARE_RUN_NAME=$(SIGNOFF_RUN_NAME) || status=1; \
 	done; \
 	exit $$status
+
+# The derivative's spare cells, from the routed layout. The table is only
+# written when every logic region holds spares.
+SPARE_RUN_NAME ?= $(error SPARE_RUN_NAME must name the run, e.g. R23)
+SPARE_TABLE    ?= doc/spares$(LEVEL_SUFFIX).rst
+
+spare-table: $(LAYOUT_DIR)/final.def
+	python3 scripts/spare_table.py --def $< --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --run $(SPARE_RUN_NAME) --command "make spare-table LEVEL=$(LEVEL) SPARE_RUN_NAME=$(SPARE_RUN_NAME)" \
+	  --out $(SPARE_TABLE)
 
 # KLayout draws the routed chip from the flow's GDS, before fill.
 routed-picture: $(LAYOUT_DIR)/final.def

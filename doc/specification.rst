@@ -393,7 +393,8 @@ column. The other units are placed freely around their SRAMs and pads.
 over the SRAMs and pads in grey: strain orange, band filter yellow,
 detector green, grouping blue, event queue violet, output stage magenta,
 tap stations red, SPI slave and registers cyan, capture and clock cells
-white, and scan, clock tree and repair cells outside the units in grey.
+white, and scan, clock tree and repair cells outside the units in grey. The
+derivative's spare cells (section 10.8) are drawn as hollow white squares.
 
 5.3 Bus plan
 ------------
@@ -846,3 +847,63 @@ sign-off run's parasitics and shift constraints, early arrivals first.
    Half the derated spread of the two branches      0.06   midpoints
    Sign-off figure                                  1.171  midpoints 3.053 ns against 1.882 ns
    ==============================================  ======  ==========================================
+
+10.8 Spare cells and metal-only fixes
+-------------------------------------
+
+A released layout takes later fixes in metal only, so the derivative's
+layout holds spare cells from global placement on. The base part, released
+without them, stays as it is. The flow's spare stage (``flow/spares.tcl``)
+runs right after global placement, ahead of repair, the tree and
+legalization. It adds 1% of the design's cells, shared among the logic
+regions by their cells with at least ten in each region, in clusters of 14
+that each start the mix below from its first cell.
+
+.. table:: Spare cell mix of one cluster
+
+   ====================================  ======================================
+   Cells                                 Use in a fix
+   ====================================  ======================================
+   ``nand2_1``, ``nor2_1``               any two-input function with inverters
+   ``a21oi_1``, ``a22oi_1``              gating an enable or a select term
+   ``inv_1``, ``inv_4``                  polarity, and a stronger driver
+   ``buf_1``, ``buf_4``                  hold delay, and a long wire's driver
+   ``mux2_1``                            a bypass or a default value
+   ``xor2_1``                            a compare or parity bit
+   ``and2_1``, ``or2_1``                 a qualifier without an inverter
+   ``dfrbp_1`` (two)                     a retimed or added state bit
+   ====================================  ======================================
+
+The regions are the strain unit, the band filter, the fraction port, the
+detector, the grouping unit, the output stage, the SPI slave and the
+registers. A region's first clusters sit at the ends of the long buses that
+it drives or takes (the band filter's tap and accumulator outputs, the
+detector's flags and the output stage's alignment registers), the others at
+the centres of the region's cells. ``make spare-table LEVEL=anguilla_lf``
+lists every spare cell with its cell, place and region, and each bus end
+with its nearest cluster, from the routed layout in ``doc/spares_lf.rst``.
+
+The inputs of every spare gate are tied low, through tie cells of at most
+eight loads each, and the outputs are left open. Gates and ties are held
+from repair and removal. Spare flops are not held, because a held flop
+stops the tree builder. Each takes its region's clock ahead of the clock
+gates (``clk``'s tree for every region but the SPI slave, whose spares take
+the SPI clock), its data input is tied low and its reset pin is tied
+inactive, so that it holds 0 from its first clock edge. A fix that needs a
+reset connects ``RESET_B`` to its region's reset in metal. The spare flops
+are not in the scan chains and are not compared by the equivalence checks,
+since nothing reads them.
+
+A metal-only fix is a stage of its own on the routed database, and is the
+next job after release 2.0. It starts from the released ``6_final.odb``
+with its constraints, opens an incremental global route, disconnects the
+chosen spares from their ties and connects them to the fix's nets,
+destroys the wires of every touched net, closes the incremental route and
+routes those nets again in detail. The result is written as the fill
+stage's database of a new flow variant, and the flow's report and GDS
+steps then run from it. The stage may change Metal1 to Metal5 and Via1 to
+Via4 only. The cells, their places and the fill cells must stay as
+released, and the two top metals keep the power grid. The sign-off
+configuration of such a fix names the released layout as the start of a
+frozen comparison that keeps placement, base layers, pins and outline.
+

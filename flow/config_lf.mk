@@ -37,3 +37,11 @@ export CORE_SIDE        = 2391
 # proposal  fraction banks at the north end of the east column
 # swapped   as the proposal, with the state and energy SRAMs swapped
 export FLOORPLAN_VARIANT ?= proposal
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Spare cells for metal-only fixes join after global placement, ahead of
+# repair and legalization.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)spares.tcl

@@ -4,7 +4,7 @@
 # ============================================================================
 """Draw a placed or routed DEF as a PNG: macros and pads in grey, and each
 standard cell as a dot in the colour of its unit, so that the floorplan's
-regions can be seen. Uses only the standard library.
+regions can be seen. Spare cells are drawn as hollow white squares. Uses only the standard library.
 
     placement_map.py --def build/anguilla/placed.def --lef A.lef --lef B.lef \
         --out doc/figures/placed.png [--size 700]
@@ -35,6 +35,7 @@ UNIT_COLOURS = {
     "u_frac_ram1": (255, 150, 200),
 }
 OTHER_COLOUR = (110, 110, 110)
+SPARE_COLOUR = (255, 255, 255)
 MACRO_COLOUR = (70, 70, 90)
 MACRO_EDGE = (200, 200, 220)
 BACKGROUND = (0, 0, 0)
@@ -134,6 +135,7 @@ def main():
 
     cells = 0
     big = 0
+    spares = []
     for name, master, x, y, orient in components:
         width, height = sizes[master]
         if width * height > 400.0:
@@ -153,14 +155,24 @@ def main():
         unit = unit_of(name)
         if unit is None and master.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_tie")):
             continue
+        if name.startswith("spare_"):
+            spares.append((int((x / units + width / 2) * scale), int((y / units + height / 2) * scale)))
+            continue
         colour = UNIT_COLOURS.get(unit, OTHER_COLOUR)
         put(int((x / units + width / 2) * scale), int((y / units + height / 2) * scale), colour)
         cells += 1
 
+    # Spare cells on top, as hollow squares
+    for x, y in spares:
+        for step in range(-2, 3):
+            for px, py in ((x + step, y - 2), (x + step, y + 2), (x - 2, y + step), (x + 2, y + step)):
+                put(px, py, SPARE_COLOUR)
+
     if big == 0:
         raise SystemExit("placement_map: no macro or pad size was found in the LEF files")
     write_png(args.out, pixels, size, size)
-    print("placement_map: %d cells and %d macros and pads drawn into %s" % (cells, big, args.out))
+    print("placement_map: %d cells, %d spare cells and %d macros and pads drawn into %s"
+          % (cells, len(spares), big, args.out))
     return 0
 
 
