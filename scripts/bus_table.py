@@ -41,7 +41,10 @@ def commit_name():
     try:
         commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], check=True,
                                 capture_output=True, text=True).stdout.strip()
-        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+        # The generated tables are outputs, so a table written earlier in
+        # the same run does not count as a change to the sources.
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".",
+                                  ":!doc/bus_routed*.rst", ":!doc/spares*.rst"],
                                  check=True, capture_output=True, text=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
         sys.exit("bus table: no git commit to name")
