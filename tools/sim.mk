@@ -90,6 +90,44 @@ xprop-sim: $(SIM_RTL) tests/xprop/xprop_tb.sv tests/cases/xprop_no_reset.sed
 	echo "RTL without the spi_miso reset rejected: $$(grep -E 'spi_miso unknown in' $(XPROP_DIR)/no_reset.log)"
 
 # ----------------------------------------------------------------------------
+# Waiting memory writes on bad RTL copies
+# ----------------------------------------------------------------------------
+
+WAITING_DIR    = $(SIM_DIR)/waiting
+WAITING_RTL    = rtl/band_filter.sv
+WAITING_CASES  = rtl_state_wait_dropped rtl_state_write_first rtl_energy_wait_dropped rtl_energy_write_first
+WAITING_SCRIPT = tests/cases/$(if $(LEVEL_SUFFIX),lf/)backgap.hex
+WAITING_RUN    = +test=backgap +seed=7
+BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_SIM      = $(SIM_RUN) --timescale 1ns/1ps --top anguilla_tb \
+                 $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_MACROS)
+
+.PHONY: waiting-writes
+
+# The backgap run must pass on the RTL and fail a tap or record check on
+# every copy of the band filter whose waiting write is lost or misplaced.
+# The simulator exits 0 after BENCH FAIL, so only the log is judged.
+waiting-writes: $(SIM_RTL) $(BENCH_FILES) $(WAITING_SCRIPT) $(foreach name,$(WAITING_CASES),tests/cases/$(name).sed)
+	rm -rf $(WAITING_DIR)
+	mkdir -p $(WAITING_DIR)
+	$(BENCH_SIM) $(SIM_RTL) $(BENCH_FILES) $(WAITING_RUN) > $(WAITING_DIR)/unchanged.log 2>&1 \
+	  || (tail -20 $(WAITING_DIR)/unchanged.log; exit 1)
+	grep -qx 'BENCH PASS' $(WAITING_DIR)/unchanged.log && ! grep -q 'BENCH FAIL' $(WAITING_DIR)/unchanged.log \
+	  || (tail -20 $(WAITING_DIR)/unchanged.log; exit 1)
+	grep -E '^checked' $(WAITING_DIR)/unchanged.log
+	for name in $(WAITING_CASES); do \
+	  mkdir -p $(WAITING_DIR)/$$name; \
+	  sed -f tests/cases/$$name.sed $(WAITING_RTL) > $(WAITING_DIR)/$$name/$(notdir $(WAITING_RTL)); \
+	  if cmp -s $(WAITING_RTL) $(WAITING_DIR)/$$name/$(notdir $(WAITING_RTL)); then echo "$$name.sed changes nothing"; exit 1; fi; \
+	  $(BENCH_SIM) $(patsubst $(WAITING_RTL),$(WAITING_DIR)/$$name/$(notdir $(WAITING_RTL)),$(SIM_RTL)) $(BENCH_FILES) \
+	    $(WAITING_RUN) > $(WAITING_DIR)/$$name.log 2>&1; \
+	  if grep -qx 'BENCH PASS' $(WAITING_DIR)/$$name.log; then echo "bench passed the bad RTL $$name"; exit 1; fi; \
+	  grep -Eq '^BENCH FAIL at .*(tap|record)' $(WAITING_DIR)/$$name.log \
+	    || { echo "$$name did not reach a tap or record check"; tail -20 $(WAITING_DIR)/$$name.log; exit 1; }; \
+	  echo "Bad RTL $$name rejected: $$(grep -c '^BENCH FAIL at' $(WAITING_DIR)/$$name.log) errors, first $$(grep -m1 '^BENCH FAIL at' $(WAITING_DIR)/$$name.log)"; \
+	done
+
+# ----------------------------------------------------------------------------
 # Tap words on the routed netlist with delays
 # ----------------------------------------------------------------------------
 
