@@ -71,7 +71,7 @@ ci: model-test
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-level: function xprop-sim place equivalence early floorplan-check scan-sim
+ci-level: function xprop-sim waiting-writes place equivalence early floorplan-check scan-sim
 
 # ----------------------------------------------------------------------------
 # Reference model

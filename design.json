@@ -63,7 +63,7 @@
       "+test=softreset +seed=4",
       "+test=lastpulse +seed=5",
       "+test=tracks +seed=6",
-      "+test=overflow +seed=7",
+      "+test=overflow +then=backgap +seed=7",
       "+test=threshold +seed=12",
       "+test=registers +seed=8",
       "+test=spi_select +seed=9",

@@ -22,7 +22,8 @@ routed netlist with delays.
 The bench has twelve runs, selected by ``+test=NAME``. The host model runs in
 all of them: it checks the shape of ``out_clk``, 10 ns of setup and 2 ns of
 hold at every capture, that outputs change only at a launch edge and that idle
-words are zero.
+words are zero. These checks start at the first release of ``rst_n``, because
+a netlist started from random states may move ``out_clk`` before it.
 
 .. table:: Runs
 
@@ -43,7 +44,10 @@ words are zero.
    ``lastpulse``    a burst only in the last pulse of a four-pulse and a one-pulse
                     frame, ``FRAME_LEN`` latching and a value of 0
    ``tracks``       65 runs against the full track table over five frames
-   ``overflow``     510 runs in one frame, 128 events from one merge, a skipped frame
+   ``overflow``     510 runs in one frame, 128 events from one merge, a skipped frame;
+                    followed, after a chip reset, by ``backgap``: 14 pulses at every
+                    gap from back to back to 12 cycles, every tap and 24 event
+                    records checked, the memory writes waiting at six gaps
    ``threshold``    bands held at their detector threshold
    ``registers``    reset values, masks, read-only and unlisted addresses, latched
                     fields written mid-pulse, clamping, warm-up, input errors, a pulse
@@ -92,6 +96,9 @@ Each own check was seen to fail on a bad input, listed in the table.
    ``make port-margins``     setup and hold of the sample inputs, host port  least margin of 20 ns
                              and SPI at slow and fast, and of the sample
                              window at the pins (from the ``clk`` pad pin)
+   ``make waiting-writes``   ``backgap`` on the RTL and on four band filter  each copy must fail a tap or
+                             copies whose waiting writes are lost or         record check (section 5.1)
+                             misplaced
    ``make mutant-proof``     netlist with the delay line gate's test enable  netlist with that gate held shut
                              tied low against the RTL, ``test_mode`` free
    ``equivalence-release``   synthesized netlist against the release 1.0     netlist with the register file's
@@ -187,7 +194,8 @@ specification, sections 3.2 and 3.3).
 --------
 
 The derivative has twelve runs, those of section 1 with the differences
-below. Together they took 18.3 s of simulation in the run of section 5.3.
+below. Together they took about 17 s of simulation in the runs of section
+5.3.
 
 .. table:: Runs of the derivative that differ from the base part
 
@@ -201,9 +209,8 @@ below. Together they took 18.3 s of simulation in the run of section 5.3.
                    pulses with ``SHIFT`` written in each so that shifts of 1 and 8
                    alternate in every band, strains of about 12,000 LSB in the
                    first and last 16 channels, every tap checked
-   ``overflow``    followed, after a chip reset, by ``backgap``: 14 pulses in frames
-                   of two, with every gap from back to back to 12 cycles between
-                   them, every tap checked, 24 event records
+   ``threshold``   followed, after a chip reset, by ``randomizer``: one flag decided
+                   by bit 7 of the energy randomizer (section 5.3)
    ``registers``   ``SHIFT`` at 0xA103 for the last two pulses, where the base part
                    takes 0x5A3C; 21 event records
    ==============  ==================================================================
@@ -223,41 +230,49 @@ because those sections of the last channel are done before the next pulse
 enters.
 
 The ``backgap`` case drives the gaps at which the band filter's memory writes
-wait for the reads of the next pulse (interface specification, section 8). A
-channel's states are written 13 cycles after they are read. At gaps of 1, 5
-and 9 cycles the state writes of the last three, two and one channels meet the
-first reads of the next pulse and wait one cycle, and at gaps of 3, 7 and 11
-cycles their energy writes do the same. ``SHIFT`` is 0x4321, so that y(4) of
-the last channels moves at every pulse. Channels 1 and 2047 carry a strong
-strain only in the pulse before an energy gap, which opens a frame. The
-generator stops unless a lost state write of the last three channels would
-change the next pulse's taps and a lost energy write of channel 2047 would
-change the frame's records.
+wait for the reads of the next pulse (interface specification, section 8).
+Both parts run it after a chip reset at the end of the ``overflow`` run, as 14
+pulses in frames of two with every gap from back to back to 12 cycles, every
+tap checked and 24 event records. A channel's states are written 13 cycles
+after they are read. At gaps of 1, 5 and 9 cycles the state writes of the last
+three, two and one channels meet the first reads of the next pulse and wait one
+cycle, and at gaps of 3, 7 and 11 cycles their energy writes do the same.
+``SHIFT`` is 0x4321, so that y(4) of the last channels moves at every pulse.
+Channels 1 and 2047 carry a strong strain only in the pulse before an energy
+gap, which opens a frame. The generator stops unless every waiting state write
+would change the next pulse's taps and a lost energy write of channel 2047
+would change the frame's records. Only the channels whose writes wait are
+checked, because the base part limits every shift to 2, and y(4) of channel
+2045 then stands still in the pulse before the gap of 5 cycles, at which its
+write does not wait. With the case the base part's twelve runs took 12.9 s of
+simulation, against 12.4 s without it.
 
 Pulses at every gap from 0 to 16 cycles, generated in both formats outside the
 committed cases, passed on both parts, with six waiting state writes at gaps
 of 1, 5 and 9 cycles, six waiting energy writes at 3, 7 and 11 and none at
-other gaps. The derivative's runs, and ``backgap`` on its own, were run on the
-RTL copies of the table below.
+other gaps.
+
+The sed scripts ``tests/cases/rtl_*.sed`` make the band filter copies of the
+table below. ``make waiting-writes`` runs ``backgap`` alone in the simulator
+on the RTL and on each copy, at the part of the level, and passes only if the
+RTL passes and every copy fails a tap or record check. It takes about 25 s a
+level and runs in CI. Every run of both parts was also run on each copy. The
+table below gives the runs that fail, each of them in its ``backgap`` part.
 
 .. table:: Bad inputs for the waiting writes
 
-   ===================================================  =====================================
-   Bad input                                            Runs that fail
-   ===================================================  =====================================
-   RTL copy whose waiting state write is dropped        ``backgap`` only (taps of channels
-                                                        2045 to 2047)
-   RTL copy whose state write takes the port from the   ``backgap`` only (taps of channels
-   read                                                 0 to 2)
-   RTL copy whose waiting energy write is dropped       ``backgap`` only (records of channel
-                                                        2047)
-   RTL copy whose energy write takes the port from the  ``backgap`` only (records of channels
-   read                                                 1 and 2)
-   ===================================================  =====================================
+   =========================================  =================  =================  =============================
+   RTL copy of the band filter                Base part          Derivative         Checks that fail
+   =========================================  =================  =================  =============================
+   waiting state write dropped                ``overflow`` only  ``overflow`` only  taps of channels 2045 to 2047
+   state write takes the port from the read   ``overflow`` only  ``overflow`` only  taps of channels 0 to 2
+   waiting energy write dropped               ``overflow`` only  ``overflow`` only  records of channel 2047
+   energy write takes the port from the read  ``overflow`` only  ``overflow`` only  records of channels 1 and 2
+   =========================================  =================  =================  =============================
 
-With ``SHIFT`` at 0x8765 the same case passes both copies of the state write,
-because the rounded y(4) of the last channels then changes too little for a
-lost write to reach a tap.
+With ``SHIFT`` at 0x8765 the derivative's case passes both copies of the state
+write, because the rounded y(4) of the last channels then changes too little
+for a lost write to reach a tap.
 
 5.2 Band rounding
 -----------------
@@ -292,7 +307,9 @@ The bench was run on the bad inputs of the table below.
 The table below gives the function checks of the sign-off command (lock,
 design, bench, coverage and mutants) for each part, on the RTL of commit
 3431f29 with the cases and runs of this section. The derivative's column was
-repeated with ``backgap`` in the ``overflow`` run and did not change.
+repeated with ``backgap`` in the ``overflow`` run and with ``randomizer`` in
+the ``threshold`` run, and the base part's with its own ``backgap``, and
+neither changed.
 
 .. table:: Coverage and mutants of both parts
 
@@ -314,15 +331,64 @@ bank-end enable stuck at 0 is caught by ``overflow``, a bit of the banks'
 write data stuck at 1 by ``workload``, and the fraction port gate's test
 enable stuck at 0 is proved to change no output.
 
-A second draw (``--seed 2``) catches 25 of 30 mutants over all modules, under
-the bar, and 17 of 20 in control logic. It is not a sign-off figure. One of
-its survivors is a shift bank bit that the ``banks`` run does not reach
-(section 5.1). The others are four missing resets, a bit of the energy
-randomizer, a condition of the pending state write and a load condition in
-the detector. The ``backgap`` run leaves this draw unchanged. The pending
-state write's condition stuck at 1 only repeats each state write one cycle
-later with the word that the last stage still holds, so by inspection it
-changes no output. The other survivors have not been analysed.
+A second draw (``--seed 2``) judges the runs beyond the sign-off draw and is
+not a sign-off figure. On the runs of section 5.1 it caught 25 of 30 mutants
+over all modules, under the bar, and 17 of 20 in control logic. The
+``threshold`` run is now followed, after a chip reset, by ``randomizer``, and
+the draw catches 26 of 30 and 17 of 20, with two more mutants of each group
+proved to change no output. The ``backgap`` run leaves this draw unchanged.
+
+``randomizer`` drives sixty single channels of graded strength in one pulse,
+so that about 240 band updates drop nine or more bits and take bit 7 of the
+randomizer state into the random addend. ``MEAN_INIT`` is set to the log
+energy of the first update whose code moves with that bit (band 1 of channel
+641), and ``DET_K`` to 0, so that this one flag decides the frame's first run
+and with it the track number of every record. The generator stops unless the
+records change with that bit inverted in the model, and all 84 of them do.
+The twelve runs took 17 to 21 s of simulation together in three bench
+checks on a shared machine, about 0.15 s of it in ``randomizer``.
+
+The table below gives every survivor of the first draw. Only one other can be
+seen at the pins, and no run reaches it.
+
+.. table:: Survivors of the second draw
+
+   =========================================================  =========  ========================================================
+   Mutant                                                     Verdict    Test that catches it, or why the pins never show it
+   =========================================================  =========  ========================================================
+   ``energy_accumulator`` 163, ``random_q[23]`` inverted      caught     ``randomizer``, whose first run (channel 641) is lost,
+                                                                         so that every record of the frame differs
+   ``band_filter`` 567, ``energy_pending_q`` not reset        not seen   The flag clears at the first ``clk`` edge of a reset.
+                                                                         Any write that it starts reaches the energy SRAM before
+                                                                         the sweep, which rewrites every word before a pulse is
+                                                                         accepted.
+   ``sync_2ff`` 17, register file's ``stage1_q`` not reset    not seen   It samples the SPI toggles, which ``rst_n`` clears,
+                                                                         before the core leaves reset. With ``clk`` stopped in
+                                                                         test mode a stale value only strobes the cleared holding
+                                                                         registers: a write to ``ID``, which is read-only, and a
+                                                                         read-data load that the next read replaces.
+   ``grouping`` 626, ``inc_track_drops_q`` not reset          test mode  It holds the grouping clock gate open, so it clears at
+                                                                         the first edge of a reset. In test mode, with ``clk``
+                                                                         stopped through a ``rst_n`` pulse in the cycle after a
+                                                                         track drop, ``TRACK_DROPS`` counts once after the reset.
+                                                                         No run stops ``clk``, so this is not tested.
+   ``band_filter`` 573, pending write's ``chan_start`` at 1   not seen   Each state write is repeated one or two cycles later
+                                                                         with the same address and data, because the last stage
+                                                                         holds a channel for four cycles and channels are at
+                                                                         least four cycles apart.
+   ``detector`` 224, ``diff_channel_q`` enable inverted       not seen   The register takes ``channel_q`` one cycle early. It is
+                                                                         read only with ``diff_valid_q``, when both versions hold
+                                                                         the same channel, and ``channel_q`` changes four cycles
+                                                                         later at the earliest.
+   ``band_filter`` 135, band 3 bank bit loads at every entry  not seen   Section 3 reads its shift four cycles after a channel
+                                                                         enters. The next pulse's channel 0 enters four cycles
+                                                                         after the last channel at the earliest, and the bank
+                                                                         loads at the end of that cycle, after the read. Band 4's
+                                                                         bits are caught by ``banks``.
+   ``grouping`` 159, ``run_count_q`` not reset                not seen   After a reset the merge is idle, so the first flag of
+                                                                         the next frame clears the count before a run is stored
+                                                                         or a merge reads it.
+   =========================================================  =========  ========================================================
 
 5.4 Own checks
 --------------
@@ -362,6 +428,8 @@ its own class registers. The band rounding is seen in the records of three
 runs only, and in ``threshold`` by a single record. ``lowfreq`` checks taps
 and no records. The base part has the same shift banks but no ``banks``
 case, because its cases are locked, so a band 4 bank bit that loads at
-every pulse entry is not caught there. For the same reason the base part's
-waiting state and energy writes are not exercised. A monitor on its twelve
-runs found no pulse that meets the writes of the pulse before.
+every pulse entry is not caught there. The base part's waiting state and
+energy writes are exercised by ``backgap`` in its own case file, beside the
+locked ones. A missing reset of the grouping unit's ``inc_track_drops_q``
+shows only in test mode with ``clk`` stopped through a reset, and no run
+reaches it (section 5.3).

@@ -1375,6 +1375,7 @@ module anguilla_tb;
       "lowfreq":     return 760000;
       "banks":       return 45000;
       "backgap":     return 140000;
+      "randomizer":  return 40000;
       default:       return 0;
     endcase
   endfunction

@@ -8,6 +8,7 @@
 import argparse
 import contextlib
 import copy
+import functools
 import io
 import pathlib
 import sys
@@ -959,6 +960,7 @@ def banks(part, output):
 # state write shows in the next pulse's taps; at 0x8765 it would not.
 GAP_SHIFT    = 0x4321
 GAP_CYCLES   = (12,) + tuple(range(12))
+STATE_GAPS   = {1: 3, 5: 2, 9: 1}
 ENERGY_GAPS  = (3, 7, 11)
 GAP_CHANNELS = 3
 GAP_STRONG   = 2500
@@ -996,9 +998,13 @@ def backgap(part, output):
 
         result = script.pulse(seed, ranges, noise_bits=8, flags=PULSE_TAPS)
 
-        # Lost writes of the last channels must show at the pins
-        assert np.all(last_outputs(script.chip) != taps_before), \
-            f"backgap: pulse {index} leaves the tap of a last channel unchanged"
+        # A lost waiting state write must show at the pins. Only the channels
+        # that wait are checked, because the base part's shifts of at most 2
+        # can leave y(4) of another last channel unchanged.
+        waiting = STATE_GAPS.get(gaps_after[index], 0)
+        changed = last_outputs(script.chip) != taps_before
+        assert np.all(changed[GAP_CHANNELS - waiting:]), \
+            f"backgap: pulse {index} leaves the tap of a channel with a waiting write unchanged"
         if kept_energy is not None:
             assert lost_records != [event.record for event in result.events], \
                 f"backgap: pulse {index} has the same records without the energy write"
@@ -1017,6 +1023,87 @@ def last_outputs(chip):
     return arith.filter_output(chip.state[-GAP_CHANNELS:, form.bands - 1], form)
 
 
+# =============================================================================
+# Energy randomizer: a flag decided by one bit of the random addend (derivative only)
+# =============================================================================
+
+# Bit 7 of the randomizer state enters the addend only where nine or more
+# bits are dropped, which takes a band of about 1,024 LSB, and then changes
+# about one code in 512. Sixty single channels of graded strength give some
+# 240 such updates in one pulse. MEAN_INIT is set to the log energy of an
+# update whose code moves with that bit, so that this band's flag decides
+# whether its run, and the run's records, exist.
+DITHER_RANGES    = [(64 + 32 * k, 64 + 32 * k, 1, 1500 + 40 * k) for k in range(60)]
+DITHER_DETECTION = dict(FRAME_LEN=1, CONFIRM=1, SPREAD_INIT=0, DET_K=0)
+DITHER_SEEDS     = range(15000, 15100)
+DITHER_BIT       = 0x80
+
+
+@contextlib.contextmanager
+def randomizer_bit_inverted():
+    states = arith.lfsr_states
+    arith.lfsr_states = lambda position, count: states(position, count) ^ DITHER_BIT
+    try:
+        yield
+    finally:
+        arith.lfsr_states = states
+
+
+def dither_pulse(part, seed, mean_init):
+    chip = Chip(part.filter_format)
+    for name, value in dict(DETECTION, **DITHER_DETECTION, MEAN_INIT=mean_init).items():
+        chip.write(name, value)
+    chip.soft_reset()
+    return chip.pulse(raw_samples(seed, 0, 8, DITHER_RANGES))
+
+
+@functools.lru_cache(maxsize=None)
+def dither_threshold(part):
+    for seed in DITHER_SEEDS:
+        plain = dither_pulse(part, seed, 0)
+        with randomizer_bit_inverted():
+            inverted = dither_pulse(part, seed, 0)
+        for channel, band in np.argwhere(plain.energy != inverted.energy):
+            logs = arith.log_energy([plain.energy[channel, band], inverted.energy[channel, band]])
+            threshold = int(logs.min())
+            if logs[0] == logs[1]:
+                continue
+            records = [event.record for event in dither_pulse(part, seed, threshold).events]
+            with randomizer_bit_inverted():
+                moved = [event.record for event in dither_pulse(part, seed, threshold).events]
+            if records != moved:
+                print(f"randomizer: seed {seed}, MEAN_INIT {threshold:#06x}, decided by band"
+                      f" {band + 1} of channel {channel}")
+                return seed, threshold
+    raise AssertionError("randomizer: no seed gives a flag decided by the random addend")
+
+
+def randomizer(part, output):
+    seed, threshold = dither_threshold(part)
+    script = Script("randomizer", part, output)
+    detection_setup(script, MEAN_INIT=threshold, **DITHER_DETECTION)
+    script.at(100)
+    script.pulse(seed, DITHER_RANGES, noise_bits=8)
+    script.at(script.frame_busy_until + 1000)
+    script.drain()
+    script.check_counters()
+    script.end()
+    script.save()
+    return script
+
+
+def randomizer_check(part, scripts):
+    with tempfile.TemporaryDirectory() as folder, randomizer_bit_inverted():
+        with contextlib.redirect_stdout(io.StringIO()):
+            records = randomizer(part, pathlib.Path(folder)).records
+    expected = scripts["randomizer"].records
+    lost = len(set(expected) - set(records))
+    added = len(set(records) - set(expected))
+    print(f"randomizer: with bit 7 of the randomizer inverted {lost} of {len(expected)} event"
+          f" records differ and {added} others appear")
+    assert records != expected, "randomizer: the records do not show the random addend"
+
+
 def main(arguments=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=pathlib.Path, default=CASES,
@@ -1028,12 +1115,14 @@ def main(arguments=None):
     for name in arguments.part or PARTS:
         part = PARTS[name]
         builds = [workload, stretch, resets, softreset, lastpulse, tracks, overflow,
-                  threshold, registers, traffic, frames, testmode]
+                  threshold, registers, traffic, frames, testmode, backgap]
         if part.filter_format == "lf":
-            builds += [lowfreq, banks, backgap]
+            builds += [lowfreq, banks, randomizer]
         scripts = {build.__name__: build(part, arguments.out) for build in builds}
         if arith.filter_format(part.filter_format).rounded_outputs:
             band_rounding(part, scripts)
+        if "randomizer" in scripts:
+            randomizer_check(part, scripts)
 
 
 if __name__ == "__main__":
