@@ -32,6 +32,7 @@ module anguilla_host (
   int      rises_since_launch = 0;
   int      stretches          = 0;
   int      stretch_cycle      = -1;
+  bit      reset_released     = 1'b0;
 
   // Captured words
   event        word_seen;
@@ -75,6 +76,12 @@ module anguilla_host (
     event_words        = 0;
   end
 
+  // The chip starts from an unknown state with rst_n high, so its outputs
+  // may move before the first reset. The port is judged from the first
+  // release of rst_n on.
+  always @(posedge rst_n)
+    reset_released = 1'b1;
+
   // Reset acts at once in the chip. A simulation that starts with a
   // derived reset already low sees it only at the next clock edge, so the
   // outputs are judged from one period after rst_n falls. The watch runs
@@ -99,7 +106,7 @@ module anguilla_host (
   // Words launch on the clk rise in the middle of the out_clk high phase.
   always @(posedge clk) begin
     cycle++;
-    if (out_clk === 1'b1 && rst_n === 1'b1) begin
+    if (out_clk === 1'b1 && rst_n === 1'b1 && reset_released) begin
       if (launch_cycle >= 0 && rises_since_launch != 1)
         fail($sformatf("%0d out_clk rises between two launches", rises_since_launch));
       launch_cycle       = cycle;
@@ -126,7 +133,7 @@ module anguilla_host (
   always @(negedge out_clk) begin
     if (rst_n === 1'b1 && rise_time >= 0.0 && !near($realtime - rise_time, period_ns))
       fail($sformatf("out_clk high for %0.3f ns", $realtime - rise_time));
-    fall_time = rst_n === 1'b1 ? $realtime : -1.0;
+    fall_time = rst_n === 1'b1 && reset_released ? $realtime : -1.0;
   end
 
   always @(posedge out_clk) begin
@@ -154,7 +161,7 @@ module anguilla_host (
         fail($sformatf("output changed %0.3f ns before out_clk rose", $realtime - change_time));
     end
     rises_since_launch++;
-    rise_time = $realtime;
+    rise_time = reset_released ? $realtime : -1.0;
 
     if (launch_time >= 0.0)
       capture();
