@@ -9,10 +9,10 @@ Anguilla-DAS integration notes
 Anguilla-DAS sits between the optical demodulator and the host on a 68-lead
 QFN with the previous part's pin order. These notes cover what the board and
 the host firmware must do. The pins, registers and bit-true behaviour are in
-the interface specification (doc/interface.rst), and the pad order in the
-design specification (doc/specification.rst), section 2. Figures come from
-the release run R17 of release 1.1 (commit f5e1bd5) unless a section names
-another run.
+the interface specification, and the pad order in the design specification,
+section 2. Figures come from the release run R17 of release 1.1 (commit
+f5e1bd5) unless a section names another run. The derivative Anguilla-DAS LF
+has the same pins and host port, and section 9 gives where it differs.
 
 1. Supplies and pads
 ====================
@@ -322,3 +322,204 @@ The bond pads are 70 um square on a 132 um pitch, with their centres 105 um
 inside the die edge. The list is checked against the pad order of the design
 specification, section 2, by name, side, cell kind and position along each
 side.
+
+9. Anguilla-DAS LF
+==================
+
+Anguilla-DAS LF (top module ``anguilla_lf_chip``) is the base part with
+24-bit filter sections, so that all four bands reach a 25 Hz corner at a
+10 kHz pulse rate, and with two more SRAMs for the sections' fraction parts.
+Its pins, pad order, package, supplies, clocks, registers, record formats,
+host port, SPI port and tester timing are the base part's. Sections 1 to 8
+apply to it except where this section differs, but the figures measured
+there are the base part's. The design specification, section 10, describes
+the derivative. Its figures come from run R22, the full sign-off run of
+commit 8f18b6d ahead of release 2.0.
+
+9.1 Firmware
+------------
+
+The firmware tells the two parts apart by the ``ID`` register. The items
+in which it sees a difference are listed below.
+
+.. table:: Differences seen by the firmware
+
+   ============================  ===============  ======================================
+   Item                          Base part        Anguilla-DAS LF
+   ============================  ===============  ======================================
+   ``ID``                        0xDA54           0xDA64
+   Filter sections               16 bits          24 bits, 16 integer and 8 fraction
+   Legal ``SHIFT`` nibble        1 to 2           1 to 8
+   Lowest band corner at 10 kHz  about 400 Hz     about 6 Hz at shift 8, 25 Hz at shift 6
+   ============================  ===============  ======================================
+
+Each band value and the tap are rounded half up to 16 bits where they leave
+the filter. The host therefore receives 16-bit tap words and the base part's
+energies, events and record formats, and counts records as in section 4.
+The interface specification, sections 3.2 and 3.3, gives the rounding bit
+for bit.
+
+``SHIFT`` has the reset value 0x2211 in both parts and is latched at the
+start of each pulse. The derivative takes each nibble from 1 to 8 as the
+shift of its section, a nibble of 0 as 1 and a nibble from 9 to 15 as 8.
+The register keeps and reads back the value written, so a read-back does not
+show the clamp, and the firmware should write nibbles from 1 to 8 only.
+
+Pulses may follow back to back as in the base part. When a pulse starts 1,
+5 or 9 cycles after the earliest possible start, a few state writes of the
+previous pulse wait one cycle, in the fraction banks as in the state SRAM,
+and no tap or band changes.
+
+9.2 Tap latency and host port
+-----------------------------
+
+The tap path keeps its eight register stages, so a tap word leaves eight
+core cycles after its channel's last raw sample and the first tap word of a
+pulse is captured 9.5 core cycles after the pulse's fourth sample. The
+bench's workload run measured 8 cycles on every channel (R22). The figures
+at the pins are listed below against the base part's.
+
+.. table:: Tap latency and host port margins of both parts
+
+   =====================================  ==============  =====================
+   Figure                                 Base part, R17  Anguilla-DAS LF, R22
+   =====================================  ==============  =====================
+   Tap latency pad to pad, slow corner    100.483 ns      100.408 ns
+   Tap latency pad to pad, fast corner    94.511 ns       94.546 ns
+   Tap latency in simulation, slow        99.613 ns       99.032 to 99.534 ns
+   Host port setup margin, slow corner    5.470 ns        5.614 ns
+   Host port hold margin, slow corner     1.293 ns        1.096 ns
+   =====================================  ==============  =====================
+
+The pad-to-pad figures come from timing analysis with extracted parasitics
+(``make tap-latency``) and are held to nine periods (102.85 ns). The
+simulation figures come from the simulation with delays (``make tap-sim``),
+and the margins from ``make port-margins`` with the duty-cycle model of
+section 2.
+
+9.3 Die, pads and package
+-------------------------
+
+The die is 3073.14 um square (9,444,189 um2 in R22) against the base part's
+2937.06 um, with a core of 2391.36 x 2392.74 um. The 68 pads keep their
+sides, order and cells. The bond pads are 70 um square with their centres
+105 um inside the die edge, as in the base part, and stand on a 139 um pitch
+instead of 132 um (design specification, section 10.5). The hand-off pad
+list gives the position of each bond pad.
+
+The bond wire lengths and the die paddle of the 68-lead QFN have not been
+checked against this die. Both are for the package to confirm before the
+derivative is assembled.
+
+9.4 Supplies and power
+----------------------
+
+The workload run at the typical corner draws an estimated 52.67 mW, of which
+28.79 mW is in the core and 23.87 mW in the pads (R22). The base part draws
+49.16 mW with 25.24 mW in the core. The fraction banks and their bank-end
+registers add 2.33 mW and the wider band filter 0.59 mW. The estimate is
+made as in section 1, without glitch power. The static IR drop is 0.46%
+(5.5 mV) on the worse rail, with the pads' own current left out.
+
+The mean supply current of both parts is listed below, as an estimate at
+the typical corner. The pads' power is taken as drawn from IOVDD and the
+rest from VDD, and each supply's current is shared evenly among its pairs.
+The figures are averages over the workload and give no peak current.
+
+.. table:: Mean supply current, typical corner (estimate)
+
+   ============  =======  =====  ==================  ==================  ==================  ==================
+   Supply        Voltage  Pairs  Base part, R17      Base part, a pair   LF, R22             LF, a pair
+   ============  =======  =====  ==================  ==================  ==================  ==================
+   VDD, VSS      1.2 V    6      21.03 mA            3.51 mA             23.99 mA            4.00 mA
+   IOVDD, IOVSS  3.3 V    5      7.25 mA             1.45 mA             7.23 mA             1.45 mA
+   ============  =======  =====  ==================  ==================  ==================  ==================
+
+9.5 Reset and start-up
+----------------------
+
+The memory sweep writes all ten SRAMs together from one address counter, so
+it takes 2,048 cycles as in the base part. The fraction banks take their
+last word one cycle after the state SRAM, and ``STATUS.READY`` comes from
+the same counter in both parts. The start-up times are listed below. The
+testbench's reset case finds the first accepted pulse by search and gives
+the same figures for both parts, and run R22 passed it.
+
+.. table:: Start-up after a reset, both parts
+
+   ==========================================  ======  ================
+   Interval                                    Cycles  Time at 87.5 MHz
+   ==========================================  ======  ================
+   Memory sweep                                2,048   23.41 us
+   ``rst_n`` rising to the first accepted      2,050   23.43 us
+   pulse
+   Last SPI bit of a soft reset to the first   2,060   23.54 us
+   accepted pulse
+   ==========================================  ======  ================
+
+A release of ``rst_n`` close to a clock edge can add one cycle, since the
+core leaves reset on the second or third edge. The soft reset's figure holds
+with no record on the port, because a soft reset first finishes a record in
+progress. The host waits for ``STATUS.READY`` as in section 3, and the
+start-up sequence is the same, with ``SHIFT`` in the derivative's range.
+
+9.6 Scan
+--------
+
+The derivative's 16 chains hold 5,234 scan flops (R22), with the tester
+timing of section 6. The chain lengths and the places of the lockup
+latches come from the derivative's own placement, so those of section 6 do
+not apply. A scan test must again be followed by a pulse of ``rst_n``
+before functional use.
+
+9.7 Spare cells
+---------------
+
+The derivative's layout holds 289 spare cells for metal-only fixes, with
+4,075 um2 of cell area, in 25 clusters over the eight logic regions, and 110
+tie cells that hold their inputs low (run R23). They draw only leakage,
+except the 26 spare flops, which are clocked. The design specification,
+section 10.8, gives the mix and how a fix in metal would use them, and
+``doc/spares_lf.rst`` lists each one with its place.
+
+9.8 Hand-off views
+------------------
+
+``make LEVEL=anguilla_lf handoff``, which ``make signoff`` also runs for the
+derivative, writes its views into ``build/handoff_lf``. Each file is named
+as its counterpart in section 8.1, with ``anguilla_lf_chip`` in place of
+``anguilla_chip``, and is written and read back as in section 8. The pad
+list is checked against the same pad order, and a copy with two pads swapped
+must be rejected. The views of R22 passed every read-back. They are listed
+below with what differs from the base part's.
+
+.. table:: Hand-off files of Anguilla-DAS LF
+
+   ==================================  ===============  =============================================
+   File                                Corner or mode   Contents
+   ==================================  ===============  =============================================
+   ``anguilla_lf_chip.gds``            all              the chip with seal ring and tiled fill, top
+                                                        cell ``anguilla_lf_chip``
+   ``anguilla_lf_chip.lef``            all              abstract of the die, 3073.14 um square,
+                                                        46 signal pins and four supply pins
+   ``anguilla_lf_chip.v``              all              netlist without supplies
+   ``anguilla_lf_chip_pg.v``           all              netlist with supplies and every instance
+   ``anguilla_lf_chip_slow.spef``      slow             parasitics at 1.12 times the nominal
+                                                        capacitance
+   ``anguilla_lf_chip_typ.spef``       typical          nominal parasitics
+   ``anguilla_lf_chip_fast.spef``      fast             parasitics at 0.88 times the nominal
+                                                        capacitance
+   ``anguilla_lf_chip_func.sdc``       ``func``         flat constraints of the functional mode
+   ``anguilla_lf_chip_shift.sdc``      ``shift``        flat constraints of scan shift
+   ``anguilla_lf_chip_slow.lib``       slow, ``func``   Liberty model, library
+                                                        ``anguilla_lf_chip_slow``
+   ``anguilla_lf_chip_typ.lib``        typical,         Liberty model, library
+                                       ``func``         ``anguilla_lf_chip_typ``
+   ``anguilla_lf_chip_fast.lib``       fast, ``func``   Liberty model, library
+                                                        ``anguilla_lf_chip_fast``
+   ``anguilla_lf_chip_pads.csv``       all              pad list with the columns of section 8.4,
+                                                        bond pads on a 139 um pitch
+   ==================================  ===============  =============================================
+
+Each Liberty model holds one cell, ``anguilla_lf_chip``. The fraction banks,
+like the other SRAMs, are timed at the fast corner with their -55 C view.
