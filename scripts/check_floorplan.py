@@ -417,9 +417,15 @@ class Checker:
         unchained = scan_flops - chained
         if unchained:
             self.fail(f"scan: {len(unchained)} scan flops are in no chain, such as {sorted(unchained)[0]}")
+        # Spare flops stay off the chains while their outputs are open.
         plain = [n for n, c in self.design.components.items() if re.match(r"sg13g2_df", c[0])]
+        spares = [n for n in plain if n.startswith("spare_")
+                  and not any((n, pin) in self.design.pins_on for pin in ("Q", "Q_N"))]
+        plain = [n for n in plain if n not in spares]
         if plain:
             self.fail(f"scan: {len(plain)} flops are not scan flops, such as {plain[0]}")
+        if spares:
+            print(f"scan: {len(spares)} spare flops with open outputs, off the chains")
         print(f"scan: {len(chained)} of {len(scan_flops)} scan flops in {CHAIN_COUNT} chains")
 
     def report_utilization(self, macros):
