@@ -39,6 +39,7 @@ clock's latency. A record of each run follows in this folder.
    R20   2a4bf9d (7)  sign-off    +1.205 / +6.114      0.000              +0.080     -         1          9.44 die     020-lf-first-full-pass
    R21   8f18b6d      sign-off    +1.264 / +6.182      0.000              +0.101     -         0          8.63 die     021-base-release-rerun
    R22   8f18b6d (7)  sign-off    +1.205 / +6.114      0.000              +0.080     -         0          9.44 die     022-lf-full-run
+   R23   f77bebe      sign-off    +1.145 / +6.151      0.000              +0.083     -         0          9.44 die     023-lf-spares-record (8)
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that
@@ -63,11 +64,15 @@ mutant check failed; setup and hold are those recorded from its layout.
 (7) The derivative Anguilla-DAS LF (level ``anguilla_lf``); R19 is
 candidate A of two floorplans.
 
+(8) The derivative with spare cells. The gate-level simulation failed from
+one random start before the bench's reset, a fault of the bench mended in
+eeb0324; the record was written.
+
 Runs R13 to R16 are release 1.1's power recovery. Release 1.0 is commit
 d283f98, whose figures came from R11 and R12.
 
 ``runs/signoff.csv`` holds the main figures of R16's layout (rows
-``anguilla``) and of R22's (rows ``anguilla_lf``) as the sign-off command
+``anguilla``) and of R23's (rows ``anguilla_lf``) as the sign-off command
 wrote them; its ``record`` check compares every later run
 with them. For release 1.0 it held R11's (R11 and R12 rebuild R10's layout
 exactly).
