@@ -67,7 +67,7 @@
       "+test=threshold +seed=12",
       "+test=registers +seed=8",
       "+test=spi_select +seed=9",
-      "+test=spi_reset +seed=10",
+      "+test=spi_reset +then=clockstop +seed=10",
       "+test=frames +seed=11"
     ],
     "timescale": "1ns/1ps"

@@ -56,10 +56,29 @@ a netlist started from random states may move ``out_clk`` before it.
    ``spi_select``   writes with chip select rising 1 ns and 45 ns after the last
                     sampling edge at 12 SCK phases, cut writes
    ``spi_reset``    ``rst_n`` at its minimum length at every bit of a write and a
-                    read; test mode: reset bypass, chip select, one pulse
+                    read; test mode: reset bypass, chip select, one pulse; followed,
+                    after a chip reset, by ``clockstop``: chip resets with ``clk``
+                    stopped in the merge of a frame that drops tracks
    ``frames``       128 one-pulse frames with four moving targets, track entry 3
                     closing, ``FRAME_COUNT`` of 128
    ===============  ==================================================================
+
+The ``clockstop`` case checks that no register needs a ``clk`` edge during a
+chip reset (interface specification, section 7.1). Its first frame holds 100
+runs, which open the 64 tracks and drop the other 36 with ``clk`` running, and
+``TRACK_DROPS`` must read 36. The frame is then repeated five times. Each time
+``clk`` stops low at one of five consecutive cycles around the 18th drop,
+``rst_n`` pulses, and ``clk`` restarts with ``test_mode`` at 1, so the core
+leaves reset without the synchronizer. The merge takes a run every five
+cycles, so one of the stops falls in the cycle after a drop whatever the
+exact phase. After four cycles ``test_mode`` returns to 0 with ``clk`` low,
+and ``TRACKS_OPEN`` and every counter except ``EVENT_DROPS`` must read their
+reset values. A grouping unit copy without the reset of its drop strobe reads
+``TRACK_DROPS`` as 1 after the third stop, on both parts.
+
+Leaving test mode without a chip reset leaves the SPI slave's transfer start
+flag one step off, which shifts the next transfer by one bit. The bench
+therefore drives chip select once without SCK edges before its first read.
 
 2. Own checks
 =============
@@ -194,8 +213,8 @@ specification, sections 3.2 and 3.3).
 --------
 
 The derivative has twelve runs, those of section 1 with the differences
-below. Together they took about 17 s of simulation in the runs of section
-5.3.
+below. Together they took 17 to 23 s of simulation in the runs of section
+5.3 on a loaded machine, ``clockstop`` included.
 
 .. table:: Runs of the derivative that differ from the base part
 
@@ -337,6 +356,8 @@ over all modules, under the bar, and 17 of 20 in control logic. The
 ``threshold`` run is now followed, after a chip reset, by ``randomizer``, and
 the draw catches 26 of 30 and 17 of 20, with two more mutants of each group
 proved to change no output. The ``backgap`` run leaves this draw unchanged.
+With ``clockstop`` after ``spi_reset`` (section 1) it catches 27 of 30 and 17
+of 20.
 
 ``randomizer`` drives sixty single channels of graded strength in one pulse,
 so that about 240 band updates drop nine or more bits and take bit 7 of the
@@ -346,10 +367,13 @@ energy of the first update whose code moves with that bit (band 1 of channel
 and with it the track number of every record. The generator stops unless the
 records change with that bit inverted in the model, and all 84 of them do.
 The twelve runs took 17 to 21 s of simulation together in three bench
-checks on a shared machine, about 0.15 s of it in ``randomizer``.
+checks on a shared machine, about 0.15 s of it in ``randomizer``. With
+``clockstop`` they took 18.7 and 22.5 s in two bench checks, of which
+``spi_reset`` took 1.3 and 1.7 s against 0.8 s without it.
 
-The table below gives every survivor of the first draw. Only one other can be
-seen at the pins, and no run reaches it.
+The table below gives every survivor of this draw on the runs of section 5.1.
+``randomizer`` and ``clockstop`` catch one each, and the others change nothing
+at the pins.
 
 .. table:: Survivors of the second draw
 
@@ -367,11 +391,10 @@ seen at the pins, and no run reaches it.
                                                                          test mode a stale value only strobes the cleared holding
                                                                          registers: a write to ``ID``, which is read-only, and a
                                                                          read-data load that the next read replaces.
-   ``grouping`` 626, ``inc_track_drops_q`` not reset          test mode  It holds the grouping clock gate open, so it clears at
-                                                                         the first edge of a reset. In test mode, with ``clk``
-                                                                         stopped through a ``rst_n`` pulse in the cycle after a
-                                                                         track drop, ``TRACK_DROPS`` counts once after the reset.
-                                                                         No run stops ``clk``, so this is not tested.
+   ``grouping`` 626, ``inc_track_drops_q`` not reset          caught     ``clockstop``, whose third stop falls in the cycle after
+                                                                         a track drop. The strobe holds through ``rst_n`` with
+                                                                         ``clk`` stopped, and ``TRACK_DROPS`` counts once when
+                                                                         ``clk`` restarts in test mode.
    ``band_filter`` 573, pending write's ``chan_start`` at 1   not seen   Each state write is repeated one or two cycles later
                                                                          with the same address and data, because the last stage
                                                                          holds a channel for four cycles and channels are at
@@ -430,6 +453,8 @@ and no records. The base part has the same shift banks but no ``banks``
 case, because its cases are locked, so a band 4 bank bit that loads at
 every pulse entry is not caught there. The base part's waiting state and
 energy writes are exercised by ``backgap`` in its own case file, beside the
-locked ones. A missing reset of the grouping unit's ``inc_track_drops_q``
-shows only in test mode with ``clk`` stopped through a reset, and no run
-reaches it (section 5.3).
+locked ones. After ``test_mode`` is left without a chip reset, the SPI
+slave's first transfer is one bit out of frame. ``test_mode`` is static in
+use and the interface specification does not cover it, so the ``clockstop``
+step realigns the slave with one chip-select pulse before its first read,
+and no run checks the first transfer after test mode.

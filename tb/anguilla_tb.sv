@@ -45,6 +45,7 @@ module anguilla_tb;
   localparam int RESET_WAIT_ONLY = 'h01;
   localparam int RESET_NO_WAIT   = 'h02;
   localparam int RESET_FIRST     = 'h04;
+  localparam int RESET_STOPPED   = 'h08;
   localparam int DRAIN_DROPS     = 'h01;
   localparam int DRAIN_MUST_DROP = 'h02;
   localparam int EVENTS_DROPS    = 'h800000;
@@ -62,6 +63,7 @@ module anguilla_tb;
   localparam logic [6:0] WARMUP       = 7'h0A;
   localparam logic [6:0] CONFIRM      = 7'h0B;
   localparam logic [6:0] PULSE_DROPS  = 7'h10;
+  localparam logic [6:0] TRACK_DROPS  = 7'h13;
   localparam logic [6:0] EVENT_DROPS  = 7'h14;
   localparam logic [6:0] LAST_ADDRESS = 7'h18;
 
@@ -165,12 +167,16 @@ module anguilla_tb;
   // Clock and cycle helpers
   // ==========================================================================
 
+  // A stopped clock stays low and restarts on the same grid
+  bit clk_stopped = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     half_ns = period_ns / 2.0;
     forever begin
       #(half_ns);
-      clk = ~clk;
+      if (clk || !clk_stopped)
+        clk = ~clk;
     end
   end
 
@@ -781,9 +787,13 @@ module anguilla_tb;
             wait_cycles(20);
             flush_after_reset();
           end else begin
-            wait_cycles(random_below(3));
-            #(random_below(1000) * period_ns / 1000.0);
-            pulse_reset(RESET_NS);
+            if ((argument & RESET_STOPPED) != 0) begin
+              stopped_clock_reset();
+            end else begin
+              wait_cycles(random_below(3));
+              #(random_below(1000) * period_ns / 1000.0);
+              pulse_reset(RESET_NS);
+            end
             wait_ready(reset_rise_cycle + 3 + READY_CYCLES + 10);
             flush_after_reset();
             base = host.cycle + 1 + random_below(2);
@@ -1352,6 +1362,41 @@ module anguilla_tb;
     expect_register(ID, CHIP_ID);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Chip reset with clk stopped
+  // --------------------------------------------------------------------------
+
+  // rst_n pulses while clk is held low, and the core leaves reset in test
+  // mode, where the synchronizer is bypassed and the next clk edge is the
+  // first that any register sees. No register may need an edge during reset,
+  // so the counters must read their reset values afterwards.
+  task automatic stopped_clock_reset();
+    clk_stopped = 1'b1;
+    @(negedge clk);
+    #(period_ns);
+    test_mode = 1'b1;
+    scan_en   = 1'b0;
+    pulse_reset(RESET_NS);
+    #(RESET_NS);
+    clk_stopped = 1'b0;
+    wait_cycles(4);
+
+    // Test mode ends with clk low, so no muxed clock sees an extra edge
+    @(negedge clk);
+    #(1.0);
+    test_mode = 1'b0;
+
+    // The SPI slave's start flag toggled at every clk edge in test mode and
+    // would shift the next transfer by one bit. Chip select alone, without
+    // SCK edges, realigns it.
+    spi_acquire();
+    spi_cs_n = 1'b0;
+    #(CS_HIGH_NS);
+    spi_cs_n = 1'b1;
+    #(CS_HIGH_NS);
+    spi_busy = 1'b0;
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1376,6 +1421,7 @@ module anguilla_tb;
       "banks":       return 45000;
       "backgap":     return 140000;
       "randomizer":  return 40000;
+      "clockstop":   return 130000;
       default:       return 0;
     endcase
   endfunction

@@ -21,6 +21,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import ADDRESSES, CLOSE, OPEN, Chip, arith  # noqa: E402
+from model.grouping import TRACK_COUNT  # noqa: E402
 
 CASES = pathlib.Path(__file__).resolve().parent
 
@@ -61,6 +62,7 @@ PULSE_ANCHORED  = 0x20
 RESET_WAIT_ONLY = 0x01
 RESET_NO_WAIT   = 0x02
 RESET_FIRST     = 0x04
+RESET_STOPPED   = 0x08
 DRAIN_DROPS     = 0x01
 DRAIN_MUST_DROP = 0x02
 EVENTS_DROPS    = 0x800000
@@ -822,6 +824,45 @@ def testmode(part, output):
 
 
 # =============================================================================
+# Chip reset with clk stopped after a track drop, released into test mode
+# =============================================================================
+
+# A hundred runs in one frame open the 64 tracks and drop the other 36. The
+# merge takes a run every five cycles, and in the RTL its first drop comes
+# 8,546 cycles after the pulse starts. rst_n falls with clk stopped at five
+# consecutive cycles around the 18th drop, so one of the stops holds a drop
+# strobe whatever its phase. The first frame runs with clk running and counts
+# every drop.
+STOP_RUNS   = 100
+STOP_CYCLES = range(8629, 8634)
+
+
+def clockstop(part, output):
+    script = Script("clockstop", part, output)
+    runs = spaced_runs(20, STOP_RUNS, 20, width=2)
+
+    detection_setup(script, FRAME_LEN=1, CONFIRM=3)
+    script.at(100)
+    script.pulse(16000, runs)
+    assert script.chip.registers["TRACK_DROPS"] == STOP_RUNS - TRACK_COUNT, \
+        f"clockstop: {script.chip.registers['TRACK_DROPS']} track drops"
+    script.at(script.frame_busy_until + 1000)
+    script.drain()
+    script.check_counters()
+
+    for stop in STOP_CYCLES:
+        detection_setup(script, FRAME_LEN=1, CONFIRM=3)
+        script.at(100)
+        script.pulse(16000, runs)
+        script.at(100 + stop)
+        script.chip_reset(RESET_STOPPED)
+        script.check_counters()
+    script.end()
+    script.save()
+    return script
+
+
+# =============================================================================
 # Low frequencies: band 4 at shift 6 after a transient (derivative only)
 # =============================================================================
 
@@ -1115,7 +1156,7 @@ def main(arguments=None):
     for name in arguments.part or PARTS:
         part = PARTS[name]
         builds = [workload, stretch, resets, softreset, lastpulse, tracks, overflow,
-                  threshold, registers, traffic, frames, testmode, backgap]
+                  threshold, registers, traffic, frames, testmode, backgap, clockstop]
         if part.filter_format == "lf":
             builds += [lowfreq, banks, randomizer]
         scripts = {build.__name__: build(part, arguments.out) for build in builds}
