@@ -879,7 +879,12 @@ detector, the grouping unit, the output stage, the SPI slave and the
 registers. A region's first clusters sit at the ends of the long buses that
 it drives or takes (the band filter's tap and accumulator outputs, the
 detector's flags and the output stage's alignment registers), the others at
-the centres of the region's cells. ``make spare-table LEVEL=anguilla_lf``
+the centres of the region's cells. The fraction port's cluster stands at the
+mouth of the fraction corridor, beside the band filter's fraction read
+registers, and not in the 80 um bank channel. With spares in the channel
+the tree builder found no room for the bank-end registers' buffers and
+strung them along it, and the tree's own skew at the slow corner rose to
+0.89 ns (run R23), against 0.51 ns with the cluster at the mouth. ``make spare-table LEVEL=anguilla_lf``
 lists every spare cell with its cell, place and region, and each bus end
 with its nearest cluster, from the routed layout in ``doc/spares_lf.rst``.
 

@@ -25,14 +25,21 @@ set tie_fanout    8
 # region  unit                    bus ends first
 set spare_regions {
   strain    u_strain                {}
-  band      u_band                  {tap_data* u_accumulator*out_*}
-  fraction  g_fraction.u_frac_port  {}
-  detector  u_detector              {flag_*}
+  band      u_band                  {u_band/tap_data* u_band/u_accumulator*out_*}
+  fraction  g_fraction.u_frac_port  {u_band/g_fraction_read.fraction_read_q*}
+  detector  u_detector              {u_detector/flag_*}
   grouping  u_grouping              {}
-  output    u_output                {align_*}
+  output    u_output                {u_output/align_*}
   spi       u_spi                   {}
   registers u_regs                  {}
 }
+
+# Spare cells in the 80 um bank channel leave the tree builder no room for
+# the bank-end registers' buffers, which it then strings along the channel
+# (0.89 to 1.03 ns of skew at the slow corner, against 0.51 ns with the
+# cluster outside). The fraction port's spares therefore stand at the other
+# end of its bus, beside the band filter's fraction read registers at the
+# corridor's mouth.
 
 # ----------------------------------------------------------------------------
 # Unit cells
@@ -46,6 +53,7 @@ proc ::spare_unit_of { name } {
 }
 
 set unit_cells [dict create]
+set all_cells {}
 set unit_flops [dict create]
 set design_cells 0
 foreach inst [$block getInsts] {
@@ -60,6 +68,8 @@ foreach inst [$block getInsts] {
   }
   lassign $place unit rest
   set box [$inst getBBox]
+  lappend all_cells [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                          [expr {([$box yMin] + [$box yMax]) / 2}] $unit/$rest]
   dict lappend unit_cells $unit [list [expr {([$box xMin] + [$box xMax]) / 2}] \
                                       [expr {([$box yMin] + [$box yMax]) / 2}] $rest]
   if { [$inst findITerm CLK] != "NULL" && [$inst findITerm Q] != "NULL" } {
@@ -126,10 +136,10 @@ proc ::spare_centre { points } {
 # Bus ends stay where they are. The free centres follow the unit's cells
 # for a few rounds of nearest-centre grouping, started along the unit's
 # spread in x.
-proc ::spare_cluster_places { cells anchors count } {
+proc ::spare_cluster_places { cells anchor_cells anchors count } {
   set centres {}
   foreach pattern $anchors {
-    set points [lsearch -all -inline -glob -index 2 $cells $pattern]
+    set points [lsearch -all -inline -glob -index 2 $anchor_cells $pattern]
     if { [llength $points] > 0 && [llength $centres] < $count } {
       lappend centres [::spare_centre $points]
     }
@@ -219,7 +229,7 @@ foreach {region unit anchors} $spare_regions {
   set cells [dict get $unit_cells $unit]
   set count [expr {max($spare_minimum, round($spare_target * [llength $cells] / $region_cells))}]
   set cluster_count [expr {int(ceil(double($count) / [llength $spare_mix]))}]
-  set places [::spare_cluster_places $cells $anchors $cluster_count]
+  set places [::spare_cluster_places $cells $all_cells $anchors $cluster_count]
   set clock [::spare_unit_clock [dict get $unit_flops $unit]]
   if { $clock == "NULL" } {
     utl::error FLW 952 "No clock for the spare flops of region $region."
