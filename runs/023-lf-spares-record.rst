@@ -98,5 +98,13 @@ registers' clock. The routed clock tree serves the 26 spare flops as well.
    1.235  SRAM (u_state_ram)   rdata[56] (u_state_ram)   9.73     2.29       2.30        SRAM access 9.56 ns
    =====  ===================  ========================  =======  =========  ==========  ===================
 
-The own checks of ``make signoff`` were not run in R23; the release run
-(R24) runs them on the same layout.
+The clock tree check that follows the sign-off run in the same make target
+failed at the slow corner and was not read until R24 repeated it:
+
+.. code-block:: text
+
+   Clock tree slow  insertion  2.944 ns  skew  0.888 ns  FAIL
+   Clock tree typ   insertion  1.836 ns  skew  0.530 ns  PASS
+   Clock tree fast  insertion  1.209 ns  skew  0.319 ns  PASS
+
+The other own checks of ``make signoff`` were not run in R23.

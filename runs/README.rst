@@ -40,6 +40,7 @@ clock's latency. A record of each run follows in this folder.
    R21   8f18b6d      sign-off    +1.264 / +6.182      0.000              +0.101     -         0          8.63 die     021-base-release-rerun
    R22   8f18b6d (7)  sign-off    +1.205 / +6.114      0.000              +0.080     -         0          9.44 die     022-lf-full-run
    R23   f77bebe      sign-off    +1.145 / +6.151      0.000              +0.083     -         0          9.44 die     023-lf-spares-record (8)
+   R24   dec186e      sign-off    +1.145 / +6.151      0.000              +0.083     -         0          9.44 die     024-release-attempt (9)
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that
@@ -66,7 +67,12 @@ candidate A of two floorplans.
 
 (8) The derivative with spare cells. The gate-level simulation failed from
 one random start before the bench's reset, a fault of the bench mended in
-eeb0324; the record was written.
+eeb0324; the record was written. The tree's own skew at the slow corner
+was 0.888 ns, over the 0.6 ns target, with spares in the bank channel.
+
+(9) Release run of both parts: SIGNOFF PASS at both, the base part
+byte-identical to release 1.1; the derivative's row. Make failed on the
+derivative's tree skew (0.888 ns at slow).
 
 Runs R13 to R16 are release 1.1's power recovery. Release 1.0 is commit
 d283f98, whose figures came from R11 and R12.
