@@ -333,8 +333,10 @@ Its pins, pad order, package, supplies, clocks, registers, record formats,
 host port, SPI port and tester timing are the base part's. Sections 1 to 8
 apply to it except where this section differs, but the figures measured
 there are the base part's. The design specification, section 10, describes
-the derivative. Its figures come from run R22, the full sign-off run of
-commit 8f18b6d ahead of release 2.0.
+the derivative. Its figures come from run R25, the release 2.0 run of
+commit f278073, where a section names it, and otherwise from run R22, the
+full sign-off run of commit 8f18b6d before the spare cells were added.
+R25's power estimate (52.88 mW) lies within 0.4% of R22's.
 
 9.1 Firmware
 ------------
@@ -376,19 +378,19 @@ and no tap or band changes.
 The tap path keeps its eight register stages, so a tap word leaves eight
 core cycles after its channel's last raw sample and the first tap word of a
 pulse is captured 9.5 core cycles after the pulse's fourth sample. The
-bench's workload run measured 8 cycles on every channel (R22). The figures
+bench's workload run measured 8 cycles on every channel (R25). The figures
 at the pins are listed below against the base part's.
 
 .. table:: Tap latency and host port margins of both parts
 
    =====================================  ==============  =====================
-   Figure                                 Base part, R17  Anguilla-DAS LF, R22
+   Figure                                 Base part, R17  Anguilla-DAS LF, R25
    =====================================  ==============  =====================
-   Tap latency pad to pad, slow corner    100.483 ns      100.408 ns
-   Tap latency pad to pad, fast corner    94.511 ns       94.546 ns
-   Tap latency in simulation, slow        99.613 ns       99.032 to 99.534 ns
-   Host port setup margin, slow corner    5.470 ns        5.614 ns
-   Host port hold margin, slow corner     1.293 ns        1.096 ns
+   Tap latency pad to pad, slow corner    100.483 ns      100.430 ns
+   Tap latency pad to pad, fast corner    94.511 ns       94.526 ns
+   Tap latency in simulation, slow        99.613 ns       99.037 to 99.528 ns
+   Host port setup margin, slow corner    5.470 ns        5.390 ns
+   Host port hold margin, slow corner     1.293 ns        1.316 ns
    =====================================  ==============  =====================
 
 The pad-to-pad figures come from timing analysis with extracted parasitics
@@ -477,7 +479,7 @@ before functional use.
 
 The derivative's layout holds 289 spare cells for metal-only fixes, with
 4,075 um2 of cell area, in 25 clusters over the eight logic regions, and 110
-tie cells that hold their inputs low (run R23). They draw only leakage,
+tie cells that hold their inputs low (run R25). They draw only leakage,
 except the 26 spare flops, which are clocked. The design specification,
 section 10.8, gives the mix and how a fix in metal would use them, and
 ``doc/spares_lf.rst`` lists each one with its place.
@@ -490,7 +492,7 @@ derivative, writes its views into ``build/handoff_lf``. Each file is named
 as its counterpart in section 8.1, with ``anguilla_lf_chip`` in place of
 ``anguilla_chip``, and is written and read back as in section 8. The pad
 list is checked against the same pad order, and a copy with two pads swapped
-must be rejected. The views of R22 passed every read-back. They are listed
+must be rejected. The views of R25 passed every read-back. They are listed
 below with what differs from the base part's.
 
 .. table:: Hand-off files of Anguilla-DAS LF

@@ -41,6 +41,7 @@ clock's latency. A record of each run follows in this folder.
    R22   8f18b6d (7)  sign-off    +1.205 / +6.114      0.000              +0.080     -         0          9.44 die     022-lf-full-run
    R23   f77bebe      sign-off    +1.145 / +6.151      0.000              +0.083     -         0          9.44 die     023-lf-spares-record (8)
    R24   dec186e      sign-off    +1.145 / +6.151      0.000              +0.083     -         0          9.44 die     024-release-attempt (9)
+   R25   f278073      sign-off    +1.210 / +6.274      0.000              +0.093     -         0          9.44 die     025-release-2.0 (10)
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that
@@ -73,6 +74,10 @@ was 0.888 ns, over the 0.6 ns target, with spares in the bank channel.
 (9) Release run of both parts: SIGNOFF PASS at both, the base part
 byte-identical to release 1.1; the derivative's row. Make failed on the
 derivative's tree skew (0.888 ns at slow).
+
+(10) Release 2.0: both parts SIGNOFF PASS with the release bars from one
+clean checkout, every own check passed; the derivative's row (the base
+part's figures equal R17's).
 
 Runs R13 to R16 are release 1.1's power recovery. Release 1.0 is commit
 d283f98, whose figures came from R11 and R12.

@@ -12,11 +12,17 @@ core clock. It has eight SRAMs and 68 pads.
 The same RTL and flow also build a second product, Anguilla-DAS LF (level
 `anguilla_lf`, top module `anguilla_lf_chip`), whose filter sections hold
 24 bits so that all four bands reach a 25 Hz corner at a 10 kHz pulse rate.
-It has two more SRAMs for the fraction parts and its own outline, and
-departs from the hand-off sheet in those two points by design; the base
-part remains the hand-off sheet's part (specification, section 10).
-`make LEVEL=anguilla_lf ...` builds the derivative, and `make ci` and `make
-signoff` take both parts.
+It has two more SRAMs for the fraction parts, its own outline and spare
+cells for metal-only fixes, and departs from the hand-off sheet in its
+memory count and outline by design; the base part remains the hand-off
+sheet's part (specification, section 10). `make LEVEL=anguilla_lf ...`
+builds the derivative, and `make ci` and `make signoff` take both parts.
+
+Release 2.0 (commit f278073) releases both parts from one checkout: the
+derivative for the first time, and the base part with its netlist and
+layout byte-identical to release 1.1's. The sign-off command, the
+synthesis, layout, simulation and equivalence tools and their versions are
+listed in `tools/README.rst`.
 
 <img src="doc/figures/routed.png" width="320" alt="Routed layout of anguilla_chip"> <img src="doc/figures/placed.png" width="320" alt="Placed cells of anguilla_chip by unit">
 
@@ -38,20 +44,129 @@ right picture shows its placed cells coloured by unit (`make picture`):
 | white | input capture and clock cells |
 | grey | scan, clock tree and repair cells outside the units; SRAMs and pads |
 
-## Base part with the derivative
+## Release 2.0
 
-The shared RTL and scripts leave the base part as released. The derivative's
-structures stand in generate branches and flow branches that the base
-part's settings switch off, and at commit 8f18b6d the base part's
-synthesized netlist and routed DEF are byte-identical to release 1.1's
-(runs R18 and R21). `make equivalence-release` proves the netlist equal to
-release 1.1's RTL (f5e1bd5) register by register, with clock gates read as
-enables, and finds a copy with one gate held shut different.
-`make LEVEL=anguilla signoff SIGNOFF_FLAGS=--release` on a clean clone of
-8f18b6d beside the locked limits (run R21) gave **SIGNOFF PASS**, 30 checks
-with the lock compared, every own check and the hand-off passed, in 54
-minutes. Its figures equal release 1.1's, so the targets table below stands
-for the base part at that commit.
+Release 2.0 is commit f278073. On a clean clone of that commit beside the
+locked limits, with an empty home folder, `make LEVEL=anguilla_lf signoff
+SIGNOFF_FLAGS=--release` and `make LEVEL=anguilla signoff
+SIGNOFF_FLAGS=--release` ran side by side in their own folders (run R25):
+each built its part from synthesis to GDS, ran the whole sign-off run with
+the lock and the record compared, every own check on the routed chip and
+the hand-off views, and ended with exit code 0, in 65 and 53 minutes. Run
+record R25 (`runs/025-release-2.0.rst`) holds each part's check lines and
+times and its five worst setup and hold paths. The first release run (R24,
+commit dec186e) signed off both parts but failed the derivative's own
+clock tree check (0.888 ns of skew at slow, with spare cells in the bank
+channel); run record R24 gives the cause and the placement trials.
+
+| Part | Verdict | Checks | Sign-off run | Whole part |
+|---|---|---|---|---|
+| `anguilla` | **SIGNOFF PASS** | 30 passed, none open | 42 min | 53 min |
+| `anguilla_lf` | **SIGNOFF PASS** | 30 passed, none open | 54 min | 65 min |
+
+The base part's synthesized netlist and routed DEF are byte-identical to
+release 1.1's (sha256 92f79c86...5b461 and 31617e4e...cd68d in R24 and
+R25, as in R17 and R21), so its figures stay those of release 1.1 (section
+"Targets of the base part"); R25 measured the same setup, hold, power, IR
+drop, skew and own-check figures. `make equivalence-release` proved its netlist
+equal to release 1.1's RTL again.
+
+| Release | Commit | Parts | Record |
+|---|---|---|---|
+| 1.0 | d283f98 | base part | R11, R12 |
+| 1.1 | f5e1bd5 | base part, clock gating | R16, R17 |
+| 2.0 | f278073 | base part as 1.1, Anguilla-DAS LF with spare cells | R23 (record), R25 |
+
+Later commits add run records, the pictures and generated tables of R25 and
+documents; none of them changes the RTL, the constraints, the benches or
+the flow.
+
+## Anguilla-DAS LF in release 2.0
+
+The derivative's RTL is that of its freeze (b512b3e) and its outline that of
+459f602. Release 2.0 adds spare cells to its layout and signs it off at
+every target of its limits and plan. The figures below come from R25 at
+commit f278073.
+
+<img src="doc/figures/routed_lf.png" width="320" alt="Routed layout of anguilla_lf_chip"> <img src="doc/figures/placed_lf.png" width="320" alt="Placed cells of anguilla_lf_chip by unit">
+
+The fraction banks stand at the north end of the east column with their
+bank-end registers (pink) in the channel between them, and the SPI slave
+and registers (cyan) in the middle of the column. The hollow white squares
+are the spare clusters.
+
+| Target | Limit | Measured (R25, f278073) | Source |
+|---|---|---|---|
+| Tap words per 1,000 cycles | at least 250 | 250 | bench workload run |
+| Tap latency | 8 cycles | 8 on every channel | bench workload run |
+| Tap latency pad to pad | at most 102.85 ns | 100.430 ns slow, 94.526 ns fast | `make tap-latency` |
+| Tap latency, cross-check | at most 102.85 ns | 99.037 to 99.528 ns slow | `make tap-sim` (simulation with delays) |
+| Setup slack, slow corner | at least 0 | func +1.210 ns, shift +6.274 ns | sign-off |
+| Hold slack, fast corner | at least 0 | func +0.096 ns, shift +0.093 ns | sign-off |
+| Bus stage slack, fraction bus included | at least 1.143 ns | 1.254 ns sample input (worst); fraction 5.418 and 5.769 ns | `make bus-slack`, `make bus-plan` |
+| Host port at 45% to 55% duty | setup and hold at least 0 | 5.390 ns setup, 1.316 ns hold (slow) | `make duty-cycle`, `make port-margins` |
+| Clock insertion | at most 3.5 ns | 2.487 ns slow, 1.580 ns typical, 1.061 ns fast | `make clock-tree-check` |
+| Clock skew, the tree's own | at most 0.6 ns | 0.510 ns slow, 0.316 ns typical, 0.203 ns fast | `make clock-tree-check` |
+| Clock skew, sign-off's figure | reported | 1.157 ns | sign-off `clock_skew_ns` |
+| Static IR drop (estimate) | 3% per rail | 0.46% (5.6 mV) | sign-off |
+| Top signal layer | Metal5 | Metal5 | flow settings, sign-off routing |
+| DRC and LVS, with seal ring and fill | clean | 0 markers, LVS clean | sign-off |
+| Die area | at most 9,444,200 um2 (locked) | 9,444,189 um2 (3073.14 um side) | sign-off goal |
+| Core | square at 52% | 2391.36 x 2392.74 um | sign-off goals |
+| Cells | ceiling 51,000 | 26,659 at synthesis (sign-off's count), 289 spares added in layout | sign-off `size` |
+| Line and branch coverage | 90% | 99.8% and 99.3% | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off |
+| Power, workload (estimate) | recorded | 52.88 mW (pads 23.87 mW) | sign-off power check |
+
+### Spare cells
+
+The layout holds 289 spare cells of 4,075 um2 (0.69% of the cell area) in
+25 clusters over the eight logic regions, with 110 tie cells holding their
+inputs low: two-input gates, and-or-invert gates, inverters and buffers of
+two strengths, multiplexers, exclusive-or gates and 26 flops. Gates and
+ties are held from repair; the flops take their region's clock ahead of its
+clock gates, with data tied low and reset tied inactive. `flow/spares.tcl`
+adds them after global placement, `make spare-table LEVEL=anguilla_lf`
+writes `doc/spares_lf.rst` (each spare with its cell, place and region, and
+the nearest cluster to each long bus's ends), and the specification,
+section 10.8, gives the mix and the metal-only fix stage that is the next
+job after this release.
+
+Closed for the derivative in release 2.0: the locked outline goal, the
+spare cells with their table and picture, the integration notes (section
+9), the analysis of the second mutant draw (27 of 30 with the `randomizer`
+and `clockstop` cases, every other survivor with its reason in the
+verification plan, section 5.3), the base part's own case of waiting writes
+(`backgap`, with `make waiting-writes` failing each bad band filter copy at
+both parts), the worst paths in the release record and the routed bus
+tables regenerated from R25.
+
+Still open for the derivative:
+
+- The metal-only fix stage is described (specification, section 10.8) but
+  not written or run.
+- Power, supply current and IR drop are estimates.
+- The bond wire lengths and the die paddle of the 68-lead QFN have not been
+  checked against the 3073.14 um die.
+- After `test_mode` is left without a chip reset, the SPI slave's first
+  transfer is one bit out of frame; `test_mode` is static in use, and no
+  run checks that transfer (verification, section 5.5).
+- The fraction port's bank enables and the band filter's stage valid flags
+  pair with the RTL by the random runs of the sign-off rtl check, not by
+  name (`[[retimed]]` in `signoff/anguilla_lf.toml`).
+- The open items of release 1.1 that the derivative shares (GR-7, tap-sim
+  scope, shift at 45% and 55% by hand, hand-off Liberty exceptions, the ECO
+  timing both corners in one session).
+
+## Base part in release 2.0
+
+The shared RTL and scripts leave the base part as released: the
+derivative's structures stand in generate and flow branches that the base
+part's settings switch off, and the spare stage runs at the derivative
+alone. The base part gained its own `backgap` case (verification, section
+5.1) and the `clockstop` step, which pass on its RTL and netlists. Closed
+and open items are those of release 1.1 (section "Release 1.1"), with the
+base part's waiting writes now exercised.
 
 ## Anguilla-DAS LF, RTL freeze
 
@@ -76,72 +191,6 @@ The first full pass routed the chip with +1.205 ns of setup slack and
 27 checks passed, one Metal2 density window of the fill failed DRC, and the
 record check found no recorded run of the derivative. Neither called for an
 RTL change; the fill was mended (run record R20).
-
-## Anguilla-DAS LF, status
-
-A clean checkout of commit 8f18b6d built the derivative from synthesis to
-GDS and the whole sign-off run with its configuration gave **SIGNOFF
-PASS**, 29 checks with the lock compared, in both modes at both corners
-(run R22, which also wrote the derivative's first record into
-`runs/signoff.csv`). Every own check and the hand-off views passed. The
-figures below come from that run and commit. The release run of the
-derivative, release 2.0, follows in a later step.
-
-<img src="doc/figures/routed_lf.png" width="320" alt="Routed layout of anguilla_lf_chip"> <img src="doc/figures/placed_lf.png" width="320" alt="Placed cells of anguilla_lf_chip by unit">
-
-The fraction banks stand at the north end of the east column with their
-bank-end registers (pink) in the channel between them, and the SPI slave
-and registers (cyan) in the middle of the column.
-
-| Target | Limit | Measured (R22, 8f18b6d) | Source |
-|---|---|---|---|
-| Tap words per 1,000 cycles | at least 250 | 250 | bench workload run |
-| Tap latency | 8 cycles | 8 on every channel | bench workload run |
-| Tap latency pad to pad | at most 102.85 ns | 100.408 ns slow, 94.546 ns fast | `make tap-latency` |
-| Tap latency, cross-check | at most 102.85 ns | 99.032 to 99.534 ns slow | `make tap-sim` (simulation with delays) |
-| Setup slack, slow corner | at least 0 | func +1.205 ns, shift +6.114 ns | sign-off |
-| Hold slack, fast corner | at least 0 | func +0.099 ns, shift +0.080 ns | sign-off |
-| Bus stage slack, fraction bus included | at least 1.143 ns | 1.467 ns sample input (worst); fraction 5.855 and 5.843 ns | `make bus-slack`, `make bus-plan` |
-| Host port at 45% to 55% duty | setup and hold at least 0 | 5.614 ns setup, 1.096 ns hold (slow) | `make duty-cycle`, `make port-margins` |
-| Clock insertion | at most 3.5 ns | 2.557 ns slow, 1.622 ns typical, 1.116 ns fast | `make clock-tree-check` |
-| Clock skew, the tree's own | at most 0.6 ns | 0.460 ns slow, 0.266 ns typical, 0.188 ns fast | `make clock-tree-check` |
-| Clock skew, sign-off's figure | reported | 1.171 ns (shift) | sign-off `clock_skew_ns` |
-| Static IR drop (estimate) | 3% per rail | 0.46% (5.5 mV) | sign-off |
-| Top signal layer | Metal5 | Metal5 | flow settings, sign-off routing |
-| DRC and LVS, with seal ring and fill | clean | 0 markers, LVS clean | sign-off |
-| Core and die | square at 52% | 2391.36 x 2392.74 um core, 3073.14 um die | sign-off goals |
-| Cells | ceiling 51,000 | 26,659 at synthesis (sign-off's count) | sign-off `size` |
-| Line and branch coverage | 90% | 99.8% and 99.3% | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off |
-| Power, workload (estimate) | recorded | 52.67 mW (core 28.79 mW, 1.1: 25.24 mW) | sign-off power check |
-
-Power by unit against release 1.1 (R21), typical corner, as an estimate
-(`scripts/power_by_unit.py`): the band filter draws 4.88 mW (4.29 mW), the
-clock tree's buffers 4.10 mW (3.75 mW), the two fraction banks 2.21 mW and
-their bank-end registers 0.12 mW; the state and energy SRAMs, detector,
-grouping and the rest are unchanged within 0.1 mW, and the pads draw
-23.87 mW (23.92 mW). Run record R22 has the table.
-
-Closed for the derivative: specification (section 10), format study and
-legal shift range 1 to 8, the review findings LR-1 to LR-6 and LS-1 to LS-6
-(design review, section 4), RTL by parameter with the base part unchanged,
-its cases including a low-frequency case that the 16-bit format fails,
-coverage and mutants, the floorplan decision (R19), the RTL freeze and
-outline, and a full pass to SIGNOFF PASS with every target of the plan
-measured by its own check.
-
-Still open for the derivative:
-
-- The release run (`SIGNOFF_FLAGS=--release`) and release 2.0 have not been
-  made; R22 is a recorded development run of the same commit.
-- Power and IR drop are estimates, as for the base part.
-- The base part's locked cases exercise neither deferred write (a read
-  meeting a draining state or energy write); only the derivative's
-  `backgap` case does (verification, section 5).
-- The fraction port's bank enables and the band filter's stage valid flags
-  pair with the RTL by the random runs of the sign-off rtl check, not by
-  name (`[[retimed]]` in `signoff/anguilla_lf.toml`, with the report that
-  gives the reason).
 
 ## Release 1.1
 
@@ -338,6 +387,8 @@ from a report, a review or a failing test.
 - `doc/bus_plan.rst`: the long buses, their stations, routed layers and
   slack; `doc/bus_routed.rst` and `doc/bus_routed_lf.rst` are the routed
   tables of each part, generated by `make bus-plan`.
+- `doc/spares_lf.rst`: the derivative's spare cells, generated by
+  `make spare-table LEVEL=anguilla_lf`.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/verification.rst`: the test plan, own checks, coverage, surviving
   mutants and known gaps.
@@ -378,7 +429,9 @@ never committed.
 | `make function` | sign-off checks of RTL and testbench |
 | `make picture`, `make routed-picture` | the layout pictures |
 | `make route` | clock tree, routing, the ECO stage, fill, seal ring and GDS |
-| `make signoff` | each part in turn from a clean checkout to GDS, the full sign-off run, every own check on the routed chip and the hand-off views (about 90 minutes a part); `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make signoff` | each part in turn from a clean checkout to GDS, the full sign-off run, every own check on the routed chip and the hand-off views (about 55 to 65 minutes a part); `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make waiting-writes` | the `backgap` case on the RTL and on four band filter copies whose waiting memory writes are lost or misplaced; each copy must fail |
+| `make spare-table LEVEL=anguilla_lf` | the table of the derivative's spare cells from the routed DEF (`SPARE_RUN_NAME` names the run) |
 | `make floorplan-check`, `make bus-slack`, `make bus-plan`, `make tap-latency`, `make duty-cycle`, `make port-margins`, `make clock-tree-check`, `make tap-sim`, `make scan-sim` | own checks on the routed chip (`FLOORPLAN_DEF` and `SCAN_DEF` name the routed DEF) |
 | `make handoff` | hand-off views in `build/handoff/` (`build/handoff_lf/` for the derivative), each read back: GDS, LEF abstract, netlists with and without supplies, SPEF of each corner, SDC of both modes, a Liberty model at each corner and the checked pad list |
 | `make model-test` | reference model tests and the format study |
