@@ -409,8 +409,9 @@ sign-off command's lock, design, bench, coverage and mutant checks, the
 four-state reset simulation, synthesis, the flow through global placement,
 equivalence of the placed netlist with the RTL, the early sign-off run on
 the placed DEF, the floorplan and scan check and the scan shift simulation.
-`make ci LEVEL=anguilla_lf` runs one level. Both levels took 5 min 42 s
-from a clean checkout with an empty home folder (commit e924a90).
+It also runs `make waiting-writes` at each level. `make ci LEVEL=anguilla_lf`
+runs one level. Both levels took about 6 minutes from a clean checkout with
+an empty home folder (commit f278073).
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2
 kit at `$PDK_ROOT`, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator and the
