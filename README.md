@@ -145,6 +145,9 @@ Still open for the derivative:
 
 - The metal-only fix stage is described (specification, section 10.8) but
   not written or run.
+- The derivative's rows of `runs/signoff.csv` are R23's (f77bebe), made
+  with the fraction port's spares in the bank channel. R25 matched them
+  within the record check's bars; its own figures were not recorded again.
 - Power, supply current and IR drop are estimates.
 - The bond wire lengths and the die paddle of the 68-lead QFN have not been
   checked against the 3073.14 um die.
