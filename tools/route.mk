@@ -94,12 +94,15 @@ $(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(ECO_HOOKS)
 
 finish: $(LAYOUT_DIR)/final.def
 
+# The ECO levels take their final database from tools/eco.mk.
+ifeq ($(ECO_START),)
 $(LAYOUT_DIR)/final.def: $(LAYOUT_RESULTS)/5_4_eco.odb flow/final.tcl
 	cp $< $(LAYOUT_RESULTS)/5_route.odb
 	$(ROUTE_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_DIR)/final.odb
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
 	$(call stage_timing,route,6_final.odb,extracted)
+endif
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -142,10 +145,19 @@ clock-tree-check: $(LAYOUT_DIR)/final.def
 # either failed.
 SIGNOFF_FLAGS ?=
 
+# An ECO level takes its start as built, checks it against release 2.0
+# and stops on a difference, before its own steps.
 signoff-build:
+ifeq ($(ECO_START),)
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) route
+else
+	$(MAKE) eco-start
+	$(MAKE) eco-start-check
+	$(MAKE) synth
+	$(MAKE) route
+endif
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-tree-check || status=1; \

@@ -74,16 +74,33 @@ equivalence-synth: $(SYNTH_NETLIST)
 	cd $(EQCHECK_ROOT)/eqcheck_synth && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
 	grep Verdict $(EQCHECK_ROOT)/eqcheck_synth/eqcheck.out
 
+# $(1) folder, $(2) placed DEF
+define placed_job
+rm -rf $(1)
+mkdir -p $(1)/inputs
+cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/words.v $(SYNTH_DIR)/reference.v.boxes $(1)/inputs/
+PLACED_DEF=$(2) PLACED_MACROS="$(SYNTH_MACROS)" PLACED_NETLIST=$(1)/inputs/netlist.v \
+    laypnr -exit -no_init -threads 4 tools/eqcheck/placed_netlist.tcl > $(1)/netlist.log 2>&1 || (tail -20 $(1)/netlist.log; exit 1)
+$(EQCHECK_JOB) tools/eqcheck/placed.yaml > $(1)/job.yaml
+endef
+
 equivalence: $(SYNTH_NETLIST)
 	test -f $(PLACED_DEF)
-	rm -rf $(EQCHECK_ROOT)/eqcheck_placed
-	mkdir -p $(EQCHECK_ROOT)/eqcheck_placed/inputs
-	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/words.v $(SYNTH_DIR)/reference.v.boxes $(EQCHECK_ROOT)/eqcheck_placed/inputs/
-	PLACED_DEF=$(PLACED_DEF) PLACED_MACROS="$(SYNTH_MACROS)" PLACED_NETLIST=$(EQCHECK_ROOT)/eqcheck_placed/inputs/netlist.v \
-	    laypnr -exit -no_init -threads 4 tools/eqcheck/placed_netlist.tcl > $(EQCHECK_ROOT)/eqcheck_placed/netlist.log 2>&1 || (tail -20 $(EQCHECK_ROOT)/eqcheck_placed/netlist.log; exit 1)
-	$(EQCHECK_JOB) tools/eqcheck/placed.yaml > $(EQCHECK_ROOT)/eqcheck_placed/job.yaml
+	$(call placed_job,$(EQCHECK_ROOT)/eqcheck_placed,$(PLACED_DEF))
 	cd $(EQCHECK_ROOT)/eqcheck_placed && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
 	grep Verdict $(EQCHECK_ROOT)/eqcheck_placed/eqcheck.out
+
+# At an ECO level the start's placed netlist, whose clock gates take
+# test_mode, must be found different from the patched RTL with scan_en held
+# low and test_mode free (exit 1).
+.PHONY: equivalence-start
+
+equivalence-start: $(SYNTH_NETLIST)
+	test -n "$(ECO_START)" && test -f build/$(ECO_START)/placed.def
+	$(call placed_job,$(EQCHECK_ROOT)/eqcheck_start,build/$(ECO_START)/placed.def)
+	cd $(EQCHECK_ROOT)/eqcheck_start && { eqcheck --config job.yaml > eqcheck.out 2>&1; test $$? -eq 1; } \
+	  || (tail -5 $(EQCHECK_ROOT)/eqcheck_start/eqcheck.out; echo "the start's clock gates on test_mode were not found"; exit 1)
+	grep Verdict $(EQCHECK_ROOT)/eqcheck_start/eqcheck.out
 
 # The netlist against the RTL of the last release, synthesized from that
 # commit's own files, with clock gates read as enables. A copy with one gate

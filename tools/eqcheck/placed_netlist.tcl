@@ -18,14 +18,22 @@ read_def $env(PLACED_DEF)
 set block [ord::get_db_block]
 
 # The checker takes pads for boxes, so scan_en would reach the scan flops as
-# a free value from behind its pad. This copy feeds them from the port
-# itself, and the pad is still compared at its pins.
-set pad         [$block findInst u_pad_scan_en/u_cell]
-set enable_net  [[$pad findITerm p2c] getNet]
-[$pad findITerm p2c] disconnect
+# a free value from behind its pad. This copy feeds their scan enables from
+# the port itself. Clock gates keep their test enables where the layout has
+# them, behind the pad as in the RTL, so a gate on the wrong source differs.
+set bypass_net [odb::dbNet_create $block eqcheck_scan_en_bypass]
 set bypass [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] eqcheck_scan_en_bypass]
 [$bypass findITerm A] connect [[$block findBTerm scan_en] getNet]
-[$bypass findITerm X] connect $enable_net
+[$bypass findITerm X] connect $bypass_net
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SCE]
+    if {$enable eq "NULL" || [$inst findITerm SCD] eq "NULL"} continue
+    $enable disconnect
+    $enable connect $bypass_net
+    incr scan_flops
+}
+puts "scan flops fed from the scan_en port: $scan_flops"
 
 # Lockup latches feed only scan inputs, which scan_en low shuts out. They
 # have no partner in the RTL, so this copy holds their outputs low.
