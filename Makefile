@@ -20,8 +20,15 @@ LEVEL_SUFFIX   := _lf
 # Channel 1 and the middle row leave 800 um windows short of Metal2 beside
 # the state and energy SRAMs, so the fill adds smaller rectangles there.
 FILL_SECOND_PASSES := Metal2 Metal3
+else ifeq ($(LEVEL),anguilla_eco)
+LEVEL_SUFFIX   := _eco
+ECO_START      := anguilla
+else ifeq ($(LEVEL),anguilla_lf_eco)
+LEVEL_SUFFIX   := _lf_eco
+ECO_START      := anguilla_lf
+FILL_SECOND_PASSES := Metal2 Metal3
 else
-$(error LEVEL must be anguilla or anguilla_lf)
+$(error LEVEL must be anguilla, anguilla_lf, anguilla_eco or anguilla_lf_eco)
 endif
 
 DESIGN_JSON    := design$(LEVEL_SUFFIX).json
@@ -37,11 +44,36 @@ ifeq ($(wildcard $(DESIGN_JSON)),)
 $(error level $(LEVEL) has no design file $(DESIGN_JSON))
 endif
 
+# ----------------------------------------------------------------------------
+# RTL of the ECO levels
+# ----------------------------------------------------------------------------
+
+# The ECO levels take the released RTL with the patches of eco/ applied to a
+# copy, so that rtl/ stays as released.
+ECO_RTL_DIR   := build/eco/rtl
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_RTL_STAMP := $(ECO_RTL_DIR)/.patched
+
+$(ECO_RTL_STAMP): $(ECO_PATCHES) $(wildcard rtl/*.sv)
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(dir $(ECO_RTL_DIR))
+	cp -r rtl $(ECO_RTL_DIR)
+	test -n "$(ECO_PATCHES)" || { echo "eco/ holds no patch"; exit 1; }
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_RTL_DIR) -i $(CURDIR)/$$patch || exit 1; done
+	touch $@
+
+$(ECO_RTL_DIR)/%.sv: $(ECO_RTL_STAMP)
+	test -f $@
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL_STAMP)
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/route.mk
+include tools/eco.mk
 include tools/handoff.mk
 include tools/clocks.mk
 
@@ -52,26 +84,40 @@ include tools/clocks.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# LEVEL on the command line picks one level, and both are taken otherwise.
-LEVELS = $(if $(filter command line environment,$(origin LEVEL)),$(LEVEL),anguilla anguilla_lf)
+# LEVEL on the command line picks one level. Otherwise each part runs as a
+# chain, its released level first and then its ECO level, which starts from
+# the released level's layout, and the two chains run side by side with
+# their lines marked by the level's name.
+CHAINS = $(if $(filter command line environment,$(origin LEVEL)),$(LEVEL),anguilla:anguilla_eco anguilla_lf:anguilla_lf_eco)
 
-# The levels run side by side, each in its own build, layout, simulation and
-# sign-off folders, with their lines marked by the level's name.
+# $(1) target run at each level of a chain
+define run_chains
+declare -A job; \
+for chain in $(CHAINS); do \
+  ( for level in $${chain//:/ }; do \
+      ( set -o pipefail; $(MAKE) --no-print-directory LEVEL=$$level $(1) 2>&1 | sed -u "s/^/$$level: /" ) \
+        && echo "$(1) level $$level passed" || { echo "$(1) level $$level FAILED"; exit 1; }; \
+    done ) & \
+  job[$$chain]=$$!; \
+done; \
+passed=0; failed=0; \
+for chain in $(CHAINS); do \
+  if wait $${job[$$chain]}; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+done; \
+echo "$(1): $$passed chains passed, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
+
 ci: model-test
-	declare -A job; \
-	for level in $(LEVELS); do \
-	  ( set -o pipefail; $(MAKE) --no-print-directory LEVEL=$$level ci-level 2>&1 | sed -u "s/^/$$level: /" ) & \
-	  job[$$level]=$$!; \
-	done; \
-	passed=0; failed=0; \
-	for level in $(LEVELS); do \
-	  if wait $${job[$$level]}; then passed=$$((passed + 1)); echo "ci level $$level passed"; \
-	  else failed=$$((failed + 1)); echo "ci level $$level FAILED"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(call run_chains,ci-level)
 
+ifeq ($(ECO_START),)
 ci-level: function xprop-sim waiting-writes place equivalence early floorplan-check scan-sim
+else
+ci-level: function xprop-sim waiting-writes eco-connect-placed equivalence equivalence-start early floorplan-check \
+          scan-sim sce-trace
+ci-level: SCE_TRACE_ODB = $(LAYOUT_DIR)/placed.odb
+endif
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -85,7 +131,7 @@ model-test:
 # RTL sign-off checks
 # ----------------------------------------------------------------------------
 
-function:
+function: $(if $(ECO_START),$(ECO_RTL_STAMP))
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # ----------------------------------------------------------------------------
@@ -126,19 +172,19 @@ picture: $(LAYOUT_DIR)/placed.def
 # The run's name in the generated bus tables: the commit, unless given.
 SIGNOFF_RUN_NAME ?= $(shell git rev-parse --short HEAD)
 
-# The release's RTL is a golden of the base part alone.
+# The release's RTL is a golden of the base part alone. The ECO levels add
+# the check of their start against release 2.0, the test enable trace and
+# the scan_en arrival report.
 SIGNOFF_CHECKS = $(if $(filter anguilla,$(LEVEL)),equivalence-release) mutant-proof floorplan-check \
                  bus-slack bus-plan tap-latency duty-cycle port-margins tap-sim scan-sim xprop-sim handoff \
-                 $(if $(filter anguilla_lf,$(LEVEL)),spare-table)
+                 $(if $(filter anguilla_lf%,$(LEVEL)),spare-table) sce-trace capture-check \
+                 $(if $(ECO_START),eco-start-check equivalence-start scan-en-arrival eco-table)
 
-# The levels run one after the other, because whole sign-off runs must
-# never overlap on this machine.
+# Each part's levels run in turn, its released level first, and the two
+# parts side by side, so that at most two whole sign-off runs overlap.
+# Each run takes up to 18 GB, and two took 34 GB of the machine's 47.
 signoff:
-	status=0; \
-	for level in $(LEVELS); do \
-	  $(MAKE) LEVEL=$$level signoff-level || status=1; \
-	done; \
-	exit $$status
+	$(call run_chains,signoff-level)
 
 # From a clean checkout to GDS, the full sign-off run, then the own checks
 # on the routed chip and the hand-off views. Every check runs even when an
@@ -147,7 +193,8 @@ signoff-level:
 	$(MAKE) signoff-build; status=$$?; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check SCAN_DEF=$(LAYOUT_DIR)/final.def FLOORPLAN_DEF=$(LAYOUT_DIR)/final.def \
-	    BUS_RUN_NAME=$(SIGNOFF_RUN_NAME) SPARE_RUN_NAME=$(SIGNOFF_RUN_NAME) || status=1; \
+	    BUS_RUN_NAME=$(SIGNOFF_RUN_NAME) SPARE_RUN_NAME=$(SIGNOFF_RUN_NAME) ECO_RUN_NAME=$(SIGNOFF_RUN_NAME) \
+	    || status=1; \
 	done; \
 	exit $$status
 
