@@ -90,3 +90,34 @@ port-margins: $(BUS_ODB) $(LAYOUT_RESULTS)/route_slow.spef $(LAYOUT_RESULTS)/rou
 	  echo "port margin check passed a least margin of 20 ns"; exit 1; fi
 	grep -q 'port margins slow: [1-9][0-9]* failed' $(LAYOUT_DIR)/port_margins_bad.log
 	echo "port margin check rejected a least margin of 20 ns"
+
+# ----------------------------------------------------------------------------
+# scan_en arrival
+# ----------------------------------------------------------------------------
+
+SCAN_EN_ODB ?= $(LAYOUT_RESULTS)/6_final.odb
+SCAN_EN_DIR ?= $(LAYOUT_DIR)
+SCAN_EN_RUN  = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/scan_en_arrival.tcl) \
+               SCAN_EN_ODB=$(abspath $(SCAN_EN_ODB)) SCAN_EN_SDC=$(abspath $(LAYOUT_SHIFT_SDC))
+
+.PHONY: scan-en-arrival
+
+# Slow and fast corners, one session each, then a hold of 100 ns more,
+# which must leave no window.
+scan-en-arrival: $(SCAN_EN_ODB) $(LAYOUT_RESULTS)/route_slow.spef $(LAYOUT_RESULTS)/route_fast.spef
+	mkdir -p $(SCAN_EN_DIR)
+	for corner in slow fast; do \
+	  $(SCAN_EN_RUN) RUN_LOG_NAME_STEM=scan_en_arrival_$$corner SCAN_EN_CORNER=$$corner \
+	    SCAN_EN_SPEF=$(abspath $(LAYOUT_RESULTS))/route_$$corner.spef \
+	    SCAN_EN_PINS=$(abspath $(SCAN_EN_DIR))/scan_en_arrival_$$corner.tsv \
+	    > $(SCAN_EN_DIR)/scan_en_arrival_$$corner.log 2>&1 \
+	    || { grep -E '^scan_en' $(SCAN_EN_DIR)/scan_en_arrival_$$corner.log; tail -5 $(SCAN_EN_DIR)/scan_en_arrival_$$corner.log; exit 1; }; \
+	  grep -E '^scan_en (arrival [a-z]+ all|window)' $(SCAN_EN_DIR)/scan_en_arrival_$$corner.log; \
+	done
+	if $(SCAN_EN_RUN) RUN_LOG_NAME_STEM=scan_en_arrival_bad SCAN_EN_CORNER=slow SCAN_EN_HOLD_EXTRA_NS=100 \
+	    SCAN_EN_SPEF=$(abspath $(LAYOUT_RESULTS))/route_slow.spef \
+	    SCAN_EN_PINS=$(abspath $(SCAN_EN_DIR))/scan_en_arrival_bad.tsv \
+	    > $(SCAN_EN_DIR)/scan_en_arrival_bad.log 2>&1; then \
+	  echo "scan_en arrival check passed a hold of 100 ns more"; exit 1; fi
+	grep -q 'scan_en window slow: empty' $(SCAN_EN_DIR)/scan_en_arrival_bad.log
+	echo "scan_en arrival check rejected a hold of 100 ns more"
