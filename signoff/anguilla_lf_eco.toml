@@ -241,11 +241,13 @@ max    = 3073.2
 
 # The clock gates' test enables move from test_mode to scan_en in metal
 # alone, on the routed layout of release 2.0, which make rebuilds and checks
-# against that release's digests before the ECO.
+# against that release's digests before the ECO. The layers listed are those
+# that must not change, so that wires and vias change only on Metal1 to
+# Metal5 and Via1 to Via4.
 [frozen]
 start  = "build/anguilla_lf/final.def"
 keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 2.1 is a metal-only change of the released masks: only the clock gates' test enable nets are cut and rerouted"
 
 [[goal]]

@@ -81,6 +81,25 @@ Later commits add run records, the pictures and generated tables of R25 and
 documents; none of them changes the RTL, the constraints, the benches or
 the flow.
 
+The masks of release 2.0 are recorded as sha256 digests of each part's
+synthesized netlist, routed DEF and GDS, from a clean build of commit 956f2cb
+(release commit f278073 with records only). The GDS digest covers each
+structure's elements in sorted order with the stream's write dates read as
+zeros, because the tiled fill inserts its squares in the order in which its
+worker processes finish and the stream carries the time of writing. The
+files `eco/release_2.0_anguilla.sha256` and `eco/release_2.0_anguilla_lf.sha256`
+hold them, and `make eco-start-check` at each ECO level compares the rebuilt
+start with them (`scripts/check_digests.py`) and stops on a difference.
+
+| Part | File | sha256 |
+|---|---|---|
+| `anguilla` | `build/synth/anguilla_synth.v` | `92f79c869234d38cb7223e3a21be0f40c81c81a9dc3c51ded909ead53db5b461` |
+| `anguilla` | `build/anguilla/final.def` | `31617e4e3f3358b8b6e9e705bd4672ffb632ee35d401955b95a09fbe77ccd68d` |
+| `anguilla` | `build/anguilla/anguilla.gds` | `537220aece502cafa52024a10e0cb986e49ca83e67db18057923bd00886d0a72` |
+| `anguilla_lf` | `build/synth_lf/anguilla_lf_synth.v` | `076e2b61c637961b5f3040f75d76999ef3bf635fe83cda444a167525a6a08fbe` |
+| `anguilla_lf` | `build/anguilla_lf/final.def` | `2cfe1955fa18f543c19c8672b6b129cc8b6e5d4645e3a0ad0d5f70140d7f992d` |
+| `anguilla_lf` | `build/anguilla_lf/anguilla_lf.gds` | `d6e9dfd5161eccd2d95834fb5595f70fa6c02eabc871b63dbff7908f6c6f72a6` |
+
 ## Anguilla-DAS LF in release 2.0
 
 The derivative's RTL is that of its freeze (b512b3e) and its outline that of
