@@ -8,6 +8,11 @@ SIM_SEED     ?= 1
 SIM_RTL      := $(call design_key,files)
 SCAN_DEF     ?= $(LAYOUT_DIR)/placed.def
 
+# The derivative's levels take its own test scripts, and the bad copies are
+# made from the level's own RTL files.
+LEVEL_CASES  = tests/cases/$(if $(filter anguilla_lf%,$(LEVEL)),lf/)
+XPROP_SPI    = $(filter %/spi_slave.sv,$(SIM_RTL))
+
 SCAN_DIR     = $(SIM_DIR)/scan
 XPROP_DIR    = $(SIM_DIR)/xprop
 
@@ -81,9 +86,9 @@ xprop-sim: $(SIM_RTL) tests/xprop/xprop_tb.sv tests/cases/xprop_no_reset.sed
 	$(XPROP_SIM) $(SIM_RTL) tests/xprop/xprop_tb.sv > $(XPROP_DIR)/xprop.log 2>&1 || (tail -40 $(XPROP_DIR)/xprop.log; exit 1)
 	grep -Eq '^xprop: [0-9]+ passed, 0 failed$$' $(XPROP_DIR)/xprop.log || (tail -40 $(XPROP_DIR)/xprop.log; exit 1)
 	grep -E 'unknown in|cycles run|^xprop:' $(XPROP_DIR)/xprop.log
-	sed -f tests/cases/xprop_no_reset.sed rtl/spi_slave.sv > $(XPROP_DIR)/no_reset/spi_slave.sv
-	if cmp -s rtl/spi_slave.sv $(XPROP_DIR)/no_reset/spi_slave.sv; then echo "xprop_no_reset.sed changes nothing"; exit 1; fi
-	if $(XPROP_SIM) $(patsubst rtl/spi_slave.sv,$(XPROP_DIR)/no_reset/spi_slave.sv,$(SIM_RTL)) tests/xprop/xprop_tb.sv \
+	sed -f tests/cases/xprop_no_reset.sed $(XPROP_SPI) > $(XPROP_DIR)/no_reset/spi_slave.sv
+	if cmp -s $(XPROP_SPI) $(XPROP_DIR)/no_reset/spi_slave.sv; then echo "xprop_no_reset.sed changes nothing"; exit 1; fi
+	if $(XPROP_SIM) $(patsubst $(XPROP_SPI),$(XPROP_DIR)/no_reset/spi_slave.sv,$(SIM_RTL)) tests/xprop/xprop_tb.sv \
 	    > $(XPROP_DIR)/no_reset.log 2>&1; then echo "four-state simulation passed the RTL without reset"; exit 1; fi
 	grep -Eq '^xprop: [0-9]+ passed, [1-9][0-9]* failed$$' $(XPROP_DIR)/no_reset.log \
 	    || (echo "xprop_no_reset did not reach the output check"; tail -20 $(XPROP_DIR)/no_reset.log; exit 1)
@@ -94,9 +99,9 @@ xprop-sim: $(SIM_RTL) tests/xprop/xprop_tb.sv tests/cases/xprop_no_reset.sed
 # ----------------------------------------------------------------------------
 
 WAITING_DIR    = $(SIM_DIR)/waiting
-WAITING_RTL    = rtl/band_filter.sv
+WAITING_RTL    = $(filter %/band_filter.sv,$(SIM_RTL))
 WAITING_CASES  = rtl_state_wait_dropped rtl_state_write_first rtl_energy_wait_dropped rtl_energy_write_first
-WAITING_SCRIPT = tests/cases/$(if $(LEVEL_SUFFIX),lf/)backgap.hex
+WAITING_SCRIPT = $(LEVEL_CASES)backgap.hex
 WAITING_RUN    = +test=backgap +seed=7
 BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 BENCH_SIM      = $(SIM_RUN) --timescale 1ns/1ps --top anguilla_tb \
@@ -133,7 +138,7 @@ waiting-writes: $(SIM_RTL) $(BENCH_FILES) $(WAITING_SCRIPT) $(foreach name,$(WAI
 
 TAP_SIM_DIR    ?= $(LAYOUT_DIR)/tap_sim
 TAP_SIM_ODB    ?= $(LAYOUT_RESULTS)/6_final.odb
-TAP_SIM_SCRIPT ?= tests/cases/$(if $(LEVEL_SUFFIX),lf/)workload.hex
+TAP_SIM_SCRIPT ?= $(LEVEL_CASES)workload.hex
 TAP_SIM_DELAYS  = 1.0 4.6
 TAP_SIM_RESET   = 101000
 
@@ -194,3 +199,70 @@ tap-sim: $(TAP_SIM_ODB) $(LAYOUT_SDC) $(TAP_SIM_SCRIPT) scripts/write_sdf.tcl \
 	grep -q 'word pins changed .* after out_clk rose' $(TAP_SIM_DIR)/hold_8ns.log \
 	  || { echo "hold window of 8 ns did not reach the pin check"; tail -20 $(TAP_SIM_DIR)/hold_8ns.log; exit 1; }
 	echo "Hold window of 8 ns rejected: $$(grep -m1 'tap_sim FAIL' $(TAP_SIM_DIR)/hold_8ns.log)"
+
+# ----------------------------------------------------------------------------
+# Capture of clock gate enable faults
+# ----------------------------------------------------------------------------
+
+CAPTURE_DEF          ?= $(LAYOUT_DIR)/final.def
+CAPTURE_DIR           = $(SIM_DIR)/capture
+CAPTURE_LOADS        ?= +random_loads=64 +sparse_loads=32 +dense_loads=32
+CAPTURE_LOAD_FILE     = tests/cases/capture_loads.txt
+CAPTURE_UNDETECTABLE  = tests/cases/capture_undetectable.txt
+
+# The ECO levels must detect every fault or list it with its reason. The
+# released levels keep every gate open in capture, so their count is only
+# reported.
+CAPTURE_JUDGE         = $(if $(ECO_START),--require)
+
+CAPTURE_SIM           = timeout 900 poppy sim --threads 4 --build-threads 4 --seed $(SIM_SEED) \
+                        -nospecify +define+FUNCTIONAL $(SIM_DEFINES) --timescale 1ns/10ps --top capture_tb \
+                        -f $(CAPTURE_DIR)/chains.f +incdir+$(CAPTURE_DIR) $(CAPTURE_DIR)/sg13g2_stdcell.v \
+                        $(SIM_MACROS) $(CAPTURE_DIR)/capture.v tests/scan/capture_tb.sv $(CAPTURE_LOADS)
+
+.PHONY: capture-check
+
+# The DEF is an order-only prerequisite, so that a script newer than a
+# released layout never starts its route again. The chains and netlist come
+# from the scan trace, and the bench's own shifted pattern checks the
+# direct loads against them.
+capture-check: tests/scan/scan_netlist.tcl tests/scan/capture_tb.sv tests/scan/clock_to_q.sed \
+               scripts/capture_faults.py $(CAPTURE_LOAD_FILE) $(CAPTURE_UNDETECTABLE) | $(CAPTURE_DEF)
+	rm -rf $(CAPTURE_DIR)
+	mkdir -p $(CAPTURE_DIR)
+	SCAN_DEF=$(CAPTURE_DEF) SCAN_NETLIST=$(CAPTURE_DIR)/netlist.v SCAN_CHAINS=$(CAPTURE_DIR)/chains.f \
+	    SCAN_MACROS="$(SYNTH_MACROS)" openroad -exit -no_init -threads 4 tests/scan/scan_netlist.tcl \
+	    > $(CAPTURE_DIR)/netlist.log 2>&1 || (tail -20 $(CAPTURE_DIR)/netlist.log; exit 1)
+	grep -E '^[0-9]+ chains' $(CAPTURE_DIR)/netlist.log
+	python3 scripts/capture_faults.py prepare --netlist $(CAPTURE_DIR)/netlist.v --loads $(CAPTURE_LOAD_FILE) \
+	    --out-netlist $(CAPTURE_DIR)/capture.v --out-include $(CAPTURE_DIR)/capture_faults.svh \
+	    --out-gates $(CAPTURE_DIR)/gates.txt
+	sed -f tests/scan/clock_to_q.sed $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v > $(CAPTURE_DIR)/sg13g2_stdcell.v
+	$(CAPTURE_SIM) > $(CAPTURE_DIR)/capture.log 2>&1 || (tail -40 $(CAPTURE_DIR)/capture.log; exit 1)
+	set -o pipefail; python3 scripts/capture_faults.py judge --log $(CAPTURE_DIR)/capture.log \
+	    --gates $(CAPTURE_DIR)/gates.txt --undetectable $(CAPTURE_UNDETECTABLE) --level $(LEVEL) $(CAPTURE_JUDGE) \
+	    | tee $(CAPTURE_DIR)/capture.txt
+
+# ----------------------------------------------------------------------------
+# Leaving test mode without the chip reset
+# ----------------------------------------------------------------------------
+
+TESTEXIT_DIR = $(SIM_DIR)/testexit
+TESTEXIT_RUN = +test=testexit +seed=13
+
+.PHONY: test-exit-reset
+
+# The testexit run must pass on the RTL and fail its first SPI transfer
+# when the chip reset after test mode is left out.
+test-exit-reset: $(SIM_RTL) $(BENCH_FILES)
+	rm -rf $(TESTEXIT_DIR)
+	mkdir -p $(TESTEXIT_DIR)
+	$(BENCH_SIM) $(SIM_RTL) $(BENCH_FILES) $(TESTEXIT_RUN) > $(TESTEXIT_DIR)/with_reset.log 2>&1 \
+	  || (tail -20 $(TESTEXIT_DIR)/with_reset.log; exit 1)
+	grep -qx 'BENCH PASS' $(TESTEXIT_DIR)/with_reset.log && ! grep -q 'BENCH FAIL' $(TESTEXIT_DIR)/with_reset.log \
+	  || (tail -20 $(TESTEXIT_DIR)/with_reset.log; exit 1)
+	$(BENCH_SIM) $(SIM_RTL) $(BENCH_FILES) $(TESTEXIT_RUN) +exit_without_reset > $(TESTEXIT_DIR)/without_reset.log 2>&1; \
+	if grep -qx 'BENCH PASS' $(TESTEXIT_DIR)/without_reset.log; then echo "bench passed test mode left without reset"; exit 1; fi
+	grep -q 'first transfer after test mode' $(TESTEXIT_DIR)/without_reset.log \
+	  || { echo "the run without reset did not reach the first transfer check"; tail -20 $(TESTEXIT_DIR)/without_reset.log; exit 1; }
+	echo "Test mode left without reset rejected: $$(grep -m1 'first transfer after test mode' $(TESTEXIT_DIR)/without_reset.log)"
