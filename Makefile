@@ -112,11 +112,12 @@ ci: model-test
 	$(call run_chains,ci-level)
 
 ifeq ($(ECO_START),)
-ci-level: function xprop-sim waiting-writes place equivalence early floorplan-check scan-sim
+ci-level: function xprop-sim waiting-writes test-exit-reset place equivalence early floorplan-check scan-sim
 else
-ci-level: function xprop-sim waiting-writes eco-connect-placed equivalence equivalence-start early floorplan-check \
-          scan-sim sce-trace
+ci-level: function xprop-sim waiting-writes test-exit-reset eco-connect-placed equivalence equivalence-start early \
+          floorplan-check scan-sim sce-trace capture-check
 ci-level: SCE_TRACE_ODB = $(LAYOUT_DIR)/placed.odb
+ci-level: CAPTURE_DEF = $(LAYOUT_DIR)/placed.def
 endif
 
 # ----------------------------------------------------------------------------
@@ -178,7 +179,7 @@ SIGNOFF_RUN_NAME ?= $(shell git rev-parse --short HEAD)
 SIGNOFF_CHECKS = $(if $(filter anguilla,$(LEVEL)),equivalence-release) mutant-proof floorplan-check \
                  bus-slack bus-plan tap-latency duty-cycle port-margins tap-sim scan-sim xprop-sim handoff \
                  $(if $(filter anguilla_lf%,$(LEVEL)),spare-table) sce-trace capture-check \
-                 $(if $(ECO_START),eco-start-check equivalence-start scan-en-arrival eco-table)
+                 test-exit-reset $(if $(ECO_START),eco-start-check equivalence-start scan-en-arrival eco-table)
 
 # Each part's levels run in turn, its released level first, and the two
 # parts side by side, so that at most two whole sign-off runs overlap.

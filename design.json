@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=stretch +seed=2",
-      "+test=resets +seed=13 +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=resets +then=testexit +seed=13 +verilator+rand+reset+2 +verilator+seed+13",
       "+test=softreset +seed=4",
       "+test=lastpulse +seed=5",
       "+test=tracks +seed=6",

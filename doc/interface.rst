@@ -51,7 +51,8 @@ in ``_n``.
 
 In scan shift (``test_mode`` and ``scan_en`` at 1) ``din[k]`` is the scan input
 and ``out_data[k]`` the scan output of chain k, for 16 chains clocked by
-``clk``. ``test_mode`` must be 0 in operation.
+``clk``. ``test_mode`` must be 0 in operation, and section 7.4 gives the
+modes of a scan test and the return from it.
 
 2. Sample input
 ===============
@@ -419,13 +420,19 @@ entry for signature n is in register 0x0C + (n >>> 2), bits [4(n mod 4)+3 :
 --------------
 
 ``rst_n`` low resets every register of the chip at once, in every clock
-domain, and must stay low for at least 50 ns (more than four core cycles). No
-logic needs a clock edge while it is low. Its release reaches the core through
-a two-register synchronizer on ``clk``, so the core leaves reset on the second
-or third rising edge of ``clk`` after ``rst_n`` rises. The memory sweep then
-starts (7.3). The output phase register starts at 0, so ``out_clk`` is low and
-no word is launched during reset. In ``test_mode`` the synchronizer is
-bypassed.
+domain, and must stay low for at least 50 ns (more than four core cycles). Its
+release reaches the core through a two-register synchronizer on ``clk``, so
+the core leaves reset on the second or third rising edge of ``clk`` after
+``rst_n`` rises. The memory sweep then starts (7.3). The output phase register
+starts at 0, so ``out_clk`` is low and no word is launched during reset. In
+``test_mode`` the synchronizer is bypassed.
+
+No logic needs a clock edge while ``rst_n`` is low, so its minimum length is
+set by the reset's own paths. ``rst_n`` clears the two synchronizer registers
+and the SPI slave's registers directly, and the constraints bound that path to
+one core period (11.43 ns). The synchronizer then holds the core's registers
+in reset until after the release, and the sweep clears the memories after it,
+so 50 ns is more than four times what the logic needs.
 
 An SPI transfer that ``rst_n`` cuts is ignored to its end: the slave stays in
 reset until ``spi_cs_n`` has been high after ``rst_n`` rose, and the next
@@ -460,6 +467,41 @@ to empty. ``STATUS.READY`` is 0 until the sweep has ended, and a pulse that
 starts before then is dropped and counted. ``STATUS.READY`` rises at most 2,060
 cycles after the core leaves reset. The first pulse that starts in the cycle
 after ``STATUS.READY`` rises is accepted.
+
+7.4 Scan test and return to operation
+-------------------------------------
+
+Scan uses the two test modes of the table below beside operation. In both,
+the reset synchronizers are bypassed and the SPI slave is clocked by ``clk``.
+The clock gates of release 2.1 parts take ``scan_en`` as their test enable,
+where those of release 2.0 parts take ``test_mode``, so only release 2.1
+parts observe each gate's enable in scan capture.
+
+.. table:: Clock gates by mode
+
+   =======  =============  ===========  ====================  ====================
+   Mode     ``test_mode``  ``scan_en``  Release 2.1           Release 2.0
+   =======  =============  ===========  ====================  ====================
+   func     0              0            follow their enables  follow their enables
+   shift    1              1            open                  open
+   capture  1              0            follow their enables  open
+   =======  =============  ===========  ====================  ====================
+
+A scan test leaves every register with pattern data and the memories as the
+patterns left them. Before operation ``test_mode`` and ``scan_en`` are set to
+0 and a chip reset follows, with ``rst_n`` low for at least the minimum length
+of section 7.1 and both test inputs held at 0 throughout. The reset returns
+every register of section 6 to its reset value, clears the SPI slave and
+restarts the memory sweep, and ``STATUS.READY`` then rises as in section 7.3.
+A transfer may begin in the first ``clk`` cycle after ``rst_n`` rises, as
+after any chip reset.
+
+Without the chip reset the SPI slave is out of step. Its transfer start flag
+is clocked by ``clk`` in test mode, so the next falling edge of ``spi_cs_n``
+does not restart the bit counter, and the first transfer after test mode is
+taken one bit out of frame. A read then returns 0, and a write is lost or
+lands in another register with other data. Later transfers are framed
+correctly, but every register and counter keeps what the test left in it.
 
 8. Where requests meet
 ======================

@@ -38,7 +38,10 @@ a netlist started from random states may move ``out_clk`` before it.
    ``resets``       from a random start: first accepted pulse after each reset, a
                     pulse and an SPI write in the first cycle allowed, ``rst_n`` and
                     soft reset in mid-traffic, ``rst_n`` in each cycle of a write's
-                    transfer to the core, both resets together
+                    transfer to the core, both resets together; followed, after a
+                    chip reset, by ``testexit``: two scan tests, each left with
+                    ``rst_n`` at its minimum length and a transfer in the first
+                    cycle after it
    ``softreset``    soft reset aimed at each word of a record, with and without tap
                     words between; every later record decodes
    ``lastpulse``    a burst only in the last pulse of a four-pulse and a one-pulse
@@ -76,9 +79,24 @@ and ``TRACKS_OPEN`` and every counter except ``EVENT_DROPS`` must read their
 reset values. A grouping unit copy without the reset of its drop strobe reads
 ``TRACK_DROPS`` as 1 after the third stop, on both parts.
 
-Leaving test mode without a chip reset leaves the SPI slave's transfer start
-flag one step off, which shifts the next transfer by one bit. The bench
-therefore drives chip select once without SCK edges before its first read.
+The ``clockstop`` case leaves test mode without a chip reset, which leaves
+the SPI slave's transfer start flag one step off and would shift the next
+transfer by one bit. It therefore drives chip select once without SCK edges
+before its first read.
+
+The ``testexit`` case returns from a scan test as the interface
+specification requires (section 7.4), with no such pulse. Each of its two
+trials writes ``WARMUP``, sets ``test_mode`` and shifts for 48 to 79 cycles,
+with ``scan_en`` at 0 in every sixteenth cycle for a capture edge. ``din``,
+``din_valid``, ``pulse_start``, ``spi_cs_n`` and ``spi_mosi`` are random, so
+capture accepts pulses and counts input errors. Test mode ends at a random
+phase of ``clk``, and one to four cycles later ``rst_n`` is low for exactly
+50 ns. The first transfer starts in the first ``clk`` cycle after ``rst_n``
+rises. It is a read of ``ID`` in the first trial and a write of ``CONFIRM``
+in the second, which must read back. Once ``STATUS.READY`` is up, every
+other register must read its reset value. The host model leaves the port
+unjudged from the rise of ``scan_en`` to the next release of ``rst_n``,
+because shift in a netlist moves every register behind the port.
 
 2. Own checks
 =============
@@ -453,8 +471,52 @@ and no records. The base part has the same shift banks but no ``banks``
 case, because its cases are locked, so a band 4 bank bit that loads at
 every pulse entry is not caught there. The base part's waiting state and
 energy writes are exercised by ``backgap`` in its own case file, beside the
-locked ones. After ``test_mode`` is left without a chip reset, the SPI
-slave's first transfer is one bit out of frame. ``test_mode`` is static in
-use and the interface specification does not cover it, so the ``clockstop``
-step realigns the slave with one chip-select pulse before its first read,
-and no run checks the first transfer after test mode.
+locked ones.
+
+After ``test_mode`` is left without a chip reset, the SPI slave's first
+transfer is one bit out of frame. The RTL is unchanged, so this stays an
+item of the specification. The interface specification (section 7.4) now
+requires a chip reset at the minimum length of section 7.1 after a scan
+test, and the ``testexit`` case of section 1, which follows ``resets`` at
+both parts, checks that sequence. Its first transfer, in the first ``clk``
+cycle after ``rst_n`` rises, reads ``ID`` correctly, a write in that cycle
+reads back, and every register reads its reset value once the sweep has
+ended. The ``clockstop`` step still realigns the slave with one chip-select
+pulse, because it leaves test mode without a chip reset in order to judge a
+reset with ``clk`` stopped.
+
+The bench leaves the reset out of the case when ``+exit_without_reset`` is
+added to the run's plusargs (``+test=testexit`` alone, or ``+test=resets
++then=testexit`` as in the function check). The function check's bench was
+run again in that form at each level, as the table below shows. Without the
+reset the first read returns 0x0000 for ``ID``, ``WARMUP`` keeps 0x00A5,
+``PULSE_COUNT`` and ``PULSE_ERRORS`` still count the pulse that capture
+accepted, and the write of 0x0011 to ``CONFIRM`` lands in ``SHIFT`` as
+0x8008.
+
+.. table:: ``resets`` followed by ``testexit``, in the bench of this commit's function check
+
+   =====================  ======================  ==========================
+   Level                  ``rst_n`` for 50 ns     ``+exit_without_reset``
+   =====================  ======================  ==========================
+   ``anguilla``           BENCH PASS              BENCH FAIL, 9 errors
+   ``anguilla_lf``        BENCH PASS              BENCH FAIL, 9 errors
+   ``anguilla_eco``       BENCH PASS              BENCH FAIL, 9 errors
+   ``anguilla_lf_eco``    BENCH PASS              BENCH FAIL, 9 errors
+   =====================  ======================  ==========================
+
+The function check of this commit gives the figures below for both parts,
+with ``testexit`` after ``resets``. They equal those of section 5.3, with
+the same four survivors at each part, so the case catches no mutant of the
+sign-off draw that the other runs miss.
+
+.. table:: Coverage and mutants with ``testexit`` (this commit's function check)
+
+   ============================  ===================  ===================
+   Figure                        Base part            Derivative
+   ============================  ===================  ===================
+   Lines                         99.8% (1120/1122)    99.8% (1149/1151)
+   Branches                      99.3% (426/429)      99.3% (438/441)
+   Mutants over all modules      27 of 30             27 of 30
+   Mutants in control logic      19 of 20             19 of 20
+   ============================  ===================  ===================

@@ -7,6 +7,7 @@
 module anguilla_host (
   input logic        clk,
   input logic        rst_n,
+  input logic        scan_en,
   input logic        out_clk,
   input logic        out_valid,
   input logic        out_type,
@@ -81,6 +82,17 @@ module anguilla_host (
   // release of rst_n on.
   always @(posedge rst_n)
     reset_released = 1'b1;
+
+  // Scan shift moves every register behind the port, so the port is judged
+  // again from the next release of rst_n.
+  always @(posedge scan_en) begin
+    reset_released     = 1'b0;
+    launch_cycle       = -1;
+    launch_time        = -1.0;
+    rise_time          = -1.0;
+    fall_time          = -1.0;
+    rises_since_launch = 0;
+  end
 
   // Reset acts at once in the chip. A simulation that starts with a
   // derived reset already low sees it only at the next clock edge, so the

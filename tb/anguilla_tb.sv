@@ -156,6 +156,7 @@ module anguilla_tb;
   anguilla_host host (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .out_clk   (out_clk),
     .out_valid (out_valid),
     .out_type  (out_type),
@@ -281,6 +282,7 @@ module anguilla_tb;
   bit             pulse_abort    = 1'b0;
   bit             driving        = 1'b0;
   bit             idle_noise     = 1'b1;
+  bit             scan_noise     = 1'b0;
   int             sample_index   = 0;
   int             last_start     = -1;
   longint         valid_cycles   = 0;
@@ -318,6 +320,10 @@ module anguilla_tb;
       sample_index++;
       if (sample_index == SAMPLES)
         driving = 1'b0;
+    end else if (scan_noise) begin
+      din         = 16'(random32());
+      din_valid   = random32() % 2 == 0;
+      pulse_start = random32() % 8 == 0;
     end else if (idle_noise) begin
       // Outside a pulse din is ignored, and a start without din_valid is none
       din         = 16'(random32());
@@ -1398,6 +1404,90 @@ module anguilla_tb;
   endtask
 
   // ==========================================================================
+  // Return to operation after a scan test
+  // ==========================================================================
+
+  // Shift with a capture edge every sixteenth cycle, garbage on every data
+  // input and chip select, and pulse starts that capture may accept
+  task automatic scan_test(input int cycles);
+    spi_acquire();
+    @(negedge clk);
+    test_mode  = 1'b1;
+    scan_noise = 1'b1;
+    for (int c = 0; c < cycles; c++) begin
+      scan_en  = c % 16 != 15;
+      spi_cs_n = random32() % 2 == 0;
+      spi_mosi = random32() % 2 == 0;
+      @(negedge clk);
+    end
+    scan_en    = 1'b0;
+    scan_noise = 1'b0;
+    spi_cs_n   = 1'b1;
+    spi_mosi   = 1'b0;
+    #(CS_HIGH_NS);
+  endtask
+
+  // Trial 0 opens with a read of ID, trial 1 with a write, each starting in
+  // the first clk cycle after rst_n rises. +exit_without_reset leaves the
+  // chip reset out, and the first transfer of each trial must then fail.
+  task automatic test_exit();
+    bit          with_reset;
+    logic [15:0] data;
+    int          release_cycle;
+    int          select_cycle;
+    string       first_transfer;
+
+    with_reset = !$test$plusargs("exit_without_reset");
+    for (int trial = 0; trial < 2; trial++) begin
+      spi_write(WARMUP, 16'h00A5);
+      scan_test(48 + random_below(32));
+
+      // Test mode ends at any phase of clk
+      #(random_below(1000) * period_ns / 1000.0);
+      test_mode = 1'b0;
+      spi_busy  = 1'b0;
+      wait_cycles(1 + random_below(4));
+      #(random_below(1000) * period_ns / 1000.0);
+      if (with_reset)
+        pulse_reset(RESET_NS);
+      else
+        #(RESET_NS);
+      release_cycle = host.cycle;
+      select_cycle  = -1;
+      fork
+        begin
+          @(negedge spi_cs_n);
+          select_cycle = host.cycle;
+        end
+      join_none
+
+      if (trial == 0) begin
+        first_transfer = "read of ID";
+        spi_read(ID, data);
+        if (data !== CHIP_ID)
+          fail($sformatf("first transfer after test mode reads ID %04h, expected %04h",
+                         data, CHIP_ID));
+      end else begin
+        first_transfer = "write";
+        spi_write(CONFIRM, 16'h0011);
+        expect_register(CONFIRM, 16'h0011);
+      end
+      if (select_cycle != release_cycle + 1)
+        fail($sformatf("first transfer after test mode began %0d cycles after rst_n rose",
+                       select_cycle - release_cycle));
+      $display("after test mode, rst_n low for %0.1f ns, first transfer (%s) in cycle %0d after rst_n rose",
+               with_reset ? RESET_NS : 0.0, first_transfer, select_cycle - release_cycle);
+
+      // Every other register back at its reset value once the sweep ends
+      wait_ready(reset_rise_cycle + 3 + READY_CYCLES + 10);
+      flush_after_reset();
+      for (int a = 0; a <= LAST_ADDRESS; a++)
+        if (!(trial == 1 && a == CONFIRM))
+          expect_register(7'(a), reset_value(a));
+    end
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1422,6 +1512,7 @@ module anguilla_tb;
       "backgap":     return 140000;
       "randomizer":  return 40000;
       "clockstop":   return 130000;
+      "testexit":    return 40000;
       default:       return 0;
     endcase
   endfunction
@@ -1489,6 +1580,9 @@ module anguilla_tb;
         reset_each_bit(1'b1);
         test_mode_checks();
       end
+      "testexit": begin
+        test_exit();
+      end
       default: begin
         if (test_name == "registers")
           register_map();
@@ -1512,7 +1606,10 @@ module anguilla_tb;
       flush_after_reset();
       expect_register(ID, CHIP_ID);
       $display("test %s", then_name);
-      run_script(then_name);
+      if (then_name == "testexit")
+        test_exit();
+      else
+        run_script(then_name);
     end
 
     wait_cycles(100);
