@@ -132,9 +132,11 @@ findings below are on counts, checks, the clock tree and the text.
    GR-6    minor     G18 gates ``strain_value``, a tap         Kept: the pad-to-pad latency is set       ``make tap-latency``, ``make
                      stage that the exclusions name            by the k+8 launch; exclusion text         tap-sim``
                                                                corrected
-   GR-7    minor     With ``test_mode`` on ``SCE``, scan       Not changed: the test-mode override       listed in the specification, 9.3
-                     capture never observes a gate's           is the wrapper's, as for the 1.0
-                     enable                                    gates; listed as a test escape
+   GR-7    minor     With ``test_mode`` on ``SCE``, scan       Not changed in 1.1 and 2.0, since the     listed in the specification, 9.3
+                     capture never observes a gate's           test-mode override is the wrapper's, as   (0 of 2N on 2.0 netlists, R26);
+                     enable                                    for the 1.0 gates, and listed as a test   capture check, run R27
+                                                               escape. Closed in release 2.1
+                                                               (specification, section 11)
    GR-8    minor     Enables of G17, G22 and G25 are           Text corrected; 4.1 ns and more of        sign-off slack and crossings
                      long, and G25's takes a term from         slack in R12
                      the SPI holding registers
@@ -216,3 +218,70 @@ k+4), the order of bank accesses against the state SRAM's through back-to-back
 pulses, deferred writes and the sweep, the 24-bit rounding and wrap, the
 clock gates, test mode and resets of the new registers, and the base part's
 netlist against release 1.1's.
+
+5. ECO review
+=============
+
+The plan of release 2.1 (specification, section 11) was reviewed by one
+reviewer, given the hand-off sheet and the plan, and the plan was corrected
+where a fix is given. The change itself was worked through and found sound:
+the gate's latch passes ``scan_en`` only while ``clk`` is low, the
+half-rate gate and the gates that also open in reset behave as before, and
+``SCE`` is constant in both timed modes. The findings are MR-1 to MR-7.
+R26 names the development runs of the ECO and R27 the release run of 2.1.
+
+.. table:: ECO review findings
+
+   ======  ========  ========================================  ========================================  ====================================
+   Item    Severity  Failing case                              Fix                                       Covered by
+   ======  ========  ========================================  ========================================  ====================================
+   MR-1    serious   The frozen comparison is made against     Digests of the netlist, routed DEF and    ``make eco-start-check``, seen to
+                     the start that make rebuilds. A changed   GDS of the release 2.0 build are          stop on a changed copy of the DEF
+                     kit or tool could give masks other than   recorded, and make checks the rebuilt     (1 of 3 files differ, R26); release
+                     the released ones with an equal DEF,      start against them and stops on a         run R27
+                     and the new metal would lie over other    difference before the ECO
+                     base layers
+   MR-2    serious   CI runs every level through global        The ECO is split into a connectivity      CI at ``anguilla_eco`` and
+                     placement and equivalence, but the        step, which works on any database of      ``anguilla_lf_eco`` (connectivity
+                     ECO's input is a routed, filled           the part, and a route step. CI applies    step on the placed start,
+                     database that CI never builds, so its     the first to the placed start, proves     ``equivalence``,
+                     checks fail or need a full route in CI    it equal to the patched RTL and runs      ``equivalence-start``, early
+                                                               the early sign-off                        sign-off, ``sce-trace``)
+   MR-3    minor     With ``scan_en`` and ``test_mode`` both   Equivalence holds ``scan_en`` alone at    ``make equivalence-start``, 2.0
+                     held at 0 the 2.0 netlist equals the      0, and a trace takes every ``SCE``        netlist NOT-EQUIVALENT at
+                     patched RTL, and a gate whose ``SCE`` is  through buffers and inverters to the      ``anguilla_eco`` (R26); ``make
+                     tied low passes too                       ``scan_en`` port and fails on             sce-trace``, bad copy rejected (25
+                                                               ``test_mode`` or a tie                    of 27, 28 of 30, R26); release run
+                                                                                                         R27
+   MR-4    minor     The tester's ``scan_en`` window had no    The window comes from a report-only       ``make scan-en-arrival``, report in
+                     hold side. A register whose clock         timing run of the shift constraints       the run record of R27
+                     arrives 3.5 ns after the pad edge still   with an input delay on ``scan_en``
+                     captures when ``scan_en`` rises 1 ns      (specification, 11.2). Patterns of 2.0
+                     after the edge and reaches its ``SE``     are not valid on 2.1 parts, and the
+                     pin at 2.5 ns, so it takes its scan       integration notes say how a test
+                     input and a shut gate opens               program tells the parts apart
+   MR-5    minor     Moving each ``SCE`` pin cuts and routes   A repeater whose loads are all ``SCE``    connectivity step, R26 (5 pins and
+                     one net per pin and strands the           pins moves as a whole, its input going    9 nets for 27 gates at the base
+                     ``test_mode`` buffers                     to a ``scan_en`` branch. No cell is       part, ``fanout4981`` carrying 23);
+                                                               needed, so the base part takes the ECO    ``make eco-table``, R27
+                                                               too
+   MR-6    minor     New wires on a filled layout must leave   Only the changed nets are routed, on      route step's routing, antenna and
+                     the other nets alone, yet the router      Metal2 to Metal5 with Metal1 at pins,     wiring checks at 0 (R26); ``make
+                     may move existing wires to make way       every other net held as fixed metal.      eco-table``, seen to reject another
+                                                               Fill is redone and every corner is        net's moved wire (R26); frozen
+                                                               timed again                               comparison and cell goals, release
+                                                                                                         run R27
+   MR-7    minor     A capture target on all levels would      The target (2N of 2N) stands on the ECO   ``make capture-check``, release run
+                     fail forever on the released ones         levels alone. On the released levels      R27
+                                                               the count is reported as GR-7's figure
+   ======  ========  ========================================  ========================================  ====================================
+
+Two items raised in the review were taken into the checks. SRAM outputs
+are unknown in scan capture, so the capture check counts a fault as
+detected only where both values are known and differ. Antenna violations
+on the new wires are cured by metal bridges, since no diode can be added,
+and the route step's antenna check must find 0 (2 bridges at the base
+part, R26). A revision ``ID`` for 2.1 parts was raised and not taken. The
+``ID`` is a constant of the read path, and the parts are told apart as the
+integration notes say. The run time of four sign-off levels was not
+covered by the review.

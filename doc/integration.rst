@@ -525,3 +525,87 @@ below with what differs from the base part's.
 
 Each Liberty model holds one cell, ``anguilla_lf_chip``. The fraction banks,
 like the other SRAMs, are timed at the fast corner with their -55 C view.
+
+10. Release 2.1 parts
+=====================
+
+Release 2.1 changes one connection in both parts, in metal alone: every
+clock gate takes ``scan_en`` on its test enable in place of ``test_mode``
+(design specification, section 11). Pins, pads, package, supplies, clocks,
+registers, the ``ID`` and every functional figure are those of the 2.0
+parts. Only the scan test differs.
+
+10.1 Scan capture
+-----------------
+
+In shift, with ``test_mode`` and ``scan_en`` at 1, the clock gates are
+held open, as in 2.0 parts. In capture, with ``test_mode`` at 1 and
+``scan_en`` at 0, each gate follows its enable, so its registers load only
+where the enable is 1, and the unloaded values show a gate whose enable is
+stuck shut. In 2.0 parts every gate is held open in capture. Scan patterns
+made for 2.0 parts are therefore not valid on 2.1 parts, and the expected
+unload values must come from the 2.1 netlist (the hand-off netlist of the
+ECO level).
+
+10.2 scan_en window at the pad
+------------------------------
+
+``scan_en`` is not timed in either mode, since both hold it constant. The
+tester's window for it comes from a report-only timing run of the shift
+constraints on each routed ECO layout, with an input delay of 0 ns on
+``clk`` in place of the case value on ``scan_en`` (``make scan-en-arrival``,
+run R26). Every time below counts from the rising edge of ``clk`` at the
+board and includes the board drivers that the shift constraints model. The
+falling-edge scan flops (``spi_miso``'s and ``out_clk``'s output registers)
+shift on the falling edge after each rising edge, so their clock arrives
+about 27 to 30 ns after the rising edge and they set the start of the
+window. The figures at each part and corner are listed below.
+
+.. table:: scan_en arrival and window at the pad, run R26
+
+   ==================  ===========  ===========  ===========  ===========  ===========
+   Part and corner     Earliest     Latest       Latest       Change       Settled
+                       arrival      arrival      clock        from         by
+   ==================  ===========  ===========  ===========  ===========  ===========
+   base part, slow     2.709 ns     13.240 ns    30.008 ns    27.142 ns    38.620 ns
+   base part, fast     0.953 ns     4.783 ns     26.993 ns    25.988 ns    45.979 ns
+   LF, slow            2.762 ns     14.121 ns    29.743 ns    26.909 ns    37.411 ns
+   LF, fast            0.974 ns     5.020 ns     26.888 ns    25.884 ns    45.617 ns
+   ==================  ===========  ===========  ===========  ===========  ===========
+
+The change may start at the latest clock arrival at any scan flop or clock
+gate, plus that pin's largest hold, minus the earliest ``scan_en`` arrival.
+It must be settled by the next rising edge at 50 ns, plus the earliest clock
+arrival, minus the largest setup and the latest ``scan_en`` arrival. The
+bounds combine the extremes of different pins, so they are conservative.
+Over both parts and corners the tester must change ``scan_en`` between
+27.2 ns and 37.4 ns after the rising edge of ``clk``, in the second half of
+the 50 ns shift cycle, and never in the first half, where ``din`` changes.
+The window assumes the shift protocol of section 6, in which the lockup
+latches keep the falling-edge registers one half cycle behind.
+
+10.3 Telling 2.1 parts from 2.0 parts
+-------------------------------------
+
+Both releases read the same ``ID`` (0xDA54 for the base part, 0xDA64 for
+the derivative), because the ``ID`` is a constant of the read path and the
+ECO changes no cell. A test program tells them apart by one scan pattern
+that detects a stuck-open enable of the half-rate clock's gate
+(``u_core/u_clocks/u_half_gate``), whose registers load on every edge that
+the gate passes. In that pattern the gate's enable is 0 in the capture
+cycle, so a 2.1 part keeps the loaded values of those registers. A 2.0 part
+holds every gate open in capture, so it unloads the values that a 2.1 part
+with that gate stuck open would unload, and fails the pattern. The capture
+check (``make capture-check`` at an ECO level) lists the loads that detect
+each gate's faults, and any of its loads that detects the half-rate gate's
+stuck-open fault serves. The detector's and the grouping unit's clock
+gates serve in the same way.
+
+10.4 After a scan test
+----------------------
+
+A scan test leaves the registers and memories in the state of its last
+pattern, as in 2.0 parts. The board must hold ``rst_n`` low after a scan
+test and before functional use, with ``test_mode`` and ``scan_en`` low, for
+the time that the interface specification gives. Without that reset the
+SPI slave's first transfer is one bit out of frame.

@@ -509,10 +509,10 @@ nothing else, so their 10.4 mW is the function's.
 Each register group below loads only under an enable that the 1.0 RTL
 already has, and gets a clock gate of its own, the ``clock_gate`` wrapper
 (``sg13g2_slgcp_1``) with that enable on ``GATE`` and ``test_mode`` on
-``SCE``. The register keeps the same enable as a data enable, so its
-equation is that of 1.0 whether the gate is open or not; the gate only
-removes the clock edges at which the register would have reloaded its own
-value. A gate whose registers have a reset is also open while that reset
+``SCE`` (``scan_en`` from release 2.1, section 11). The register keeps the
+same enable as a data enable, so its equation is that of 1.0 whether the
+gate is open or not; the gate only removes the clock edges at which the
+register would have reloaded its own value. A gate whose registers have a reset is also open while that reset
 is low, so that simulation applies a reset that starts low without a
 falling edge (in the circuit the reset acts without a clock). Each group
 has always blocks of its own, so no register shares a block with
@@ -603,10 +603,10 @@ SRAM's clock pin (earliest, 2.020 ns) and the falling-edge ``out_clk_q``
 9.3 Test, resets and the memory sweep
 -------------------------------------
 
-* ``test_mode`` on ``SCE`` holds every gate open in ``shift`` and in scan
-  capture, so every flop shifts and, since each register keeps its enable as
-  a data enable, capture in test mode acts as operation does (the testbench's
-  test-mode run relies on this).
+* Up to release 2.0, ``test_mode`` on ``SCE`` holds every gate open in
+  ``shift`` and in scan capture, so every flop shifts and, since each
+  register keeps its enable as a data enable, capture in test mode acts as
+  operation does (the testbench's test-mode run relies on this).
 * Resets are asynchronous and need no clock: ``rst_n`` and a soft reset
   clear the gated registers at once, as in 1.0. No gated register takes part
   in the reset sequence or the synchronizers, which stay on the free clock.
@@ -619,7 +619,8 @@ SRAM's clock pin (earliest, 2.020 ns) and the falling-edge ``out_clk_q``
   unknown enable after reset.
 * With ``test_mode`` on ``SCE``, scan capture never observes a gate's
   enable, so a gate stuck shut would escape the scan test. The 1.0 gates
-  have the same property.
+  have the same property. Release 2.1 parts close the escape by taking
+  ``scan_en`` on every gate's ``SCE`` (section 11).
 
 9.4 Result
 ----------
@@ -899,16 +900,289 @@ reset connects ``RESET_B`` to its region's reset in metal. The spare flops
 are not in the scan chains and are not compared by the equivalence checks,
 since nothing reads them.
 
-A metal-only fix is a stage of its own on the routed database, and is the
-next job after release 2.0. It starts from the released ``6_final.odb``
-with its constraints, opens an incremental global route, disconnects the
-chosen spares from their ties and connects them to the fix's nets,
-destroys the wires of every touched net, closes the incremental route and
-routes those nets again in detail. The result is written as the fill
-stage's database of a new flow variant, and the flow's report and GDS
-steps then run from it. The stage may change Metal1 to Metal5 and Via1 to
-Via4 only. The cells, their places and the fill cells must stay as
-released, and the two top metals keep the power grid. The sign-off
-configuration of such a fix names the released layout as the start of a
-frozen comparison that keeps placement, base layers, pins and outline.
+A metal-only fix is made by the ECO stage of section 11, on the released
+routed layout, with a frozen comparison against it at sign-off. Release 2.1
+needed no new cell and used no spare.
 
+A later fix that needs a new cell takes spares of the region. They are
+disconnected from their ties and connected to the fix's nets in metal, and
+the ECO stage routes those nets as it routes the test enable nets. The
+connectivity step of release 2.1 does not connect spares, and at the
+derivative it stops where a changed branch would need one (section 11.4).
+
+
+11. Release 2.1: clock gate test enable
+=======================================
+
+Up to release 2.0 every clock gate takes ``test_mode`` on its test enable
+(``SCE`` of ``sg13g2_slgcp_1``). Scan capture then holds the gates open
+and does not observe their enables, and an enable stuck at 0 or at 1 escapes the
+scan test (section 9.3). In release 2.1 the gates take ``scan_en``
+instead. The base layers of both parts are released, so the change is made
+in metal alone on each part's released layout. It needs no new cell, and
+the base part takes it as well as the derivative.
+
+11.1 Change and names
+---------------------
+
+The RTL change is the patch ``eco/clock_gate_scan_en.patch``. Make applies
+it to a copy of ``rtl/`` in ``build/eco/rtl``, and ``rtl/`` stays as
+released. Every ``clock_gate`` instance takes ``scan_en`` on
+``test_enable`` in place of ``test_mode``, and each unit that holds a gate
+gets a ``scan_en`` port. Nothing else changes. Pads, ports, clocks, modes,
+registers and the ``ID`` are those of the released parts.
+
+Each part has an ECO level of its own, with a design file
+(``design_eco.json``, ``design_lf_eco.json``) that reads the patched copy.
+``make LEVEL=anguilla_eco`` selects the base part's level. The two levels
+are listed below.
+
+.. table:: ECO levels of release 2.1
+
+   ===================  ================================  ===============================  ====================  ===========================
+   Level                Configuration                     Start                            Top and GDS cell      Build folder
+   ===================  ================================  ===============================  ====================  ===========================
+   ``anguilla_eco``     ``signoff/anguilla_eco.toml``     routed layout of ``anguilla``,   ``anguilla_chip``     ``build/anguilla_eco``
+                                                          release 2.0 (equal to 1.1)
+   ``anguilla_lf_eco``  ``signoff/anguilla_lf_eco.toml``  routed layout of                 ``anguilla_lf_chip``  ``build/anguilla_lf_eco``
+                                                          ``anguilla_lf``, release 2.0
+   ===================  ================================  ===============================  ====================  ===========================
+
+Each configuration includes a locked limits file
+(``signoff/anguilla_eco.limits.toml``, ``signoff/anguilla_lf_eco.limits.toml``)
+that holds its part's limits. The start is the database that make rebuilds
+from the frozen RTL and scripts in the released part's own folder
+(``build/anguilla``, ``build/anguilla_lf``), and it is checked against
+release 2.0 before the ECO (section 11.5).
+
+11.2 Behaviour by mode
+----------------------
+
+The test inputs and the clock gates take the states below in each mode.
+
+.. table:: Clock gates by mode
+
+   ========  =============  ===========  ======================  ======================
+   Mode      ``test_mode``  ``scan_en``  Gates of 2.1 parts      Gates of 2.0 parts
+   ========  =============  ===========  ======================  ======================
+   func      0              0            follow their enables    follow their enables
+   shift     1              1            held open               held open
+   capture   1              0            follow their enables    held open
+   ========  =============  ===========  ======================  ======================
+
+``SCE`` is constant in ``func`` and in ``shift``, as before, and the
+constraints of both timed modes are unchanged. Capture is applied by the
+tester and is not timed. Each gated register keeps its enable as a data
+enable (section 9.1), so in capture it loads exactly when it would in
+operation, and the capture edge now observes the gates' enables.
+
+The gate's latch passes ``SCE`` only while ``clk`` is low, and ``scan_en``
+can change at either edge of ``clk`` without a glitch at a gate. A register
+whose clock arrives late must still not see ``scan_en`` change before its
+own capture edge has passed, or it takes its scan input and a shut gate
+opens. The tester's window for ``scan_en`` is therefore measured by a
+report-only timing run of the shift constraints on the routed ECO, in which
+``scan_en`` has an input delay of 0 ns on ``clk`` in place of its case value
+(``make scan-en-arrival``, slow and fast corners). Both transitions count,
+over the ``SCE`` pins of all scan flops and clock gates. The window's bounds are
+given below, with the hold and setup of each pin as the Liberty gives them
+at that pin's slews.
+
+.. table:: Tester's window for scan_en
+
+   ===========  ==========================================================================================
+   Bound        Time after the rising edge of ``clk``
+   ===========  ==========================================================================================
+   Change from  latest clock arrival + largest hold - earliest ``scan_en`` arrival
+   Settled by   shift period + earliest clock arrival - largest setup - latest ``scan_en`` arrival
+   ===========  ==========================================================================================
+
+A falling-edge scan flop shifts on the falling edge after the rising one,
+and its clock arrival is counted from the rising edge. Such flops set the
+start of the window. The run fails where the window is empty, and the
+target also runs it with 100 ns added to every hold, which must leave no
+window. The release run records the figures.
+
+Scan patterns of release 2.0 are not valid on 2.1 parts, since capture now
+observes the gates' enables. A 2.1 part reads the ``ID`` of its 2.0 part
+(0xDA54 or 0xDA64), because the ``ID`` is a constant of the read path and
+the ECO changes no cell. The integration notes say how a test program tells
+the two apart.
+
+11.3 Gates and nets changed
+---------------------------
+
+The connectivity step (section 11.4) gave the counts below on the routed
+starts in run R26.
+
+.. table:: Test enables moved in run R26
+
+   ===================  ===========  ==========  ============  ======================
+   Level                Clock gates  Pins moved  Nets changed  Gates on ``test_mode``
+   ===================  ===========  ==========  ============  ======================
+   ``anguilla_eco``     27           5           9             0
+   ``anguilla_lf_eco``  30           15          23            0
+   ===================  ===========  ==========  ============  ======================
+
+At the base part one buffer input (``fanout4981/A``) moves and takes 23
+gates with it. The other four ``SCE`` pins move one by one, each on a
+``test_mode`` net that also feeds other loads. They are the read,
+configuration and counter gates of the registers (``u_regs``) and the
+frame-end gate of the strain unit (``u_strain``).
+
+``make eco-table`` lists every moved pin with its old and new net, and every
+changed net with its driver, its pins and its wire length before and after,
+in ``doc/eco_nets_eco.rst`` and ``doc/eco_nets_lf_eco.rst``. The pictures
+``doc/figures/eco_eco.png`` and ``doc/figures/eco_lf_eco.png`` draw the
+changed ``test_mode`` nets in red and the ``scan_en`` nets in green, with
+the clock gates as white squares over the outlines of the macros and pads.
+
+The SPI slave's test clock mux, the reset synchronizers' bypass muxes and a
+NOR gate in the registers stay on ``test_mode``, with the buffers that
+feed them. They select the clocks and resets of both scan modes and must
+not change between shift and capture.
+
+11.4 ECO stage
+--------------
+
+The ECO changes connections and wires alone. No cell is added, removed, moved or resized,
+the fill cells stay, and the two top metals keep the power grid. The stage
+has a connectivity step and a route step. The connectivity step works on
+any database of the part, which lets CI apply it to the placed start while
+the release applies it to the routed one.
+
+The connectivity step (``flow/eco_connect.tcl``) finds its objects by
+query: the clock gates by their master ``sg13g2_slgcp_1`` and its ``SCE``
+pin, the nets by their driver and the pads by their port. From the output
+of the ``test_mode`` pad it walks the ``test_mode`` tree through buffers and
+inverters. A repeater whose loads, through further repeaters, are all
+``SCE`` pins of clock gates moves as a whole, and only its input pin goes
+to a ``scan_en`` branch. An ``SCE`` pin on a net that also feeds other
+``test_mode`` loads moves by itself.
+
+Each moved pin goes to the nearest net of the ``scan_en`` tree of the same
+polarity with fewer than 8 loads, the Liberty's fanout limit. The distance
+is Manhattan, to the nearest pin of the net. The slew, capacitance and
+fanout of the changed branches are then judged with placement wire
+estimates at the slow corner. At the base part, which has no spares, a
+branch over a limit gives its new loads back to ``test_mode``, and they are
+listed with the reason. At the derivative the step stops instead, because
+such a branch must take a spare buffer of its region (section 10.8) and the
+step does not connect spares. No changed branch broke a limit at either
+part in run R26, and no spare was needed. The step writes the table of
+moved pins that the route step and the net comparison read.
+
+The route step (``flow/eco_route.tcl``) works in a copy of the connected
+database. There every other signal net is turned into special wiring
+with the same shapes. The router loads existing wires but may move them to make
+way, and holding them as special wiring makes them fixed metal. The changed
+nets' wires are destroyed, and the nets are routed globally and in detail
+on Metal2 to Metal5, with Metal1 only at pins. Antenna violations are cured
+by metal bridges alone, since no diode can be added. The routing check, the
+antenna check and the wiring check must each find 0. In run R26 neither
+part's changed nets broke an antenna rule once routed, and the route took
+seconds. An earlier connection of the base part, before the step followed
+inverters, gave 2 antenna violations that 2 bridges cured.
+
+``flow/eco_splice.tcl`` then copies the changed nets' wires into the
+connected database. The wires are written as the encoder calls that
+rebuild them, so the database takes exactly those wires and nothing else,
+and its cell count must not change. The result becomes the flow's filled
+database (``6_1_fill.odb``) of the ECO level. The flow's final report, the
+GDS merge, the seal ring and the project's tiled fill run from it.
+
+The flow's stage timing of the routed ECO, with extracted parasitics, is
+compared below with that of its start. Setup is that of ``func`` at the
+slow corner and hold that of ``func`` at the fast corner. These are not
+sign-off figures, which come from the release run.
+
+.. table:: Stage timing of the start and the ECO, run R26
+
+   ===================  =================  ===============  ================  ==============
+   Level                Setup, start (ns)  Setup, ECO (ns)  Hold, start (ns)  Hold, ECO (ns)
+   ===================  =================  ===============  ================  ==============
+   ``anguilla_eco``     +1.253             +1.254           +0.108            +0.108
+   ``anguilla_lf_eco``  +1.196             +1.196           +0.095            +0.093
+   ===================  =================  ===============  ================  ==============
+
+11.5 Checks
+-----------
+
+Each ECO level runs the checks below besides the own checks of its part,
+and each check must reject the bad input named in its row.
+
+.. table:: Checks of the ECO levels
+
+   =================  =====================  ============================================  =========================================
+   Check              Target                 Passes when                                   Bad input
+   =================  =====================  ============================================  =========================================
+   Start digests      ``eco-start-check``    the rebuilt start's netlist, routed DEF and   a copy of the start's DEF with one
+                                             GDS match release 2.0                         comment line added
+   Net comparison     ``eco-table``          components, pins and special nets equal the   a copy with another net's first wire
+                                             start's, and exactly the ECO's nets differ    moved 9 um
+   Test enable trace  ``sce-trace``          every gate's ``SCE`` reaches the ``scan_en``  a copy with one ``SCE`` on ``test_mode``
+                                             port at even polarity                         and one tied low
+   Equivalence        ``equivalence``        the placed netlist equals the patched RTL     the start's placed netlist, which
+                                             with ``scan_en`` at 0                         ``equivalence-start`` must find different
+   Capture            ``capture-check``      2N of 2N faults of N gates detected           a netlist of release 2.0
+   Tester's window    ``scan-en-arrival``    the ``scan_en`` window is not empty           every hold raised by 100 ns
+   Sign-off           ``signoff``            every limit and goal of the part, the         none
+                                             frozen comparison and the cell goals
+   =================  =====================  ============================================  =========================================
+
+The digest files ``eco/release_2.0_anguilla.sha256`` and
+``eco/release_2.0_anguilla_lf.sha256`` hold the sha256 digests of each
+start's synthesized netlist, routed DEF and GDS from the release 2.0 build.
+``scripts/check_digests.py`` compares the rebuilt start with them, and make
+stops before the ECO on any difference. The new metal is then laid only
+over the released base layers. The GDS digest covers each
+structure's elements in sorted order, with the stream's write dates read as
+zeros, because the fill step inserts its squares in the order in which its
+worker processes finish and the stream carries the time of writing. The
+check stopped on a copy of the base part's DEF with one comment line added
+(1 of 3 files differ, run R26).
+
+``scripts/eco_table.py`` compares the start's DEF with the ECO's. Components,
+pins and special nets must be equal, every ECO net must differ and no other
+net may. It rejected a copy with another net's first wire moved 9 um
+(``net _001_ changed but is not an ECO net``, run R26).
+
+``scripts/sce_trace.tcl`` traces every gate's ``SCE`` back through buffers
+and inverters to its first other driver, which at an ECO level must be the
+``scan_en`` pad at even polarity. In run R26 it found 27 of 27 and 30 of
+30, and rejected the bad copy with 25 of 27 and 28 of 30. On the released
+levels it reports only, and found 0 of 27 and 0 of 30.
+
+The flow's equivalence step compares the ECO's placed netlist with the
+patched RTL, with ``scan_en`` held at 0 and ``test_mode`` free, and a gate
+left on ``test_mode`` then differs. The equivalence checker takes the pads
+as boxes. Its copy of the netlist therefore feeds the scan flops' enables
+straight from the ``scan_en`` port, while the clock gates keep their test
+enables where the layout connects them, behind the pad as in the RTL. A
+gate on the wrong pad differs. At ``anguilla_eco`` the ECO's netlist was
+found EQUIVALENT in run R26, and the start's placed netlist was found
+NOT-EQUIVALENT (exit 1), as required.
+
+The capture check (``scripts/capture_faults.py``, ``tests/scan/capture_tb.sv``,
+``make capture-check``) simulates the routed netlist. For each clock gate it
+holds the functional enable (``GATE``) stuck at 0 and then at 1, loads the
+scan chains, applies one capture edge with ``test_mode`` high and
+``scan_en`` low, unloads the chains and compares the unload with that of
+the fault-free netlist. SRAM outputs are unknown in capture, and a fault
+counts as detected only where both values are known and differ. The target
+is 2N of 2N faults of N gates at the ECO levels. On the released levels the
+count is only reported, as the figure of finding GR-7 of the design review
+(section 3). The figures are in the run record.
+
+Each ECO level is signed off with every limit and goal of its part. Its
+configuration adds a frozen comparison with its start that keeps the
+ports, clock tree, placement, base layers, pins, pin order and outline, and
+admits changes on Metal1 to Metal5 and Via1 to Via4 only. Its own goals
+hold the cells added, removed, moved and resized at 0, and record the
+number of nets rerouted. The part's own checks, the timing of all
+corners and modes included, are measured again on the ECO layout. The
+testbench, its coverage and the mutants run on the patched RTL.
+``make signoff`` runs each part's released level and then its ECO level, the
+two parts side by side. CI applies the connectivity step to each part's
+placed start, proves the result equal to the patched RTL, finds the start's
+netlist different and runs the early sign-off and the trace on it.
