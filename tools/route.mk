@@ -142,8 +142,10 @@ clock-tree-check: $(LAYOUT_DIR)/final.def
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run. The clock
 # tree check runs whatever the sign-off verdict, and the target fails if
-# either failed.
+# either failed. SIGNOFF_CORES (7) pins the sign-off run's cores, so that
+# the two chains of make signoff share the machine's 15 cores.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 7
 
 # An ECO level takes its start as built, checks it against release 2.0
 # and stops on a difference, before its own steps.
@@ -159,6 +161,6 @@ else
 	$(MAKE) route
 endif
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-tree-check || status=1; \
 	exit $$status
