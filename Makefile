@@ -114,10 +114,12 @@ ci: model-test
 ifeq ($(ECO_START),)
 ci-level: function xprop-sim waiting-writes test-exit-reset place equivalence early floorplan-check scan-sim
 else
+# The trace and the capture check take the placed ECO here, which their
+# prerequisites must name on their own command line.
 ci-level: function xprop-sim waiting-writes test-exit-reset eco-connect-placed equivalence equivalence-start early \
-          floorplan-check scan-sim sce-trace capture-check
-ci-level: SCE_TRACE_ODB = $(LAYOUT_DIR)/placed.odb
-ci-level: CAPTURE_DEF = $(LAYOUT_DIR)/placed.def
+          floorplan-check scan-sim
+	$(MAKE) sce-trace SCE_TRACE_ODB=$(LAYOUT_DIR)/placed.odb
+	$(MAKE) capture-check CAPTURE_DEF=$(LAYOUT_DIR)/placed.def
 endif
 
 # ----------------------------------------------------------------------------
