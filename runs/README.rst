@@ -42,6 +42,8 @@ clock's latency. A record of each run follows in this folder.
    R23   f77bebe      sign-off    +1.145 / +6.151      0.000              +0.083     -         0          9.44 die     023-lf-spares-record (8)
    R24   dec186e      sign-off    +1.145 / +6.151      0.000              +0.083     -         0          9.44 die     024-release-attempt (9)
    R25   f278073      sign-off    +1.210 / +6.274      0.000              +0.093     -         0          9.44 die     025-release-2.0 (10)
+   R26   4e0049c      ECO         +1.265 / +6.182      0.000              +0.101     -         0          8.63 die     026-eco-development (11)
+   R26   4e0049c      ECO         +1.210 / +6.278      0.000              +0.093     -         0          9.44 die     026-eco-development (12)
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that
@@ -87,3 +89,9 @@ d283f98, whose figures came from R11 and R12.
 wrote them; its ``record`` check compares every later run
 with them. For release 1.0 it held R11's (R11 and R12 rebuild R10's layout
 exactly).
+
+(11) The base part's ECO level ``anguilla_eco``: the connectivity and route
+steps on the released layout, checks passed over a full run and a run of
+the checks that had failed on a stale GDS and a misread frozen table.
+
+(12) The derivative's ECO level ``anguilla_lf_eco``, as (11).

@@ -15,19 +15,53 @@ anguilla,setup_slack_ns,1.26399
 anguilla,synth_cells,23978
 anguilla,timed_endpoints,24448
 anguilla,wire_length_um,1.93308e+06
+anguilla_eco,bench_channel_samples_per_kcycle,250
+anguilla_eco,bench_cycles,64728
+anguilla_eco,bench_tap_latency_cycles,8
+anguilla_eco,cell_area_um2,525450
+anguilla_eco,core_area_um2,5.08453e+06
+anguilla_eco,die_area_um2,8.62632e+06
+anguilla_eco,eco_nets_rerouted,9
+anguilla_eco,excepted_endpoints,5468
+anguilla_eco,exceptions,17
+anguilla_eco,hold_slack_ns,0.100552
+anguilla_eco,max_delays_ns,31.428
+anguilla_eco,period_ns,11.428
+anguilla_eco,power_mw,49.1638
+anguilla_eco,setup_slack_ns,1.26452
+anguilla_eco,synth_cells,23922
+anguilla_eco,timed_endpoints,24448
+anguilla_eco,wire_length_um,1.93294e+06
 anguilla_lf,bench_channel_samples_per_kcycle,250
 anguilla_lf,bench_cycles,64728
 anguilla_lf,bench_tap_latency_cycles,8
-anguilla_lf,cell_area_um2,590404
+anguilla_lf,cell_area_um2,591360
 anguilla_lf,core_area_um2,5.7219e+06
 anguilla_lf,die_area_um2,9.44419e+06
 anguilla_lf,excepted_endpoints,5540
 anguilla_lf,exceptions,17
-anguilla_lf,hold_slack_ns,0.082692
+anguilla_lf,hold_slack_ns,0.093242
 anguilla_lf,max_delays_ns,31.428
 anguilla_lf,period_ns,11.428
-anguilla_lf,power_mw,52.946
-anguilla_lf,setup_slack_ns,1.14497
+anguilla_lf,power_mw,52.8761
+anguilla_lf,setup_slack_ns,1.21046
 anguilla_lf,synth_cells,26659
 anguilla_lf,timed_endpoints,26842
-anguilla_lf,wire_length_um,2.34865e+06
+anguilla_lf,wire_length_um,2.34344e+06
+anguilla_lf_eco,bench_channel_samples_per_kcycle,250
+anguilla_lf_eco,bench_cycles,64728
+anguilla_lf_eco,bench_tap_latency_cycles,8
+anguilla_lf_eco,cell_area_um2,591360
+anguilla_lf_eco,core_area_um2,5.7219e+06
+anguilla_lf_eco,die_area_um2,9.44419e+06
+anguilla_lf_eco,eco_nets_rerouted,23
+anguilla_lf_eco,excepted_endpoints,5540
+anguilla_lf_eco,exceptions,17
+anguilla_lf_eco,hold_slack_ns,0.093122
+anguilla_lf_eco,max_delays_ns,31.428
+anguilla_lf_eco,period_ns,11.428
+anguilla_lf_eco,power_mw,52.878
+anguilla_lf_eco,setup_slack_ns,1.21046
+anguilla_lf_eco,synth_cells,26629
+anguilla_lf_eco,timed_endpoints,26842
+anguilla_lf_eco,wire_length_um,2.34299e+06
