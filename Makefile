@@ -108,7 +108,8 @@ echo "$(1): $$passed chains passed, $$failed failed"; \
 [ $$failed -eq 0 ]
 endef
 
-ci: model-test
+# Both chains read the patched RTL copy, which is made once before them.
+ci: model-test $(ECO_RTL_STAMP)
 	$(call run_chains,ci-level)
 
 ifeq ($(ECO_START),)
@@ -186,7 +187,7 @@ SIGNOFF_CHECKS = $(if $(filter anguilla,$(LEVEL)),equivalence-release) mutant-pr
 # Each part's levels run in turn, its released level first, and the two
 # parts side by side, so that at most two whole sign-off runs overlap.
 # Each run takes up to 18 GB, and two took 34 GB of the machine's 47.
-signoff:
+signoff: $(ECO_RTL_STAMP)
 	$(call run_chains,signoff-level)
 
 # From a clean checkout to GDS, the full sign-off run, then the own checks
