@@ -142,6 +142,23 @@ Each own check was seen to fail on a bad input, listed in the table.
                              RTL, clock gates read as enables, register by   read clock gate held shut
                              register with ``test_mode`` and ``scan_en`` at
                              0
+   ``make test-exit-reset``  ``testexit`` on the RTL, with the chip reset    the same run without the reset
+                             after test mode                                 (``+exit_without_reset``)
+   ``make capture-check``    every clock gate enable stuck at 0 and 1 on     at an ECO level, the released DEF
+                             the routed netlist, scan loads, one capture     (exit code 2, run R26)
+                             edge and an unload (section 6); figure only
+                             at the released levels
+   ``make sce-trace``        every clock gate's ``SCE`` traced through       one ``SCE`` on ``test_mode`` and one
+                             buffers and inverters to the ``scan_en`` port   tied low; figure only at the
+                             at even polarity                                released levels
+   ``eco-start-check``       the start's netlist, routed DEF and GDS         a DEF with one added comment line,
+                             against release 2.0's digests                   run by hand (run R26)
+   ``equivalence-start``     the start's placed netlist must differ from     (the check is itself the bad case)
+                             the patched RTL, ``scan_en`` at 0
+   ``make eco-table``        only the ECO's nets differ from the start;      another net's wire moved by 9 um
+                             cells, pins and supply wiring equal
+   ``scan-en-arrival``       ``scan_en`` arrivals at every ``SCE`` pin and   100 ns more hold, which leaves no
+                             the tester's window, slow and fast              window
    ========================  ==============================================  ===================================
 
 The tap latency of record is the timing measurement on the routed database
@@ -158,10 +175,11 @@ and tie cells have no delays in it, the bond pads, fillers and corners are
 left out, and the scan inputs' timing checks are taken out because the
 bench holds ``scan_en`` at 0. It runs ``clk`` at a 50% duty cycle.
 
-Every check but one runs its bad input each time. The clock tree check
+Every check but two runs its bad input each time. The clock tree check
 takes its limits from the command line, and was seen to fail once with
 ``CLOCK_SKEW_LIMIT=0.3`` on R10's layout, where the slow corner's skew
-is 0.546 ns.
+is 0.546 ns. The start check takes its files from the command line, and was
+seen to stop once on a changed copy of the base part's DEF (run R26).
 
 3. Coverage and mutants
 =======================
@@ -520,3 +538,56 @@ sign-off draw that the other runs miss.
    Mutants over all modules      27 of 30             27 of 30
    Mutants in control logic      19 of 20             19 of 20
    ============================  ===================  ===================
+
+6. ECO levels of release 2.1
+============================
+
+The ECO levels ``anguilla_eco`` and ``anguilla_lf_eco`` run every testbench
+run of their part on the patched RTL (design specification, section 11),
+and every case passes unchanged. Their coverage equals that of the
+released parts. The sign-off draw of mutants catches one fewer at the base
+part's ECO level, as the table below gives for run R26.
+
+.. table:: Coverage and mutants at the ECO levels, run R26
+
+   ============================  ==================  ===================
+   Figure                        ``anguilla_eco``    ``anguilla_lf_eco``
+   ============================  ==================  ===================
+   Lines                         99.8%               99.8%
+   Branches                      99.3%               99.3%
+   Mutants over all modules      26 of 30            27 of 30
+   Mutants in control logic      19 of 20            19 of 20
+   ============================  ==================  ===================
+
+The new survivor at ``anguilla_eco`` holds the ``scan_en`` pad's output at
+1. The patch gives that pad loads in the RTL, so the draw now takes it
+where it took the ``test_mode`` pad in 2.0, whose mutant was caught. With
+``scan_en`` at 1 every clock gate is held open, and since each gated
+register keeps its own enable, no output of any functional run changes. In
+the netlist the same fault holds every scan flop in shift during capture,
+which any scan pattern shows, but the RTL has no scan chains and the bench
+cannot load one. No better test was written, and the survivor is listed
+here. The bar of 85% is met with 26 of 30.
+
+The capture check (section 2) simulates every clock gate's enable stuck at 0
+and at 1 on the routed netlist, with 131 scan loads (64 random, 32 sparse,
+32 dense and 3 directed ones that open the pulse entry, accept and frame-end
+gates), one capture edge with ``test_mode`` high and ``scan_en`` low, and an
+unload. SRAM outputs are unknown in capture, and a bit counts only where it
+is known in both machines. The two falling-edge registers behind the lockup
+latches are not observed, because the first unload edge overwrites them.
+Each run also shifts one load through the real chains, which must agree
+with the direct load. On the released parts it detects 0 of 54 and 0 of 60
+faults (GR-7's figure, run R26). On the ECO layouts it detects every
+stuck-shut enable and the stuck-open enables of the gates whose registers
+load without an enable of their own, 30 of 54 and 33 of 60 in run R26. The
+other stuck-open faults cannot be detected by any test, because every
+register behind those gates loads only under the gate's own enable, so an
+open gate clocks them but they hold. Each is listed with that enable in
+``tests/cases/capture_undetectable.txt``, and the check fails at an ECO
+level on an undetected fault missing from the list and on a listed fault
+that it detects. It failed on the base part's released DEF at an ECO
+level (exit code 2).
+
+The test enable trace and the equivalence of the ECO netlists with the
+patched RTL are described in the design specification, section 11.5.
