@@ -185,8 +185,9 @@ SIGNOFF_CHECKS = $(if $(filter anguilla,$(LEVEL)),equivalence-release) mutant-pr
                  test-exit-reset $(if $(ECO_START),eco-start-check equivalence-start scan-en-arrival eco-table)
 
 # Each part's levels run in turn, its released level first, and the two
-# parts side by side, so that at most two whole sign-off runs overlap.
-# Each run takes up to 18 GB, and two took 34 GB of the machine's 47.
+# parts side by side, so that at most two whole sign-off runs overlap, each
+# on SIGNOFF_CORES (7) cores. The release run of 2.1 took 121 minutes this
+# way and up to 36 GB of the machine's 47.
 signoff: $(ECO_RTL_STAMP)
 	$(call run_chains,signoff-level)
 

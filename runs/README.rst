@@ -44,6 +44,8 @@ clock's latency. A record of each run follows in this folder.
    R25   f278073      sign-off    +1.210 / +6.274      0.000              +0.093     -         0          9.44 die     025-release-2.0 (10)
    R26   4e0049c      ECO         +1.265 / +6.182      0.000              +0.101     -         0          8.63 die     026-eco-development (11)
    R26   4e0049c      ECO         +1.210 / +6.278      0.000              +0.093     -         0          9.44 die     026-eco-development (12)
+   R27   67e5a27      sign-off    +1.265 / +6.182      0.000              +0.101     -         0          8.63 die     027-release-2.1 (13)
+   R27   67e5a27      sign-off    +1.210 / +6.278      0.000              +0.093     -         0          9.44 die     027-release-2.1 (13)
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that
@@ -95,3 +97,7 @@ steps on the released layout, checks passed over a full run and a run of
 the checks that had failed on a stale GDS and a misread frozen table.
 
 (12) The derivative's ECO level ``anguilla_lf_eco``, as (11).
+
+(13) Release 2.1: both ECO levels' rows (``anguilla_eco``, then
+``anguilla_lf_eco``), SIGNOFF PASS with the release bars from one clean
+checkout together with both released parts, which equal release 2.0.

@@ -18,9 +18,13 @@ memory count and outline by design; the base part remains the hand-off
 sheet's part (specification, section 10). `make LEVEL=anguilla_lf ...`
 builds the derivative, and `make ci` and `make signoff` take both parts.
 
-Release 2.0 (commit f278073) releases both parts from one checkout: the
-derivative for the first time, and the base part with its netlist and
-layout byte-identical to release 1.1's. The sign-off command, the
+Release 2.1 (commit 67e5a27) is a metal-only change of both released
+parts: every clock gate takes `scan_en` on its test enable in place of
+`test_mode`, so that scan capture observes the gates' enables. Each part
+has an ECO level for it (`anguilla_eco`, `anguilla_lf_eco`) that starts
+from the part's release 2.0 layout. Release 2.0 (commit f278073) released
+both parts from one checkout, the derivative for the first time and the
+base part byte-identical to release 1.1. The sign-off command, the
 synthesis, layout, simulation and equivalence tools and their versions are
 listed in `tools/README.rst`.
 
@@ -43,6 +47,135 @@ right picture shows its placed cells coloured by unit (`make picture`):
 | cyan | SPI slave and registers |
 | white | input capture and clock cells |
 | grey | scan, clock tree and repair cells outside the units; SRAMs and pads |
+
+## Release 2.1
+
+Release 2.1 is commit 67e5a27. On a clean clone of that commit beside the
+locked limits, with an empty home folder, one `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_RUN_NAME=R27` ran the four levels (run R27,
+`runs/027-release-2.1.rst`) and ended with exit code 0 after 121 minutes.
+Make ran each part as a chain, its released level and then its ECO level,
+with the two chains side by side and each sign-off run on 7 cores, and the
+machine used up to 36 GB of its 47. Every level ran the whole sign-off run
+with the release bars, the lock and the record compared, every own check
+and the hand-off views. Each ECO level first checked its start against
+release 2.0's digests, so the released parts' netlists, routed DEFs and GDS
+are those of 2.0.
+
+| Level | Verdict | Checks | Sign-off run | Level |
+|---|---|---|---|---|
+| `anguilla` | **SIGNOFF PASS** | 30 passed, none open | 41 min | 53 min |
+| `anguilla_eco` | **SIGNOFF PASS** | 31 passed, none open | 39 min | 46 min |
+| `anguilla_lf` | **SIGNOFF PASS** | 30 passed, none open | 52 min | 64 min |
+| `anguilla_lf_eco` | **SIGNOFF PASS** | 31 passed, none open | 49 min | 58 min |
+
+The ECO is a patch in `eco/` that make applies to a copy of the released
+RTL, and two scripted steps on the released routed database: the
+connectivity step (`flow/eco_connect.tcl`) and the route of the changed
+nets with every other net held fixed (`flow/eco_route.tcl`,
+`flow/eco_splice.tcl`), followed by the flow's final report, GDS merge,
+seal ring and fill (design specification, section 11). No cell is added,
+removed, moved or resized, and the frozen comparison with the released
+layout passed at both levels.
+
+<img src="doc/figures/eco_eco.png" width="320" alt="Nets changed by the ECO of anguilla"> <img src="doc/figures/eco_lf_eco.png" width="320" alt="Nets changed by the ECO of anguilla_lf">
+
+The pictures show the nets that each ECO changed (left the base part, right
+the derivative): what is left of the `test_mode` nets in red, the `scan_en`
+branches in green and the clock gates as white squares, over the outlines
+of the SRAMs and pads. `doc/eco_nets_eco.rst` and `doc/eco_nets_lf_eco.rst`
+list every pin moved and net rerouted.
+
+### Targets of the ECO levels
+
+Each ECO level is held to its part's limits. Its figures from R27 are
+listed below.
+
+| Target | Limit | `anguilla_eco` | `anguilla_lf_eco` |
+|---|---|---|---|
+| setup, `func`, slow | at least 0 | +1.265 ns | +1.210 ns |
+| setup, `shift`, slow | at least 0 | +6.182 ns | +6.278 ns |
+| hold, both modes, fast | at least 0 | +0.101 ns | +0.093 ns |
+| tap latency pad to pad, slow / fast | at most 102.85 ns | 100.484 / 94.511 ns | 100.430 / 94.526 ns |
+| tap latency by simulation, both corners | at most 102.85 ns | 90.51 to 99.61 ns | 90.52 to 99.53 ns |
+| every bus stage | at least 1.143 ns | 0 failed | 0 failed, fraction bus included |
+| clock tree, slow: insertion / own skew | 3.5 / 0.6 ns | 2.784 / 0.561 ns | 2.493 / 0.517 ns |
+| IR drop, VDD | at most 3% | 0.37% | 0.46% |
+| DRC, LVS with seal ring and fill | clean | clean | clean |
+| die area | goals of the part | 8,626,321 um2 | 9,444,189 um2 |
+| coverage, lines / branches | 90% | 99.8% / 99.3% | 99.8% / 99.3% |
+| mutants, all / control | 85% / 70% | 26 of 30 / 19 of 20 | 27 of 30 / 19 of 20 |
+| cells added, removed, moved, resized | 0 | 0 | 0 |
+| nets rerouted | recorded | 9 | 23 |
+| power on the workload | recorded | 49.16 mW | 52.88 mW |
+| capture check | every fault, or listed | 30 of 54, 24 listed | 33 of 60, 27 listed |
+
+The host port, duty cycle, sample window and port margins passed their
+own checks at both levels, as did the scan shift of every chain and the
+four-state run on each ECO netlist.
+
+### Before and after
+
+| Figure | `anguilla` | `anguilla_eco` | `anguilla_lf` | `anguilla_lf_eco` |
+|---|---|---|---|---|
+| capture detection | 0 of 54 | 30 of 54 | 0 of 60 | 33 of 60 |
+| nets rerouted | - | 9 | - | 23 |
+| setup, `func`, slow | +1.264 ns | +1.265 ns | +1.210 ns | +1.210 ns |
+| hold, fast | +0.101 ns | +0.101 ns | +0.093 ns | +0.093 ns |
+| tree skew, slow | 0.538 ns | 0.561 ns | 0.510 ns | 0.517 ns |
+| IR drop, VDD | 0.37% | 0.37% | 0.46% | 0.46% |
+| power | 49.16 mW | 49.16 mW | 52.88 mW | 52.88 mW |
+
+### Views for packaging
+
+For 2.1 parts, packaging and test take the hand-off views of the ECO
+levels from `build/handoff_eco/` and `build/handoff_lf_eco/` (GDS, LEF,
+Liberty, netlists, SPEF, SDC and pad list, each read back in R27), named
+after the part's top as in 2.0. The GDS top cells, pins and pad list are
+those of 2.0. Scan patterns must come from the 2.1 netlists, since 2.0
+patterns are not valid on 2.1 parts, and the tester changes `scan_en`
+between 27.2 and 37.4 ns after the rising edge of `clk` (integration notes,
+section 10).
+
+### Closed and open in 2.1
+
+Closed at both parts:
+
+- GR-7: every clock gate's enable is observed in scan capture. Every
+  stuck-shut enable is detected. The stuck-open enables that remain (24 at
+  the base part, 27 at the derivative) are of gates whose registers load
+  only under the gate's own enable, so no test in any mode can see them;
+  each is listed with that enable in `tests/cases/capture_undetectable.txt`.
+- The derivative's record rows are renewed from its released layout (R26).
+- Leaving test mode is specified (interface specification, section 7.4),
+  and the `testexit` step checks the first SPI transfer and an access in
+  the first cycle after the reset at every level.
+- The release run of all levels is one make, with its arrangement, memory
+  and time given above and in the Makefile.
+
+Open:
+
+- The survivor of the mutant draw at `anguilla_eco` (`scan_en` pad stuck at
+  1) is invisible in every functional run and has no better test
+  (verification, section 6); the bar is met with 26 of 30.
+- The connectivity step connects no spare buffer. No branch broke a limit
+  at either part, so none was needed; the derivative's step stops if one
+  would be.
+- The tester's `scan_en` window combines the extremes of different pins and
+  assumes the shift protocol of the integration notes, section 6.
+- The items of release 2.0 below that the ECO does not touch: power and IR
+  estimates, the package's bond wires and paddle, the release 1.1 items.
+
+| Release | Commit | Parts | Record |
+|---|---|---|---|
+| 1.0 | d283f98 | base part | R11, R12 |
+| 1.1 | f5e1bd5 | base part, clock gating | R16, R17 |
+| 2.0 | f278073 | base part as 1.1, Anguilla-DAS LF with spare cells | R23 (record), R25 |
+| 2.1 | 67e5a27 | both parts as 2.0, and their ECO levels with the clock gate test enable on `scan_en` | R26 (record), R27 |
+
+Later commits add the run record, generated tables, pictures and documents
+of R27; none changes the RTL, the patch, the constraints, the benches or
+the flow.
 
 ## Release 2.0
 
@@ -162,17 +295,17 @@ tables regenerated from R25.
 
 Still open for the derivative:
 
-- The metal-only fix stage is described (specification, section 10.8) but
-  not written or run.
-- The derivative's rows of `runs/signoff.csv` are R23's (f77bebe), made
-  with the fraction port's spares in the bank channel. R25 matched them
-  within the record check's bars; its own figures were not recorded again.
+- The metal-only fix stage of release 2.0 was described but not written;
+  release 2.1 wrote and ran it (section "Release 2.1").
+- The derivative's rows of `runs/signoff.csv` were R23's until R26 renewed
+  them from the released layout.
 - Power, supply current and IR drop are estimates.
 - The bond wire lengths and the die paddle of the 68-lead QFN have not been
   checked against the 3073.14 um die.
 - After `test_mode` is left without a chip reset, the SPI slave's first
-  transfer is one bit out of frame; `test_mode` is static in use, and no
-  run checks that transfer (verification, section 5.5).
+  transfer is one bit out of frame. Release 2.1 specifies the reset after
+  a scan test and checks it (verification, section 5.5); the RTL is as
+  released.
 - The fraction port's bank enables and the band filter's stage valid flags
   pair with the RTL by the random runs of the sign-off rtl check, not by
   name (`[[retimed]]` in `signoff/anguilla_lf.toml`).
@@ -410,7 +543,12 @@ from a report, a review or a failing test.
   slack; `doc/bus_routed.rst` and `doc/bus_routed_lf.rst` are the routed
   tables of each part, generated by `make bus-plan`.
 - `doc/spares_lf.rst`: the derivative's spare cells, generated by
-  `make spare-table LEVEL=anguilla_lf`.
+  `make spare-table LEVEL=anguilla_lf` (`doc/spares_lf_eco.rst` at its ECO
+  level).
+- `doc/eco_nets_eco.rst` and `doc/eco_nets_lf_eco.rst`: the pins moved and
+  nets rerouted by each part's ECO, generated by `make eco-table`;
+  `doc/bus_routed_eco.rst` and `doc/bus_routed_lf_eco.rst` are the routed
+  bus tables of the ECO levels.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/verification.rst`: the test plan, own checks, coverage, surviving
   mutants and known gaps.
@@ -426,14 +564,21 @@ The test command is
     make ci
 
 which `.ci/run` calls after installing what it needs. It runs the model
-tests once, then both levels side by side, each in its own folders: the
-sign-off command's lock, design, bench, coverage and mutant checks, the
-four-state reset simulation, synthesis, the flow through global placement,
-equivalence of the placed netlist with the RTL, the early sign-off run on
-the placed DEF, the floorplan and scan check and the scan shift simulation.
-It also runs `make waiting-writes` at each level. `make ci LEVEL=anguilla_lf`
-runs one level. Both levels took about 6 minutes from a clean checkout with
-an empty home folder (commit f278073).
+tests once, then each part as a chain, its released level and then its ECO
+level, with the two chains side by side, each level in its own folders. At
+a released level it runs the sign-off command's lock, design, bench,
+coverage and mutant checks, the four-state reset simulation, `make
+waiting-writes`, `make test-exit-reset`, synthesis, the flow through global
+placement, equivalence of the placed netlist with the RTL, the early
+sign-off run on the placed DEF, the floorplan and scan check and the scan
+shift simulation. At an ECO level it runs the same function checks on the
+patched RTL, the connectivity step on its part's globally placed database,
+equivalence of the result with the patched RTL and of the start with it
+(which must differ), the early sign-off run, the floorplan and scan checks,
+the test enable trace and the capture check on the placed ECO. `make ci
+LEVEL=anguilla_lf` runs one level. The four levels took 15.5 minutes from a
+clean checkout with an empty home folder (commit 67e5a27), on a machine
+that was running the release run beside it.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2
 kit at `$PDK_ROOT`, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator and the
@@ -442,7 +587,7 @@ never committed.
 
 | Target | What it does |
 |---|---|
-| `LEVEL=anguilla` or `LEVEL=anguilla_lf` | the part that a target builds or checks (default `anguilla`); `make ci` and `make signoff` take both unless it is given |
+| `LEVEL=anguilla`, `anguilla_lf`, `anguilla_eco` or `anguilla_lf_eco` | the level that a target builds or checks (default `anguilla`); `make ci` and `make signoff` take all four unless it is given |
 | `make synth`, `make counts` | synthesis and the cell count by unit |
 | `make place` | floorplan, pad ring, grid, scan and placement |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
@@ -452,9 +597,11 @@ never committed.
 | `make function` | sign-off checks of RTL and testbench |
 | `make picture`, `make routed-picture` | the layout pictures |
 | `make route` | clock tree, routing, the ECO stage, fill, seal ring and GDS |
-| `make signoff` | each part in turn from a clean checkout to GDS, the full sign-off run, every own check on the routed chip and the hand-off views (about 55 to 65 minutes a part); `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make signoff` | each part's released level and then its ECO level, the two parts side by side, from a clean checkout to GDS, the full sign-off run, every own check on the routed chip and the hand-off views (121 minutes for the four levels in R27); `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make waiting-writes` | the `backgap` case on the RTL and on four band filter copies whose waiting memory writes are lost or misplaced; each copy must fail |
 | `make spare-table LEVEL=anguilla_lf` | the table of the derivative's spare cells from the routed DEF (`SPARE_RUN_NAME` names the run) |
 | `make floorplan-check`, `make bus-slack`, `make bus-plan`, `make tap-latency`, `make duty-cycle`, `make port-margins`, `make clock-tree-check`, `make tap-sim`, `make scan-sim` | own checks on the routed chip (`FLOORPLAN_DEF` and `SCAN_DEF` name the routed DEF) |
 | `make handoff` | hand-off views in `build/handoff/` (`build/handoff_lf/` for the derivative), each read back: GDS, LEF abstract, netlists with and without supplies, SPEF of each corner, SDC of both modes, a Liberty model at each corner and the checked pad list |
 | `make model-test` | reference model tests and the format study |
+| `make eco-start-check`, `make eco-connect`, `make eco-route`, `make eco-table` (ECO levels) | the start against release 2.0's digests, the connectivity step, the route of the changed nets and the net comparison with its table and picture (`ECO_RUN_NAME` names the run) |
+| `make sce-trace`, `make capture-check`, `make scan-en-arrival`, `make equivalence-start`, `make test-exit-reset` | the test enable trace, the capture check of clock gate enable faults, the tester's `scan_en` window, the start against the patched RTL, and the bench after leaving test mode |
