@@ -285,3 +285,47 @@ part, R26). A revision ``ID`` for 2.1 parts was raised and not taken. The
 ``ID`` is a constant of the read path, and the parts are told apart as the
 integration notes say. The run time of four sign-off levels was not
 covered by the review.
+
+
+6. Speed grade review
+=====================
+
+The plan of the 100 MHz grade (specification, section 12) was reviewed by
+one reviewer, who worked the base part's routed figures of run R27 forward
+to a 10 ns clock. The findings and their coverage are listed below.
+
+.. table:: Speed grade review findings
+
+   ======  ========  ========================================  ========================================  ====================================
+   Item    Severity  Failing case                              Fix                                       Covered by
+   ======  ========  ========================================  ========================================  ====================================
+   SR-1    serious   The worst 2048x64 read (``u_energy_ram``  The read registers sit in a band at the    ``make clock-tree-check`` at slow,
+                     to ``rdata[59]``) has +1.264 - 1.428 =    SRAM's data outputs. The SRAM's clock     typical and fast, with the scheduled
+                     -0.164 ns at 10 ns. An SRAM clock 0.3 ns  pin is scheduled ahead of its read        offsets counted; the SRAM read
+                     early breaks the 0.6 ns skew, since the   registers, within 0.55 ns of the latest   paths in the grade's sign-off (runs
+                     routed tree already spans 0.538 ns        rising-edge register, and ``out_clk_q``   R29 to R31)
+                                                               is pulled in (specification, 12.3). The
+                                                               two-cycle read was not needed
+   SR-2    serious   The sample input stage has 1.542 -        Each mode times only the capture          bus stage check at 1.0 ns; hold in
+                     1.428 = 0.114 ns against a 1.0 ns bar.    registers' input that ``scan_en``         both modes at both corners; scan
+                     Cutting its padding breaks the scan       selects, so the shift padding goes on     shift through every chain on the
+                     shift hold (din from 0 ns), and a later   the scan input branch alone               routed grade; ``make
+                     capture clock breaks the tree targets     (specification, 12.4)                     capture-timing-proof`` (runs R29 to
+                                                                                                         R31)
+   SR-3    minor     The host port's hold at 55% duty falls    Both sides are judged at 45% and 55% at   ``make duty-cycle`` and ``make
+                     to about 0.38 ns, and setup at 45% is     every corner                              port-margins`` on the routed grade
+                     about 3.72 ns, not 2.9 ns                                                           (runs R30, R31)
+   SR-4    minor     A 12 kHz pulse rate (8,333 cycles) is a   The grade is quoted at 11.4 kHz, the      specification, section 12;
+                     spacing that the testbench never          verified 8,750-cycle spacing              integration notes, section 11
+                     presents
+   SR-5    minor     An RTL patch of the grade applied to the  The grade builds from a copy of its own   ``make equivalence`` at
+                     ECO levels' copy would change their       (``build/rtl_100``), with patches of      ``anguilla_100``; the ECO levels'
+                     equivalence reference                     ``eco/speed_grade/`` applied to it alone  equivalence unchanged
+   ======  ========  ========================================  ========================================  ====================================
+
+Checked in the review and found sound: the SRAM input and write timing, the
+64x64 and 256x32 reads, the half-cycle paths, the configuration bus and the
+other bus stages, the tap latency (89.06 ns slow and 83.09 ns fast against
+90.0 ns), scan shift, the ``scan_en`` window, the SPI, resets, leaving test
+mode and IR drop. Raised and taken: release 1.1's power goal does not apply
+to the grade.

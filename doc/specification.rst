@@ -355,7 +355,8 @@ the design does not depend on the SRAMs' power-up contents.
 The core is square, and its side is fixed at RTL freeze so that cells and
 macros fill 52% of it. The die adds on each side the core ring (about 17 um),
 the I/O cells (180 um), the bond pads (70 um) and the seal ring offset
-(70 um). The figures of the current outline are in the README.
+(70 um). The figures of the current outline are in the release notes
+(``doc/releases.rst``), section 5.
 
 5.2 Regions
 -----------
@@ -480,7 +481,9 @@ the effect of each reset alone.
 
 The planned size is about 31,000 cells, with a locked ceiling of 62,000. The
 sizing parameter ``NUM_BANDS`` (3 or 4) is chosen at the first synthesis to
-come nearest that size. The count and its breakdown by unit are in the README.
+come nearest that size. The count is given in the release notes
+(``doc/releases.rst``), section 5, and ``make counts`` gives its breakdown
+by unit.
 
 Scan uses 16 chains of scan flops stitched by location. The self-checking
 testbench runs the specification's cases at the chip's pins, and its workload
@@ -764,7 +767,8 @@ with every flop at its scan size, against the base part's 24,008 cells. The
 ten SRAMs take 2,446,855 um2. A square core at 52% is therefore 2,391 um a
 side (2391.36 x 2392.74 um on the site and row grid), and the die 3,073 um.
 The 68 pads keep their sides and order at a pitch of 139 um. The outline is
-fixed at the derivative's RTL freeze (README) and held by the core and die
+fixed at the derivative's RTL freeze (release notes, section 3.7) and held
+by the core and die
 goals of its sign-off configuration.
 
 10.6 Floorplan and buses
@@ -820,7 +824,8 @@ The derivative keeps the base part's trunk and tree settings. The tree
 builder serves the fraction banks and their bank-end registers from the
 same tap, and the flow's balance of gated branches (section 9.2) applies
 unchanged. The targets are the base part's (section 1.3). The figures of the
-routed derivative are in the README.
+routed derivative are in the release notes (``doc/releases.rst``), section
+3.4.
 
 The sign-off command's ``clock_skew_ns`` of the derivative's first full
 pass (run R20) is 1.171 ns, set in the shift mode by the SPI's falling-edge
@@ -1186,3 +1191,200 @@ testbench, its coverage and the mutants run on the patched RTL.
 two parts side by side. CI applies the connectivity step to each part's
 placed start, proves the result equal to the patched RTL, finds the start's
 netlist different and runs the early sign-off and the trace on it.
+
+
+12. Speed grade at 100 MHz
+==========================
+
+The ``anguilla_100`` grade is the base part closed again at a 100 MHz core
+clock, for a demodulator that forwards 100 MHz. Channels are then 4.1 m
+long, so 2,048 channels cover 8.4 km, at pulse rates up to 11.4 kHz (the
+8,750-cycle pulse spacing of section 3 and the testbench). The function,
+pads, outline, SRAMs and ``ID`` (0xDA54) are those of the base part, and the
+host firmware's offset of nine core cycles holds at the faster clock. A
+grade part is told apart from a base part by its marking (integration
+notes, section 11). Every target of the base part holds in ns. The four
+levels of release 2.1 stay as released.
+
+12.1 Names and sources
+----------------------
+
+The grade builds from release 2.1's RTL, which make copies into
+``build/rtl_100`` with the clock gate patch of section 11 and then any
+patch of ``eco/speed_grade/``, applied to this copy alone. The grade needs
+no such patch (section 12.3). The names that differ from the base part's are
+listed below.
+
+.. table:: Names of the speed grade
+
+   ===================  ===========================================================
+   Item                 Speed grade
+   ===================  ===========================================================
+   Level                ``anguilla_100`` (``make LEVEL=anguilla_100``)
+   Configuration        ``signoff/anguilla_100.toml``, with the locked limits
+                        ``signoff/anguilla_100.limits.toml``
+   Design file          ``design_100.json`` (``clk`` at 10.0 ns)
+   Layout settings      ``flow/config_100.mk``, the base part's and the changes of
+                        sections 12.3 and 12.4
+   Build folders        ``build/anguilla_100``, ``build/handoff_100``
+   Top, GDS top cell    ``anguilla_chip``
+   ===================  ===========================================================
+
+Both grades use the same constraint files. The functional constraints take
+the core period from the level (``CORE_PERIOD_NS``, from the design file in
+make and from the configuration's mode variables in the sign-off run), and
+every figure derived from it follows: ``clk_half`` and ``out_clk`` at two
+periods, the duty-cycle latency of 5% of the period, and the one-period
+bounds of the SPI crossings and of ``rst_n``. The own checks take the period
+from the same variable, so the tap latency limit is nine periods and the bus
+stage bar 10% of the period.
+
+12.2 Limits and budgets
+-----------------------
+
+The limits of the grade differ from the base part's in the clock periods
+alone. They are compared below.
+
+.. table:: Limits of the speed grade
+
+   ==============================  ===================================  ===================================
+   Item                            Base part                            Speed grade
+   ==============================  ===================================  ===================================
+   ``clk`` in ``func``             11.428 ns                            10.0 ns
+   ``clk_half``, ``out_clk``       22.856 ns                            20.0 ns
+   ``spi_sck``, ``clk`` in shift   100 ns, 50 ns                        the same
+   Tap latency, pad to pad         8 stages, at most 102.85 ns          8 stages, at most 90.0 ns
+   Bus stage slack                 1.143 ns                             1.0 ns
+   Clock tree                      3.5 ns insertion, 0.6 ns own skew    the same at every corner, with the
+                                                                        scheduled offsets counted
+   Outline, pads, SRAMs, IR drop   section 5, 3%                        the same
+   Power                           at most 50.37 mW (release 1.1)       recorded
+   ==============================  ===================================  ===================================
+
+The base part's routed figures of run R27 were worked forward to 10 ns.
+Four budgets fail or come close, and they are the work of the grade. The
+table gives each with its cause and the change that closes it.
+
+.. table:: Budgets at 10 ns
+
+   ==========================  =====================  ======================  ==========================================
+   Path                        R27 at 11.428 ns       Same layout at 10 ns    Change in the grade
+   ==========================  =====================  ======================  ==========================================
+   2048x64 read to its         +1.264 ns              about -0.16 ns          read registers beside the data outputs,
+   register                                                                   SRAM clocks scheduled ahead (12.3)
+   Sample input stage          +1.542 ns              about +0.11 ns          shift padding on the scan input branch,
+                                                      against 1.0 ns          ``D`` hold in shift waived (12.4)
+   Tap latency, slow           100.483 ns             89.06 ns against 90.0   none; judged at both corners (12.5)
+   Host port hold, 55% duty    +1.021 ns (R12)        about +0.38 ns          none; judged at 45% and 55% at every
+                                                                              corner (12.6)
+   ==========================  =====================  ======================  ==========================================
+
+The other budgets keep a margin at 10 ns: the host port's setup at 45%
+duty is about 1.45T - 10 ns - 0.78 ns (3.72 ns), the half-cycle paths about
+3.0 ns, the configuration bus about 2.35 ns and the other bus stages 6 ns
+or more. The SPI, the scan shift at 50 ns and the ``scan_en`` window do not
+depend on the core period. The SRAM inputs have a negative Liberty setup
+and gain hold from an earlier SRAM clock.
+
+12.3 SRAM reads and the clock schedule
+--------------------------------------
+
+A 2048x64 read takes 9.0 to 9.1 ns at the slow corner with a light load,
+and 9.50 ns once the 5% derate is applied. With 0.35 ns of uncertainty and
+the read register's setup (0.31 ns for ``sg13g2_sdfrbpq_1``), a read whose
+SRAM and register are clocked together misses 10 ns by about 0.16 ns before
+any wire. In the base part's placement the read registers lie up to 685 um
+from their pins, behind repair buffers of 0.1 to 0.2 ns. The read is closed
+in the layout, by the steps below.
+
+* Each 2048x64 SRAM's 64 read registers are held in a band of six rows
+  along its pin edge, just outside the halo (``flow/read_registers.tcl``),
+  and each lines up with its own data output. The data path is then the
+  SRAM's access alone.
+* After the tree is built, and again on the global routes, a read register
+  that its leaf clocks more than 0.05 ns ahead of its SRAM's other read
+  registers moves to a later leaf of the same SRAM's read registers within
+  150 um (``flow/clock_schedule.tcl``).
+* Each 2048x64 SRAM's clock pin is scheduled ahead of its read registers.
+  The pin may move, with the same edge and behind the same clock root, to
+  a net above it or above its read registers, directly or through one or
+  two clock buffers of its own beside the pin. Each such place is timed,
+  and the one with the best read slack is kept, provided the pin is not
+  made later and stays within 0.55 ns of the latest rising-edge register.
+* ``out_clk_q``, which the tree check counts from the pad's later falling
+  edge, is placed after the tree 0.25 ns ahead of the rising-edge median in
+  the timer's terms, which puts it near their middle in the tree check's.
+  Left where the falling-edge balance of the base part puts it, it is the
+  latest pin by 0.08 ns (run R29).
+
+The offset counts in the tree's own skew. The latest rising-edge registers
+are the read registers themselves, so the scheduled SRAM clocks are the
+earliest pins and set the lower end of the skew. The 0.55 ns bound in the
+timer's terms is about 0.53 ns in the tree check's, which leaves a little
+of the 0.6 ns target to routing and extraction. The offsets and the skew of
+the routed grade at the three corners are given in the run records.
+
+The read registers stay scan flops and the RTL is unchanged, since the
+scheduled offsets close the read without a two-cycle read.
+
+12.4 Sample capture in both modes
+---------------------------------
+
+The 18 sample capture registers (``din_q``, ``din_valid_q``,
+``pulse_start_q``) take the sample inputs on ``D``, and chain k starts at
+the capture register of ``din[k]``, whose scan input takes ``din[k]`` as
+well (section 8). In scan shift the tester drives ``din`` from 0 ns, which
+at the fast corner needs more hold delay than the functional window (1.0 ns
+and later). In the base part that delay sits on the shared input net, in
+front of both pins, and costs the functional setup about 1.4 ns.
+
+In the grade each mode times only the input of the capture registers that
+``scan_en`` selects (``CAPTURE_SCAN_TIMING = selected`` in both constraint
+files). In shift ``scan_en`` is high, so every scan flop takes its scan
+input and the hold check of the 18 ``D`` pins is dropped. In the functional
+mode ``scan_en`` is low, so the setup check of the 16 scan inputs that
+``din`` drives is dropped. The hold repair then places the shift padding on
+the scan input branch alone, and the ``D`` pins keep only what the
+functional hold needs. ``din_valid`` and ``pulse_start`` are not scan
+inputs, so their registers need no shift padding at all.
+
+Both exceptions are proved by ``make capture-timing-proof`` on the grade's
+placed netlist, and on the routed one in the sign-off run. With
+``scan_en`` and ``test_mode`` held high, the netlist with the ``D`` pins of
+the 18 capture registers moved to free inputs is equivalent, register by
+register, to the netlist as placed. With ``scan_en`` low, so is the netlist
+with their scan inputs moved. The ``scan_en`` and ``test_mode`` pads are
+replaced by buffers from the ports, so the layout's own scan enable tree
+reaches every capture register in the proof. Each copy is found not
+equivalent in the other mode. The parts at 87.5 MHz keep both checks in
+both modes (``CAPTURE_SCAN_TIMING = both``), with which their released
+layouts were built.
+
+12.5 Tap latency
+----------------
+
+The tap path keeps its eight stages, so the word launched at edge k+8 must
+be at the output pads within nine periods (90.0 ns) of the sample at the
+input pads, which leaves T + 1.0 ns (11.0 ns) for the pad register's clock
+insertion, its clock-to-output and the output pad into 10 pF. In R27 these
+took 9.06 ns at the slow corner and 3.09 ns at the fast corner, so the
+grade's budget is 89.06 ns and 83.09 ns against 90.0 ns. ``make
+tap-latency`` and ``make tap-sim`` judge both corners.
+
+12.6 Host port
+--------------
+
+The host port is timed against ``out_clk`` at its pad, which follows the
+falling edge of ``clk``. At 55% duty the hold side is 0.45T - 2 ns -
+2.12 ns, about 0.38 ns at 10 ns, and at 45% the setup side is about
+3.72 ns. Moving ``out_clk_q`` earlier trades setup for hold, so both sides
+are judged by ``make duty-cycle`` at 45% and 55% duty, at the slow and
+fast corners.
+
+12.7 Power
+----------
+
+The grade does about 14% more work per second than the base part on the
+same workload, and its power (about 56 mW with the pads, by the plan's
+estimate) is recorded without a goal. Release 1.1's goal of 50.37 mW
+belongs to the base part's configuration.
