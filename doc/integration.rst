@@ -61,7 +61,8 @@ check about 0.8 ns more severe at the slow corner than the window at the
 pins requires and the hold check up to 1.0 ns more lenient. ``make
 port-margins`` also times the window at the pins, from the ``clk`` edge at
 its pad pin to the data pad pins with the board driver's edge rate; the
-README gives both. A pulse is 8,192 consecutive samples, marked by
+release notes (``doc/releases.rst``), section 4.4, give both. A pulse is
+8,192 consecutive samples, marked by
 ``pulse_start`` on the first. Pulses may come back to back. At 10 kHz they
 are 8,750 cycles apart.
 

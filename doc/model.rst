@@ -250,7 +250,8 @@ Both formats meet review item DR-7 over their ranges, with tap means of
 2.0 LSB (four bands) and 0.5 LSB (three bands) against a limit of 16. The
 price of the four-band format is its lowest corner, about 400 Hz at a
 10 kHz pulse rate, against about 25 Hz with three bands. The chip uses four
-bands, the choice that comes nearest the planned size (README).
+bands, the choice that comes nearest the planned size (release notes,
+``doc/releases.rst``, section 5).
 
 4.2 Energy format
 -----------------

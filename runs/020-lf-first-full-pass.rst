@@ -75,4 +75,5 @@ Metal3, which raised that window to 25.8% on the same layout (commit
 
 The record check needs a first recorded run of the derivative, which the
 next full run makes. The pass called for no RTL change, so the derivative's
-RTL was frozen as it stood (README).
+RTL was frozen as it stood (release notes, ``doc/releases.rst``, section
+3.7).
