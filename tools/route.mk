@@ -9,8 +9,8 @@ KLAYOUT_KIT       = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 LAYOUT_GDS       ?= $(LAYOUT_DIR)/$(LEVEL).gds
 SIGNOFF_FULL_OUT ?= $(SIGNOFF_OUT)/full
 
-CTS_HOOKS         = flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/modes.tcl
-ROUTE_HOOKS       = flow/route.tcl flow/post_grt.tcl flow/clock_balance.tcl flow/modes.tcl
+CTS_HOOKS         = flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/clock_schedule.tcl flow/modes.tcl
+ROUTE_HOOKS       = flow/route.tcl flow/post_grt.tcl flow/clock_balance.tcl flow/clock_schedule.tcl flow/modes.tcl
 DETAIL_HOOKS      = flow/fill_cells.tcl
 ECO_HOOKS         = flow/eco.tcl flow/modes.tcl flow/parasitics.tcl
 

@@ -33,7 +33,7 @@ SIM_RUN      = timeout 120 poppy sim --threads 4 --build-threads 4 --seed $(SIM_
 
 SCAN_SIM     = $(SIM_RUN) --timescale 1ns/10ps --top scan_tb -f $(SCAN_DIR)/chains.f \
                $(SCAN_DIR)/sg13g2_stdcell.v $(SIM_MACROS) tests/scan/scan_tb.sv
-XPROP_SIM    = $(SIM_RUN) --timescale 1ns/1ps --top xprop_tb \
+XPROP_SIM    = $(SIM_RUN) --timescale 1ns/1ps --top xprop_tb +period_ns=$(CORE_PERIOD_NS) \
                $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_MACROS)
 
 SCAN_CASES   = scan_cut_chain scan_open_lockup
@@ -151,7 +151,8 @@ TAP_SDF_RUN     = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/write_sdf.tcl)
 TAP_SIM         = timeout 900 poppy sim --threads 4 --build-threads 4 --seed $(SIM_SEED) \
                   --timescale 1ns/1ps +neg_tchk +no_notifier $(SIM_DEFINES) --top tap_sdf_tb \
                   $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_MACROS) \
-                  $(TAP_SIM_DIR)/routed.v tests/gate/tap_sdf_tb.sv +script=$(TAP_SIM_SCRIPT)
+                  $(TAP_SIM_DIR)/routed.v tests/gate/tap_sdf_tb.sv +script=$(TAP_SIM_SCRIPT) \
+                  +period_ns=$(CORE_PERIOD_NS)
 
 .PHONY: tap-sim
 
@@ -210,10 +211,10 @@ CAPTURE_LOADS        ?= +random_loads=64 +sparse_loads=32 +dense_loads=32
 CAPTURE_LOAD_FILE     = tests/cases/capture_loads.txt
 CAPTURE_UNDETECTABLE  = tests/cases/capture_undetectable.txt
 
-# The ECO levels must detect every fault or list it with its reason. The
-# released levels keep every gate open in capture, so their count is only
-# reported.
-CAPTURE_JUDGE         = $(if $(ECO_START),--require)
+# The ECO levels and the 100 MHz grade must detect every fault or list it
+# with its reason. The released levels keep every gate open in capture, so
+# their count is only reported.
+CAPTURE_JUDGE         = $(if $(or $(ECO_START),$(GRADE_RTL)),--require)
 
 CAPTURE_SIM           = timeout 900 poppy sim --threads 4 --build-threads 4 --seed $(SIM_SEED) \
                         -nospecify +define+FUNCTIONAL $(SIM_DEFINES) --timescale 1ns/10ps --top capture_tb \
