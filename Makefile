@@ -27,8 +27,15 @@ else ifeq ($(LEVEL),anguilla_lf_eco)
 LEVEL_SUFFIX   := _lf_eco
 ECO_START      := anguilla_lf
 FILL_SECOND_PASSES := Metal2 Metal3
+else ifeq ($(LEVEL),anguilla_100)
+LEVEL_SUFFIX   := _100
+GRADE_RTL      := 1
+CAPTURE_SCAN_TIMING := selected
+# The sample input's hold cells come out while its setup is under the bus
+# bar of 1.0 ns and a 0.1 ns margin for extraction.
+ECO_INPUT_SETUP_AIM := 1.1
 else
-$(error LEVEL must be anguilla, anguilla_lf, anguilla_eco or anguilla_lf_eco)
+$(error LEVEL must be anguilla, anguilla_lf, anguilla_eco, anguilla_lf_eco or anguilla_100)
 endif
 
 DESIGN_JSON    := design$(LEVEL_SUFFIX).json
@@ -44,29 +51,63 @@ ifeq ($(wildcard $(DESIGN_JSON)),)
 $(error level $(LEVEL) has no design file $(DESIGN_JSON))
 endif
 
+# The core clock's period comes from the level's design file, and the
+# functional constraints, the checks and the benches read it from here.
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk"))')
+ifeq ($(CORE_PERIOD_NS),)
+$(error $(DESIGN_JSON) gives no period for clk)
+endif
+export CORE_PERIOD_NS
+
+# The sample capture registers' D and scan inputs are timed in both modes,
+# except at the 100 MHz grade, where each mode times the input that scan_en
+# selects (specification, section 12.4).
+CAPTURE_SCAN_TIMING ?= both
+export CAPTURE_SCAN_TIMING
+
 # ----------------------------------------------------------------------------
 # RTL of the ECO levels
 # ----------------------------------------------------------------------------
 
 # The ECO levels take the released RTL with the patches of eco/ applied to a
-# copy, so that rtl/ stays as released.
-ECO_RTL_DIR   := build/eco/rtl
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
-ECO_RTL_STAMP := $(ECO_RTL_DIR)/.patched
+# copy, so that rtl/ stays as released. The 100 MHz grade takes release
+# 2.1's RTL in a copy of its own, with the grade's patches of
+# eco/speed_grade/ applied after the ECO's.
+ECO_RTL_DIR     := build/eco/rtl
+ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
+ECO_RTL_STAMP   := $(ECO_RTL_DIR)/.patched
+GRADE_RTL_DIR   := build/rtl_100
+GRADE_PATCHES   := $(ECO_PATCHES) $(sort $(wildcard eco/speed_grade/*.patch))
+GRADE_RTL_STAMP := $(GRADE_RTL_DIR)/.patched
+
+# $(1) copy, $(2) patches in order
+define patched_copy
+rm -rf $(1)
+mkdir -p $(dir $(1))
+cp -r rtl $(1)
+test -n "$(2)" || { echo "no patch for $(1)"; exit 1; }
+for patch in $(2); do patch -p1 --no-backup-if-mismatch -d $(1) -i $(CURDIR)/$$patch || exit 1; done
+touch $(1)/.patched
+endef
 
 $(ECO_RTL_STAMP): $(ECO_PATCHES) $(wildcard rtl/*.sv)
-	rm -rf $(ECO_RTL_DIR)
-	mkdir -p $(dir $(ECO_RTL_DIR))
-	cp -r rtl $(ECO_RTL_DIR)
-	test -n "$(ECO_PATCHES)" || { echo "eco/ holds no patch"; exit 1; }
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_RTL_DIR) -i $(CURDIR)/$$patch || exit 1; done
-	touch $@
+	$(call patched_copy,$(ECO_RTL_DIR),$(ECO_PATCHES))
+
+$(GRADE_RTL_STAMP): $(GRADE_PATCHES) $(wildcard rtl/*.sv)
+	$(call patched_copy,$(GRADE_RTL_DIR),$(GRADE_PATCHES))
 
 $(ECO_RTL_DIR)/%.sv: $(ECO_RTL_STAMP)
 	test -f $@
 
-.PHONY: eco-rtl
+$(GRADE_RTL_DIR)/%.sv: $(GRADE_RTL_STAMP)
+	test -f $@
+
+.PHONY: eco-rtl grade-rtl
 eco-rtl: $(ECO_RTL_STAMP)
+grade-rtl: $(GRADE_RTL_STAMP)
+
+# The RTL copy that the level reads, if any
+LEVEL_RTL_STAMP = $(if $(ECO_START),$(ECO_RTL_STAMP),$(if $(GRADE_RTL),$(GRADE_RTL_STAMP)))
 
 include tools/synth.mk
 include tools/layout.mk
@@ -76,6 +117,7 @@ include tools/route.mk
 include tools/eco.mk
 include tools/handoff.mk
 include tools/clocks.mk
+include tools/proof.mk
 
 .PHONY: ci ci-level model-test function early floorplan-check picture signoff signoff-level routed-picture \
         spare-table
@@ -88,7 +130,7 @@ include tools/clocks.mk
 # chain, its released level first and then its ECO level, which starts from
 # the released level's layout, and the two chains run side by side with
 # their lines marked by the level's name.
-CHAINS = $(if $(filter command line environment,$(origin LEVEL)),$(LEVEL),anguilla:anguilla_eco anguilla_lf:anguilla_lf_eco)
+CHAINS = $(if $(filter command line environment,$(origin LEVEL)),$(LEVEL),anguilla:anguilla_eco anguilla_lf:anguilla_lf_eco anguilla_100)
 
 # $(1) target run at each level of a chain
 define run_chains
@@ -108,11 +150,16 @@ echo "$(1): $$passed chains passed, $$failed failed"; \
 [ $$failed -eq 0 ]
 endef
 
-# Both chains read the patched RTL copy, which is made once before them.
-ci: model-test $(ECO_RTL_STAMP)
+# The chains read the patched RTL copies, which are made once before them.
+ci: model-test $(ECO_RTL_STAMP) $(GRADE_RTL_STAMP)
 	$(call run_chains,ci-level)
 
-ifeq ($(ECO_START),)
+ifneq ($(GRADE_RTL),)
+# The grade's clock gates take scan_en, as at the ECO levels.
+ci-level: function xprop-sim waiting-writes test-exit-reset place equivalence early floorplan-check scan-sim
+	$(MAKE) sce-trace SCE_TRACE_ODB=$(LAYOUT_DIR)/placed.odb
+	$(MAKE) capture-check CAPTURE_DEF=$(LAYOUT_DIR)/placed.def
+else ifeq ($(ECO_START),)
 ci-level: function xprop-sim waiting-writes test-exit-reset place equivalence early floorplan-check scan-sim
 else
 # The trace and the capture check take the placed ECO here, which their
@@ -135,7 +182,7 @@ model-test:
 # RTL sign-off checks
 # ----------------------------------------------------------------------------
 
-function: $(if $(ECO_START),$(ECO_RTL_STAMP))
+function: $(LEVEL_RTL_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # ----------------------------------------------------------------------------
@@ -178,17 +225,19 @@ SIGNOFF_RUN_NAME ?= $(shell git rev-parse --short HEAD)
 
 # The release's RTL is a golden of the base part alone. The ECO levels add
 # the check of their start against release 2.0, the test enable trace and
-# the scan_en arrival report.
+# the scan_en arrival report. The 100 MHz grade adds the scan_en arrival
+# report and the proofs of its capture register waivers on the routed chip.
 SIGNOFF_CHECKS = $(if $(filter anguilla,$(LEVEL)),equivalence-release) mutant-proof floorplan-check \
                  bus-slack bus-plan tap-latency duty-cycle port-margins tap-sim scan-sim xprop-sim handoff \
                  $(if $(filter anguilla_lf%,$(LEVEL)),spare-table) sce-trace capture-check \
-                 test-exit-reset $(if $(ECO_START),eco-start-check equivalence-start scan-en-arrival eco-table)
+                 test-exit-reset $(if $(ECO_START),eco-start-check equivalence-start scan-en-arrival eco-table) \
+                 $(if $(GRADE_RTL),scan-en-arrival capture-timing-proof)
 
 # Each part's levels run in turn, its released level first, and the two
 # parts side by side, so that at most two whole sign-off runs overlap, each
 # on SIGNOFF_CORES (7) cores. The release run of 2.1 took 121 minutes this
 # way and up to 36 GB of the machine's 47.
-signoff: $(ECO_RTL_STAMP)
+signoff: $(ECO_RTL_STAMP) $(GRADE_RTL_STAMP)
 	$(call run_chains,signoff-level)
 
 # From a clean checkout to GDS, the full sign-off run, then the own checks
@@ -197,7 +246,7 @@ signoff: $(ECO_RTL_STAMP)
 signoff-level:
 	$(MAKE) signoff-build; status=$$?; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check SCAN_DEF=$(LAYOUT_DIR)/final.def FLOORPLAN_DEF=$(LAYOUT_DIR)/final.def \
+	  $(MAKE) $$check SCAN_DEF=$(LAYOUT_DIR)/final.def FLOORPLAN_DEF=$(LAYOUT_DIR)/final.def CAPTURE_PROOF_DEF=$(LAYOUT_DIR)/final.def \
 	    BUS_RUN_NAME=$(SIGNOFF_RUN_NAME) SPARE_RUN_NAME=$(SIGNOFF_RUN_NAME) ECO_RUN_NAME=$(SIGNOFF_RUN_NAME) \
 	    || status=1; \
 	done; \

@@ -2,7 +2,9 @@
 # func.sdc  Functional mode constraints
 # ============================================================================
 
-set core_period 11.428
+# The core clock's period is the level's: 11.428 ns for the parts at
+# 87.5 MHz and 10.0 ns for the 100 MHz grade.
+set core_period $::env(CORE_PERIOD_NS)
 set spi_period  100.0
 
 # ============================================================================
@@ -30,7 +32,7 @@ create_generated_clock -name out_clk -source [get_ports clk] -edges {4 6 8} \
     [get_ports out_clk]
 
 # The board keeps the duty cycle of clk between 45% and 55%. The falling
-# edge is given 0.571 ns (5% of the period) of source latency either way,
+# edge is given 5% of the period of source latency either way,
 # so that half-cycle transfers and out_clk are timed at both limits.
 set duty_spread [expr {0.05 * $core_period}]
 set_clock_latency -source -fall -early [expr {-$duty_spread}] [get_clocks clk]
@@ -158,4 +160,24 @@ if {[llength $spi_scan_inputs] > 0} {
     # Scan hops out of the SPI registers, bounded like the SPI crossings
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks {spi_sck spi_select}] -to $core_scan_inputs
     set_false_path -hold -from [get_clocks {spi_sck spi_select}] -to $core_scan_inputs
+}
+
+# ============================================================================
+# Sample capture registers
+# ============================================================================
+
+# CAPTURE_SCAN_TIMING as in the shift constraints: "selected" leaves the
+# capture registers' scan inputs, which carry the shift padding, untimed in
+# this mode.
+if {$::env(CAPTURE_SCAN_TIMING) ni {both selected}} {
+    error "CAPTURE_SCAN_TIMING must be both or selected"
+}
+if {$::env(CAPTURE_SCAN_TIMING) == "selected"} {
+    # scan_en is low in this mode, so the capture registers' scan inputs,
+    # which din[k] drives at the head of chain k, take nothing. The chains
+    # exist once the layout has stitched them.
+    set capture_scan_inputs [get_pins -quiet {u_core/u_capture/din_q*/SCD}]
+    if {[llength $capture_scan_inputs] > 0} {
+        set_false_path -setup -to $capture_scan_inputs
+    }
 }

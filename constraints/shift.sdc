@@ -67,3 +67,22 @@ set_output_delay -clock clk -max 10.0 $falling_outputs
 # window and drop its hold check, as rst_n is asynchronous to clk.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# ============================================================================
+# Sample capture registers
+# ============================================================================
+
+# CAPTURE_SCAN_TIMING is "both" for the parts at 87.5 MHz, whose released
+# layouts were built with the capture registers' D and scan inputs timed in
+# both modes, and "selected" for the 100 MHz grade, where each mode times
+# only the input that scan_en selects. The shift window's padding then goes
+# on the scan input branch alone and the functional sample path keeps its
+# margin at 10 ns.
+if {$::env(CAPTURE_SCAN_TIMING) ni {both selected}} {
+    error "CAPTURE_SCAN_TIMING must be both or selected"
+}
+if {$::env(CAPTURE_SCAN_TIMING) == "selected"} {
+    # scan_en selects the scan input of every scan flop in shift, so the D
+    # pins of the 18 sample capture registers take nothing (din from 0 ns)
+    set_false_path -hold -to [get_pins {u_core/u_capture/din_q*/D u_core/u_capture/din_valid_q*/D u_core/u_capture/pulse_start_q*/D}]
+}

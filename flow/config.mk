@@ -94,6 +94,9 @@ export FLOW_SOURCE_DIR  = $(FLOW_SOURCE)
 export FLOW_SDC         = $(FLOW_SOURCE)../constraints/func.sdc
 export FLOW_SHIFT_SDC   = $(FLOW_SOURCE)../constraints/shift.sdc
 
+# The sample capture registers' D and scan inputs are timed in both modes.
+export CAPTURE_SCAN_TIMING ?= both
+
 # Liberty limits every fanout to 8, clock nets too, so leaf clusters hold at
 # most 8 sinks. The skew bound keeps the tree builder from trading skew for
 # slack.

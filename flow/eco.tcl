@@ -646,7 +646,14 @@ lappend report "" "Trimmed endpoints, setup at slow and hold at fast before and 
 set trim_misses 0
 dict for {pin_name slacks} $trimmed {
   lassign $slacks setup_before hold_before
-  set pin [get_pins $pin_name]
+
+  # A pin of a delay cell that a later trim took out
+  set pin [get_pins -quiet $pin_name]
+  if { $pin == "" } {
+    lappend report [format "  %8s %8s %8s %8s  %s (cell removed)" [::slack_text $setup_before] "" \
+      [::slack_text $hold_before] "" $pin_name]
+    continue
+  }
   set setup [::pin_slack $pin max $slow]
   set hold [::pin_slack $pin min $fast]
   if { $hold < $hold_margin } {

@@ -14,6 +14,18 @@ source [file join $::env(FLOW_SOURCE_DIR) clock_balance.tcl]
 ::balance_gated_branches clk 0.05
 estimate_parasitics -placement
 ::balance_falling_registers clk 0.05
+
+# The 100 MHz grade gathers the read registers of its 2048x64 SRAMs on
+# late leaves, pulls out_clk_q in and schedules the SRAMs' clocks ahead of
+# their read registers.
+if { [env_var_exists_and_non_empty SRAM_CLOCK_SKEW_BUDGET] } {
+  source [file join $::env(FLOW_SOURCE_DIR) clock_schedule.tcl]
+  estimate_parasitics -placement
+  ::gather_all_read_registers RM_IHPSG13_1P_2048x64* $::env(READ_REGISTER_REACH) placement
+  ::advance_falling_registers clk $::env(FALLING_CLOCK_ADVANCE)
+  estimate_parasitics -placement
+  ::schedule_sram_clocks clk RM_IHPSG13_1P_2048x64* $::env(SRAM_CLOCK_SKEW_BUDGET)
+}
 ::add_shift_mode
 estimate_parasitics -placement
 

@@ -17,6 +17,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 ::balance_gated_branches clk 0.05
 estimate_parasitics -global_routing
+if { [env_var_exists_and_non_empty SRAM_CLOCK_SKEW_BUDGET] } {
+  source [file join $::env(FLOW_SOURCE_DIR) clock_schedule.tcl]
+  ::gather_all_read_registers RM_IHPSG13_1P_2048x64* $::env(READ_REGISTER_REACH) global_routing
+  ::schedule_sram_clocks clk RM_IHPSG13_1P_2048x64* $::env(SRAM_CLOCK_SKEW_BUDGET) global_routing
+  estimate_parasitics -global_routing
+}
 repair_design -cap_margin 20 -slew_margin 20
 repair_timing_helper -hold
 detailed_placement

@@ -2,7 +2,8 @@
 # bus_report.tcl  Routed layers, stations and slack of the long buses
 # ============================================================================
 
-set margin [expr {[info exists ::env(BUS_MARGIN_NS)] ? $::env(BUS_MARGIN_NS) : 1.143}]
+# 10% of the core period, unless given
+set margin [expr {[info exists ::env(BUS_MARGIN_NS)] ? $::env(BUS_MARGIN_NS) : 0.1 * $::env(CORE_PERIOD_NS)}]
 
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library

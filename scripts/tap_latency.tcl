@@ -8,7 +8,7 @@
 # at the input pads from 1.0 ns after edge k at the earliest. The interval
 # must not exceed nine periods.
 set corner    $::env(TAP_CORNER)
-set period    11.428
+set period    $::env(CORE_PERIOD_NS)
 set input_min 1.0
 set limit     [expr {[info exists ::env(TAP_LIMIT_NS)] ? $::env(TAP_LIMIT_NS) : 9 * $period}]
 

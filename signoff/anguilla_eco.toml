@@ -57,10 +57,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "11.428", CAPTURE_SCAN_TIMING = "both" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CAPTURE_SCAN_TIMING = "both" }
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -11,7 +11,6 @@ module tap_sdf_tb;
   localparam int  SCRIPT_WORDS  = 16384;
   localparam int  SWEEP_CYCLES  = 2060;
   localparam int  ERROR_LIMIT   = 20;
-  localparam real PERIOD_NS     = 11.428;
   localparam real SCK_HALF_NS   = 50.0;
   localparam real CS_HIGH_NS    = 100.0;
   localparam real RESET_NS      = 100.0;
@@ -44,15 +43,22 @@ module tap_sdf_tb;
   // Run settings
   // ==========================================================================
 
+  real   period_ns      = 0.0;
   real   input_delay_ns = 1.0;
   real   setup_ns       = 10.0;
   real   hold_ns        = 2.0;
-  real   limit_ns       = 102.85;
+  real   limit_ns       = 0.0;
   int    pulses         = 2;
   string script_path    = {CASE_FOLDER, "workload.hex"};
   int    errors         = 0;
 
   initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (period_ns <= 0.0) begin
+      $display("tap_sim: +period_ns is required");
+      $fatal(1);
+    end
+    limit_ns = 9.0 * period_ns;
     void'($value$plusargs("input_delay_ns=%f", input_delay_ns));
     void'($value$plusargs("setup_ns=%f", setup_ns));
     void'($value$plusargs("hold_ns=%f", hold_ns));
@@ -114,9 +120,12 @@ module tap_sdf_tb;
     .spi_miso    (spi_miso)
   );
 
-  initial forever begin
-    #(PERIOD_NS / 2.0);
-    clk = ~clk;
+  initial begin
+    wait (period_ns > 0.0);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
   end
 
   int cycle = 0;
@@ -306,7 +315,7 @@ module tap_sdf_tb;
         if ($realtime - last_change < setup_ns)
           fail($sformatf("word pins changed %0.3f ns before out_clk rose", $realtime - last_change));
       end
-      if (pulse_cycles.size() > 0 && last_fall >= 0.0 && $realtime - last_fall > 1.5 * PERIOD_NS)
+      if (pulse_cycles.size() > 0 && last_fall >= 0.0 && $realtime - last_fall > 1.5 * period_ns)
         stretches++;
       capture($realtime);
     end
@@ -357,7 +366,7 @@ module tap_sdf_tb;
     // Pad to pad: from the sample at the input pins to the settled word
     latency    = last_change - sample_times[taps_seen];
     to_capture = rise - sample_times[taps_seen];
-    edges      = int'($floor((last_change - sample_times[taps_seen] + input_delay_ns) / PERIOD_NS + 0.001));
+    edges      = int'($floor((last_change - sample_times[taps_seen] + input_delay_ns) / period_ns + 0.001));
     if (latency > limit_ns)
       fail($sformatf("tap %0d of pulse %0d settled %0.3f ns after its sample", taps_seen % CHANNELS,
                      taps_seen / CHANNELS, latency));
@@ -410,7 +419,7 @@ module tap_sdf_tb;
           end
           wait_ready();
           spi_write(CTRL, 16'h0003);
-          #(SWEEP_CYCLES * PERIOD_NS);
+          #(SWEEP_CYCLES * period_ns);
           wait_ready();
         end
 
@@ -462,7 +471,7 @@ module tap_sdf_tb;
     rst_n = 1'b0;
     #(RESET_NS);
     rst_n = 1'b1;
-    #(4 * PERIOD_NS);
+    #(4 * period_ns);
     watching = 1'b1;
 
     spi_read(ID, id);

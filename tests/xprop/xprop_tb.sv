@@ -8,7 +8,15 @@ module xprop_tb;
 
   import anguilla_pkg::PULSE_SAMPLES;
 
-  localparam real PERIOD_NS    = 11.428;
+  real period_ns = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $display("xprop: +period_ns is required");
+      $fatal(1);
+    end
+  end
+
   localparam real RESET_NS     = 50.0;
   localparam real SETTLE_NS    = 1.0;
   localparam real INPUT_NS     = 2.0;
@@ -79,7 +87,13 @@ module xprop_tb;
     .spi_miso    (spi_miso)
   );
 
-  always #(PERIOD_NS / 2.0) clk = ~clk;
+  initial begin
+    wait (period_ns > 0.0);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
 
   int cycle = 0;
 
@@ -199,7 +213,7 @@ module xprop_tb;
     int          passed;
 
     // Reset of minimum length with the clock running
-    #(2.0 * PERIOD_NS);
+    #(2.0 * period_ns);
     rst_n       = 1'b0;
     test_mode   = 1'b0;
     scan_en     = 1'b0;

@@ -1,0 +1,371 @@
+# ============================================================================
+# clock_schedule.tcl  Scheduled clock offsets of the 2048x64 SRAMs
+# ============================================================================
+
+# A 2048x64 read fills most of a 10 ns period, so the SRAM's clock pin is
+# scheduled ahead of its read registers. The pin may move, with the same
+# edge and behind the same clock root, to a net above it or above its read
+# registers, directly or through a clock buffer of its own, but never later
+# than it is and never earlier than the latest rising-edge register less
+# the skew budget, since the offset counts in the tree's own skew. Each
+# such place is tried and timed, and the one with the best read slack is
+# kept. Arrivals and slacks are those of the functional mode.
+
+# The cell at the top of a net's chain of clock buffers and inverters: a
+# clock gate, the trunk or the pad
+proc ::clock_chain_root { net } {
+  while { 1 } {
+    lassign [::clock_net_driver $net] driver_iterm
+    if { $driver_iterm == {} } {
+      return {}
+    }
+    set driver [$driver_iterm getInst]
+    if { ![regexp {^sg13g2_(buf|inv)} [[$driver getMaster] getName]] } {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Nets above a net with the same edge
+proc ::clock_ancestors { net } {
+  set found {}
+  set parity 0
+  while { 1 } {
+    lassign [::clock_net_driver $net] driver_iterm
+    if { $driver_iterm == {} } {
+      break
+    }
+    if { $parity == 0 } {
+      lappend found $net
+    }
+    set master [[[$driver_iterm getInst] getMaster] getName]
+    if { [regexp {^sg13g2_buf} $master] } {
+      set net [[[$driver_iterm getInst] findITerm A] getNet]
+    } elseif { [regexp {^sg13g2_inv} $master] } {
+      set net [[[$driver_iterm getInst] findITerm A] getNet]
+      set parity [expr {1 - $parity}]
+    } else {
+      break
+    }
+  }
+  return $found
+}
+
+# Clock arrival and worst read slack of an SRAM as it stands
+proc ::sram_read_timing { input wires } {
+  estimate_parasitics -$wires
+  set pin [sta::db_to_sta_pin $input]
+  set slack 1e9
+  foreach path [find_timing_paths -from $pin -path_delay max] {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return [list [get_property $pin arrival_max_rise] $slack]
+}
+
+# Clock buffers in a chain in front of an SRAM's clock pin, the last one
+# beside the pin. Returns the new instances.
+proc ::insert_clock_chain { input chain location name } {
+  set inserted {}
+  foreach cell [lreverse $chain] {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list [sta::db_to_sta_pin $input]] \
+      -location $location -buffer_name $name -net_name $name]
+    set input [[sta::sta_to_db_inst $buffer] findITerm A]
+    lappend inserted [sta::sta_to_db_inst $buffer]
+  }
+  return $inserted
+}
+
+proc ::remove_clock_chain { input inserted net } {
+  foreach buffer $inserted {
+    set output_net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+  }
+  $input connect $net
+}
+
+# Offset buffers of an earlier pass that drive nothing once the pin moved
+proc ::remove_unloaded_offset_buffers { net } {
+  while { 1 } {
+    lassign [::clock_net_driver $net] driver_iterm
+    if { $driver_iterm == {} || [llength [$net getITerms]] > 1 } {
+      return
+    }
+    set driver [$driver_iterm getInst]
+    if { ![string match *clock_offset* [$driver getName]] } {
+      return
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+proc ::schedule_sram_clocks { clock_name pattern skew_budget { wires placement } } {
+  set block [ord::get_db_block]
+  set clock [get_clocks $clock_name]
+  set half_period [expr {[get_property $clock period] / 2.0}]
+  set chains {{sg13g2_buf_16} {sg13g2_buf_8} {sg13g2_buf_4} {sg13g2_buf_2} {sg13g2_buf_1}
+              {sg13g2_buf_4 sg13g2_buf_8} {sg13g2_buf_2 sg13g2_buf_8}}
+
+  # Rising-edge register arrivals
+  set latest 0.0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if { [get_property $pin clocks] != $clock } {
+      continue
+    }
+    lassign [::clock_pin_delay $pin $half_period] delay edge
+    if { $edge == "rise" && $delay > $latest } {
+      set latest $delay
+    }
+  }
+  set earliest_allowed [expr {$latest - $skew_budget}]
+
+  # The SRAMs first, since buffers come and go below
+  set srams {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] == "BLOCK" && [string match $pattern [$master getName]] } {
+      lappend srams $inst
+    }
+  }
+
+  set moved 0
+  foreach inst $srams {
+    if { ![regexp {^(.*\W)u_macro$} [$inst getName] -> prefix] } {
+      continue
+    }
+    set input [$inst findITerm A_CLK]
+    set own_net [$input getNet]
+    set root [::clock_chain_root $own_net]
+    lassign [::sram_read_timing $input $wires] arrival_now slack_now
+
+    # Nets above the SRAM and above its read registers, behind the same root
+    set candidates [::clock_ancestors $own_net]
+    foreach cell [$block getInsts] {
+      if { [string first $prefix [$cell getName]] == 0
+           && [regexp {^rdata\\?\[} [string range [$cell getName] [string length $prefix] end]]
+           && [regexp {^sg13g2_s?df} [[$cell getMaster] getName]] } {
+        set clock_net [[$cell findITerm CLK] getNet]
+        if { [::clock_chain_root $clock_net] == $root } {
+          lappend candidates {*}[::clock_ancestors $clock_net]
+        }
+      }
+    }
+    set candidates [lsort -unique $candidates]
+
+    # Each net, directly and through each buffer
+    set best {}
+    set best_slack $slack_now
+    set best_arrival $arrival_now
+    set dbu [$block getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    lassign [$input getAvgXY] found pin_x pin_y
+    set buffer_y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - 15 * $dbu : [$box yMax] + 15 * $dbu}]
+    set location [list [expr {$pin_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]]
+    set name [string trim [regsub -all {\W+} [$inst getName] _] _]
+    foreach net $candidates {
+      if { $net == $own_net } {
+        continue
+      }
+      set driver_arrival [get_property [sta::db_to_sta_pin [lindex [::clock_net_driver $net] 0]] arrival_max_rise]
+      if { $driver_arrival > $arrival_now || $driver_arrival < $earliest_allowed - 0.35 } {
+        continue
+      }
+      $input disconnect
+      $input connect $net
+      lassign [::sram_read_timing $input $wires] arrival slack
+      if { $arrival <= $arrival_now && $arrival >= $earliest_allowed && $slack > $best_slack } {
+        set best [list $net {}]
+        set best_slack $slack
+        set best_arrival $arrival
+      }
+      foreach chain $chains {
+        set inserted [::insert_clock_chain $input $chain $location ${name}_clock_offset]
+        lassign [::sram_read_timing $input $wires] arrival slack
+        if { $arrival <= $arrival_now && $arrival >= $earliest_allowed && $slack > $best_slack } {
+          set best [list $net $chain]
+          set best_slack $slack
+          set best_arrival $arrival
+        }
+        ::remove_clock_chain $input $inserted $net
+      }
+      $input disconnect
+      $input connect $own_net
+    }
+
+    # The best place found
+    if { $best == {} } {
+      ::sram_read_timing $input $wires
+      utl::info FLW 952 [format "SRAM %s clock %.3f ns, read slack %.3f ns: kept." \
+        [$inst getName] $arrival_now $slack_now]
+      continue
+    }
+    lassign $best net chain
+    $input disconnect
+    $input connect $net
+    ::insert_clock_chain $input $chain $location ${name}_clock_offset
+    ::remove_unloaded_offset_buffers $own_net
+    lassign [::sram_read_timing $input $wires] arrival slack
+    incr moved
+    utl::info FLW 953 [format "SRAM %s clock %.3f ns, read slack %.3f ns: moved to %s%s, clock %.3f ns, read slack %.3f ns." \
+      [$inst getName] $arrival_now $slack_now [$net getName] [expr {$chain == {} ? "" : " through [join $chain { and }]"}] \
+      $arrival $slack]
+  }
+  return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Read registers
+# ----------------------------------------------------------------------------
+
+# A read register that a leaf of other registers clocks earlier than its
+# SRAM's other read registers shortens its read. It moves to the leaf net of
+# the same SRAM's read registers, behind the same clock root, whose arrival
+# is nearest their mean, if that leaf has room (8 sinks) and lies within
+# reach.
+proc ::gather_read_registers { read_registers reach } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_pins {}
+  set delays {}
+  foreach cell $read_registers {
+    set iterm [$cell findITerm CLK]
+    lappend clock_pins $iterm
+    lappend delays [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+  }
+  set mean [::mean $delays]
+  set moved 0
+  foreach iterm $clock_pins delay $delays {
+    if { $delay >= $mean - 0.05 } {
+      continue
+    }
+    set root [::clock_chain_root [$iterm getNet]]
+    lassign [[$iterm getInst] getLocation] x y
+    set best {}
+    set best_error [expr {$mean - $delay}]
+    foreach other $clock_pins other_delay $delays {
+      set net [$other getNet]
+      if { $net == [$iterm getNet] || [::clock_chain_root $net] != $root } {
+        continue
+      }
+      if { [llength [$net getITerms]] > 8 } {
+        continue
+      }
+      lassign [[$other getInst] getLocation] other_x other_y
+      if { abs($x - $other_x) + abs($y - $other_y) > $reach * $dbu } {
+        continue
+      }
+      if { abs($other_delay - $mean) < $best_error } {
+        set best $net
+        set best_error [expr {abs($other_delay - $mean)}]
+      }
+    }
+    if { $best != {} } {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  return $moved
+}
+
+proc ::gather_all_read_registers { pattern reach wires } {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] != "BLOCK" || ![string match $pattern [$master getName]] } {
+      continue
+    }
+    if { ![regexp {^(.*\W)u_macro$} [$inst getName] -> prefix] } {
+      continue
+    }
+    set registers {}
+    foreach cell [$block getInsts] {
+      if { [string first $prefix [$cell getName]] == 0
+           && [regexp {^rdata\\?\[} [string range [$cell getName] [string length $prefix] end]]
+           && [regexp {^sg13g2_s?df} [[$cell getMaster] getName]] } {
+        lappend registers $cell
+      }
+    }
+    set count [::gather_read_registers $registers $reach]
+    estimate_parasitics -$wires
+    utl::info FLW 955 "SRAM [$inst getName]: $count early read registers moved to later leaves."
+    incr moved $count
+  }
+  return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Falling-edge registers
+# ----------------------------------------------------------------------------
+
+# The tree check counts a falling-edge register from the falling edge at
+# the clk pad, which the pad passes later than the rising edge, while the
+# timer here counts it from the source edge. A falling-edge register with a
+# clock inverter of its own (out_clk_q) is therefore placed advance ns
+# ahead of the rising-edge registers' median in the timer's terms, which
+# puts it near their middle in the tree check's.
+proc ::advance_falling_registers { clock_name advance } {
+  set clock [get_clocks $clock_name]
+  set half_period [expr {[get_property $clock period] / 2.0}]
+  set rising {}
+  set falling {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if { [get_property $pin clocks] != $clock } {
+      continue
+    }
+    lassign [::clock_pin_delay $pin $half_period] delay edge
+    if { $edge == "rise" } {
+      lappend rising $delay
+    } else {
+      lappend falling $pin
+    }
+  }
+  set sorted [lsort -real $rising]
+  set target [expr {[lindex $sorted [expr {[llength $sorted] / 2}]] - $advance}]
+
+  set moved 0
+  foreach pin $falling {
+    lassign [::clock_pin_delay $pin $half_period] delay edge
+    set iterm [sta::sta_to_db_pin $pin]
+    set inverter {}
+    foreach load [[$iterm getNet] getITerms] {
+      if { [$load isOutputSignal] } {
+        set inverter [$load getInst]
+      }
+    }
+    if { $inverter == {} || ![string match sg13g2_inv* [[$inverter getMaster] getName]]
+         || [llength [[$iterm getNet] getITerms]] != 2 } {
+      continue
+    }
+    set input [$inverter findITerm A]
+    set base [get_property [sta::db_to_sta_pin [lindex [::clock_net_driver [$input getNet]] 0]] arrival_max_fall]
+    set best {}
+    set best_error [expr {abs($delay - $target)}]
+    set best_estimate $delay
+    foreach net [::clock_ancestors [$input getNet]] {
+      if { $net == [$input getNet] } {
+        continue
+      }
+      set arrival [get_property [sta::db_to_sta_pin [lindex [::clock_net_driver $net] 0]] arrival_max_fall]
+      set estimate [expr {$delay - ($base - $arrival)}]
+      if { abs($estimate - $target) < $best_error } {
+        set best $net
+        set best_error [expr {abs($estimate - $target)}]
+        set best_estimate $estimate
+      }
+    }
+    if { $best != {} } {
+      $input disconnect
+      $input connect $best
+      incr moved
+    }
+    utl::info FLW 956 [format "Falling-edge %s at %.3f ns, target %.3f ns: %s." [get_full_name $pin] $delay $target \
+      [expr {$best == {} ? "kept" : [format "moved to %s (%.3f ns)" [$best getName] $best_estimate]}]]
+  }
+  return $moved
+}
