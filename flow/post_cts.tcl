@@ -29,6 +29,24 @@ if { [env_var_exists_and_non_empty SRAM_CLOCK_SKEW_BUDGET] } {
 ::add_shift_mode
 estimate_parasitics -placement
 
+# Where each mode times only the capture registers' input that scan_en
+# selects, the scan inputs that din drives get delay cells of their own
+# until their hold in shift (din from 0 ns) has 0.25 ns at the fast corner.
+# The repair would otherwise pad the net that they share with the D pins,
+# whose functional setup then loses the margin.
+if { $::env(CAPTURE_SCAN_TIMING) == "selected" } {
+  set delay_cells 0
+  foreach pin [get_pins u_core/u_capture/din_q*/SCD] {
+    for { set count 0 } { $count < 8 && [get_property $pin slack_min] < 0.25 } { incr count } {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+        -buffer_name capture_scan_delay -net_name capture_scan_delay
+      estimate_parasitics -placement
+      incr delay_cells
+    }
+  }
+  utl::info FLW 957 "$delay_cells delay cells on the capture registers' scan inputs."
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
