@@ -267,3 +267,52 @@ test-exit-reset: $(SIM_RTL) $(BENCH_FILES)
 	grep -q 'first transfer after test mode' $(TESTEXIT_DIR)/without_reset.log \
 	  || { echo "the run without reset did not reach the first transfer check"; tail -20 $(TESTEXIT_DIR)/without_reset.log; exit 1; }
 	echo "Test mode left without reset rejected: $$(grep -m1 'first transfer after test mode' $(TESTEXIT_DIR)/without_reset.log)"
+
+# ----------------------------------------------------------------------------
+# Lockstep of scan_en low and high on the RTL
+# ----------------------------------------------------------------------------
+
+LOCKSTEP_DIR     = $(SIM_DIR)/lockstep
+LOCKSTEP_RTL     = $(filter-out %_pkg.sv,$(SIM_RTL))
+LOCKSTEP_TWIN    = $(addprefix $(LOCKSTEP_DIR)/twin/,$(notdir $(LOCKSTEP_RTL)))
+LOCKSTEP_SHUT    = $(patsubst $(LOCKSTEP_DIR)/twin/clock_reset.sv,$(LOCKSTEP_DIR)/shut/clock_reset.sv,$(LOCKSTEP_TWIN))
+
+# Every script that the bench can replay. clockstop, resets, softreset and
+# traffic need the hooks or the stopped-clock reset of the sign-off bench,
+# and testmode runs in test mode.
+LOCKSTEP_SCRIPTS = workload registers frames backgap lastpulse overflow stretch threshold tracks
+
+# The frames script takes about a minute on its own, more than the other
+# RTL runs are allowed.
+LOCKSTEP_SIM     = timeout 900 poppy sim --threads 4 --build-threads 4 --seed $(SIM_SEED) \
+                   -nospecify +define+FUNCTIONAL $(SIM_DEFINES) --timescale 1ns/1ps --top scan_en_tb \
+                   +period_ns=$(CORE_PERIOD_NS) $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(SIM_MACROS) $(SIM_RTL) tests/lockstep/scan_en_tb.sv
+
+.PHONY: scan-en-lockstep
+
+# The second chip is the RTL with every module renamed, so that the bad
+# case can change it alone. Its half-rate gate held shut must show a
+# mismatch within the workload script.
+scan-en-lockstep: $(SIM_RTL) tests/lockstep/scan_en_tb.sv tests/cases/lockstep_half_gate_shut.sed \
+                  $(foreach name,$(LOCKSTEP_SCRIPTS),$(LEVEL_CASES)$(name).hex)
+	rm -rf $(LOCKSTEP_DIR)
+	mkdir -p $(LOCKSTEP_DIR)/twin $(LOCKSTEP_DIR)/shut
+	sed -n 's/^module \([A-Za-z0-9_]*\).*/s\/\\b\1\\b\/\1_twin\/g/p' $(LOCKSTEP_RTL) > $(LOCKSTEP_DIR)/twin.sed
+	for file in $(LOCKSTEP_RTL); do sed -f $(LOCKSTEP_DIR)/twin.sed $$file > $(LOCKSTEP_DIR)/twin/$$(basename $$file) || exit 1; done
+	grep -q '^module $(SYNTH_TOP)_twin\b' $(LOCKSTEP_DIR)/twin/*.sv || { echo "no module $(SYNTH_TOP)_twin"; exit 1; }
+	echo "$$(wc -l < $(LOCKSTEP_DIR)/twin.sed) modules renamed in the second chip"
+	for name in $(LOCKSTEP_SCRIPTS); do \
+	  $(LOCKSTEP_SIM) $(LOCKSTEP_TWIN) +script=$(LEVEL_CASES)$$name.hex > $(LOCKSTEP_DIR)/$$name.log 2>&1 \
+	    || { tail -20 $(LOCKSTEP_DIR)/$$name.log; exit 1; }; \
+	  grep -Eq '^lockstep: [0-9]+ cycles, 0 mismatches$$' $(LOCKSTEP_DIR)/$$name.log || { tail -20 $(LOCKSTEP_DIR)/$$name.log; exit 1; }; \
+	  grep -E '^lockstep:' $(LOCKSTEP_DIR)/$$name.log; \
+	done
+	sed -f tests/cases/lockstep_half_gate_shut.sed $(LOCKSTEP_DIR)/twin/clock_reset.sv > $(LOCKSTEP_DIR)/shut/clock_reset.sv
+	if cmp -s $(LOCKSTEP_DIR)/twin/clock_reset.sv $(LOCKSTEP_DIR)/shut/clock_reset.sv; then \
+	  echo "lockstep_half_gate_shut.sed changes nothing"; exit 1; fi
+	if $(LOCKSTEP_SIM) $(LOCKSTEP_SHUT) +script=$(LEVEL_CASES)workload.hex > $(LOCKSTEP_DIR)/half_gate_shut.log 2>&1; then \
+	  echo "lockstep passed a shut half-rate gate"; exit 1; fi
+	grep -q '^lockstep MISMATCH' $(LOCKSTEP_DIR)/half_gate_shut.log \
+	  || { echo "the shut half-rate gate did not reach the pin comparison"; tail -20 $(LOCKSTEP_DIR)/half_gate_shut.log; exit 1; }
+	echo "Shut half-rate gate rejected: $$(grep -A2 -m1 '^lockstep MISMATCH' $(LOCKSTEP_DIR)/half_gate_shut.log | tr -s ' ' | paste -sd ' ')"

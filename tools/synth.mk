@@ -155,3 +155,38 @@ mutant-proof: $(SYNTH_NETLIST) tools/eqcheck/mutant.yaml tests/cases/netlist_del
 	$(call mutant_job,bad,tests/cases/netlist_delay_gate_shut.sed)
 	cd $(MUTANT_EQ)/bad && { eqcheck --config job.yaml > eqcheck.out 2>&1; test $$? -eq 1; } || (tail -5 eqcheck.out; echo "a shut delay line gate was not found"; exit 1)
 	grep Verdict $(MUTANT_EQ)/bad/eqcheck.out
+
+# ----------------------------------------------------------------------------
+# scan_en stuck at 1
+# ----------------------------------------------------------------------------
+
+# The RTL with the scan_en pad stuck at 1 against the netlist in operation.
+# Every clock gate is then open, and a register behind it without a hold of
+# its own loads in every cycle, so the check must end in exit 1 and name the
+# output pad registers behind the half-rate gate. The same job on the RTL as
+# it is must pass.
+SCAN_EN_EQ = $(EQCHECK_ROOT)/eqcheck_scan_en
+
+# $(1) folder, $(2) word copy of the RTL
+define scan_en_job
+rm -rf $(SCAN_EN_EQ)/$(1) && mkdir -p $(SCAN_EN_EQ)/$(1)/inputs
+cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/reference.v.boxes $(SCAN_EN_EQ)/$(1)/inputs/
+cp $(SYNTH_NETLIST) $(SCAN_EN_EQ)/$(1)/inputs/netlist.v
+cp $(2) $(SCAN_EN_EQ)/$(1)/inputs/words.v
+$(EQCHECK_JOB) tools/eqcheck/scan_en.yaml > $(SCAN_EN_EQ)/$(1)/job.yaml
+endef
+
+.PHONY: mutant-scan-en
+
+mutant-scan-en: $(SYNTH_NETLIST) tools/eqcheck/scan_en.yaml tests/cases/words_scan_en_high.sed
+	rm -rf $(SCAN_EN_EQ) && mkdir -p $(SCAN_EN_EQ)
+	sed -f tests/cases/words_scan_en_high.sed $(SYNTH_DIR)/words.v > $(SCAN_EN_EQ)/words_stuck.v
+	! cmp -s $(SYNTH_DIR)/words.v $(SCAN_EN_EQ)/words_stuck.v
+	$(call scan_en_job,stuck,$(SCAN_EN_EQ)/words_stuck.v)
+	cd $(SCAN_EN_EQ)/stuck && { eqcheck --config job.yaml > eqcheck.out 2>&1; test $$? -eq 1; } \
+	  || (tail -5 $(SCAN_EN_EQ)/stuck/eqcheck.out; echo "the open clock gates were not seen"; exit 1)
+	grep -q 'difference for PO: u_core/u_output/out_data_q' $(SCAN_EN_EQ)/stuck/eqcheck.out
+	grep -E 'Verdict|points that differ' $(SCAN_EN_EQ)/stuck/eqcheck.out
+	$(call scan_en_job,operation,$(SYNTH_DIR)/words.v)
+	cd $(SCAN_EN_EQ)/operation && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
+	grep Verdict $(SCAN_EN_EQ)/operation/eqcheck.out
