@@ -83,6 +83,10 @@ if {$::env(CAPTURE_SCAN_TIMING) ni {both selected}} {
 }
 if {$::env(CAPTURE_SCAN_TIMING) == "selected"} {
     # scan_en selects the scan input of every scan flop in shift, so the D
-    # pins of the 18 sample capture registers take nothing (din from 0 ns)
-    set_false_path -hold -to [get_pins {u_core/u_capture/din_q*/D u_core/u_capture/din_valid_q*/D u_core/u_capture/pulse_start_q*/D}]
+    # pins of the 16 din capture registers take nothing (din from 0 ns)
+    set_false_path -hold -to [get_pins {u_core/u_capture/din_q*/D}]
+
+    # din_valid and pulse_start are no scan inputs, and the tester holds
+    # them low while it shifts
+    set_case_analysis 0 [get_ports {din_valid pulse_start}]
 }

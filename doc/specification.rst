@@ -1300,7 +1300,9 @@ in the layout, by the steps below.
 * Each 2048x64 SRAM's 64 read registers are held in a band of six rows
   along its pin edge, just outside the halo (``flow/read_registers.tcl``),
   and each lines up with its own data output. The data path is then the
-  SRAM's access alone.
+  SRAM's access alone. The bands are released once placed, before the
+  repairs, whose buffers would otherwise join a band and be legalized
+  outside it.
 * After the tree is built, and again on the global routes, a read register
   that its leaf clocks more than 0.05 ns ahead of its SRAM's other read
   registers moves to a later leaf of the same SRAM's read registers within
@@ -1341,12 +1343,15 @@ front of both pins, and costs the functional setup about 1.4 ns.
 In the grade each mode times only the input of the capture registers that
 ``scan_en`` selects (``CAPTURE_SCAN_TIMING = selected`` in both constraint
 files). In shift ``scan_en`` is high, so every scan flop takes its scan
-input and the hold check of the 18 ``D`` pins is dropped. In the functional
-mode ``scan_en`` is low, so the setup check of the 16 scan inputs that
-``din`` drives is dropped. The hold repair then places the shift padding on
-the scan input branch alone, and the ``D`` pins keep only what the
-functional hold needs. ``din_valid`` and ``pulse_start`` are not scan
-inputs, so their registers need no shift padding at all.
+input and the hold check of the 16 ``din`` capture registers' ``D`` pins is
+dropped. ``din_valid`` and ``pulse_start`` are not scan inputs, and the
+tester holds them low while it shifts, so the shift constraints hold them
+at 0 (a port timed for setup with its hold cut would be left half
+constrained). In the functional mode ``scan_en`` is low, so the setup check
+of the 16 scan inputs that ``din`` drives is dropped. After the tree, each
+of those scan inputs gets delay cells of its own until its shift hold has
+0.25 ns at the fast corner, and the ``D`` pins keep only what the
+functional hold needs.
 
 Both exceptions are proved by ``make capture-timing-proof`` on the grade's
 placed netlist, and on the routed one in the sign-off run. With

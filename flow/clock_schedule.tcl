@@ -369,3 +369,26 @@ proc ::advance_falling_registers { clock_name advance } {
   }
   return $moved
 }
+
+# ----------------------------------------------------------------------------
+# Read register bands
+# ----------------------------------------------------------------------------
+
+# The bands of read_registers.tcl have served once the read registers are
+# placed at their pins. They are released before the repairs, whose
+# buffers would join a band's group and could be legalized outside it.
+proc ::release_read_bands { } {
+  set block [ord::get_db_block]
+  set released 0
+  foreach region [$block getRegions] {
+    if { [string match read_* [$region getName]] } {
+      foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+      }
+      odb::dbRegion_destroy $region
+      incr released
+    }
+  }
+  utl::info FLW 958 "$released read register bands released."
+  return $released
+}

@@ -20,6 +20,7 @@ estimate_parasitics -placement
 # their read registers.
 if { [env_var_exists_and_non_empty SRAM_CLOCK_SKEW_BUDGET] } {
   source [file join $::env(FLOW_SOURCE_DIR) clock_schedule.tcl]
+  ::release_read_bands
   estimate_parasitics -placement
   ::gather_all_read_registers RM_IHPSG13_1P_2048x64* $::env(READ_REGISTER_REACH) placement
   ::advance_falling_registers clk $::env(FALLING_CLOCK_ADVANCE)
