@@ -36,7 +36,7 @@ tap-latency: $(TAP_ODB) $(LAYOUT_RESULTS)/route_slow.spef $(LAYOUT_RESULTS)/rout
 	    || { tail -25 $(LAYOUT_DIR)/tap_latency_$$corner.log; exit 1; }; \
 	  grep -E '^tap latency' $(LAYOUT_DIR)/tap_latency_$$corner.log; \
 	done
-	if $(TAP_RUN) RUN_LOG_NAME_STEM=tap_latency_bad TAP_CORNER=slow TAP_LIMIT_NS=$$(echo '8 * $(CORE_PERIOD_NS)' | bc -l) \
+	if $(TAP_RUN) RUN_LOG_NAME_STEM=tap_latency_bad TAP_CORNER=slow TAP_LIMIT_NS=$$(awk 'BEGIN { print 8 * $(CORE_PERIOD_NS) }') \
 	    TAP_SPEF=$(abspath $(LAYOUT_RESULTS))/route_slow.spef > $(LAYOUT_DIR)/tap_latency_bad.log 2>&1; then \
 	  echo "tap latency check passed a limit of eight periods"; exit 1; fi
 	grep -q 'tap latency slow: .* [1-9][0-9]* failed' $(LAYOUT_DIR)/tap_latency_bad.log

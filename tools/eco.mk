@@ -134,8 +134,9 @@ endif
 # ----------------------------------------------------------------------------
 
 # Every clock gate's SCE must reach the scan_en port through buffers and
-# inverter pairs at the ECO levels, where a copy with one enable on
-# test_mode and one tied low must fail. The released levels only report.
+# inverter pairs at the ECO levels and the 100 MHz grade, where a copy with
+# one enable on test_mode and one tied low must fail. The released levels
+# only report.
 SCE_TRACE_ODB ?= $(LAYOUT_RESULTS)/6_final.odb
 SCE_TRACE_DIR  = $(LAYOUT_DIR)/sce_trace
 SCE_TRACE_RUN  = SCE_TRACE_MASTER=$(or $(ECO_GATE_MASTER),sg13g2_slgcp_1) SCE_TRACE_ODB=$(abspath $(SCE_TRACE_ODB)) \
@@ -145,13 +146,54 @@ SCE_TRACE_RUN  = SCE_TRACE_MASTER=$(or $(ECO_GATE_MASTER),sg13g2_slgcp_1) SCE_TR
 
 sce-trace: $(SCE_TRACE_ODB) scripts/sce_trace.tcl tests/cases/sce_bad_copy.tcl
 	mkdir -p $(SCE_TRACE_DIR)
-	SCE_TRACE_REQUIRED=$(if $(ECO_START),1,0) $(SCE_TRACE_RUN) > $(SCE_TRACE_DIR)/trace.log 2>&1 \
+	SCE_TRACE_REQUIRED=$(if $(or $(ECO_START),$(GRADE_RTL)),1,0) $(SCE_TRACE_RUN) > $(SCE_TRACE_DIR)/trace.log 2>&1 \
 	  || { grep -E '^sce (fault|trace)' $(SCE_TRACE_DIR)/trace.log || tail -20 $(SCE_TRACE_DIR)/trace.log; exit 1; }
 	grep -E '^sce trace:' $(SCE_TRACE_DIR)/trace.log
-ifneq ($(ECO_START),)
+ifneq ($(or $(ECO_START),$(GRADE_RTL)),)
 	if SCE_TRACE_REQUIRED=1 SCE_TRACE_EDIT=$(abspath tests/cases/sce_bad_copy.tcl) $(SCE_TRACE_RUN) \
 	    > $(SCE_TRACE_DIR)/bad_copy.log 2>&1; then echo "trace passed a copy with one enable on test_mode and one tied"; exit 1; fi
 	grep -q '^sce fault .* port *test_mode ' $(SCE_TRACE_DIR)/bad_copy.log && grep -q '^sce fault .* tie ' $(SCE_TRACE_DIR)/bad_copy.log \
 	  || { tail -20 $(SCE_TRACE_DIR)/bad_copy.log; exit 1; }
 	echo "Bad copy rejected: $$(grep -E '^sce trace:' $(SCE_TRACE_DIR)/bad_copy.log)"
+endif
+
+# ----------------------------------------------------------------------------
+# Release digests
+# ----------------------------------------------------------------------------
+
+# A released level's built files must equal those of its release: the
+# parts' netlist, routed DEF and GDS those of release 2.0, and the ECO
+# levels' DEF and GDS those of release 2.1. A level missing from this list
+# was never released and passes with a note. The check must also reject a
+# DEF copy with one wire moved.
+RELEASE_OF_anguilla        := 2.0
+RELEASE_OF_anguilla_lf     := 2.0
+RELEASE_OF_anguilla_eco    := 2.1
+RELEASE_OF_anguilla_lf_eco := 2.1
+
+RELEASE_NAME     = $(RELEASE_OF_$(LEVEL))
+RELEASE_DIGESTS ?= eco/release_$(RELEASE_NAME)_$(LEVEL).sha256
+RELEASE_NETLIST ?= $(SYNTH_NETLIST)
+RELEASE_DEF     ?= $(LAYOUT_DIR)/final.def
+RELEASE_GDS     ?= $(LAYOUT_GDS)
+RELEASE_FILES    = $(if $(ECO_START),,netlist=$(RELEASE_NETLIST)) def=$(RELEASE_DEF) gds=$(RELEASE_GDS)
+RELEASE_BAD      = $(basename $(RELEASE_DEF))_moved_wire
+RELEASE_CHECK    = python3 scripts/check_digests.py --digests $(RELEASE_DIGESTS)
+
+.PHONY: release-digest-check
+
+release-digest-check:
+ifeq ($(RELEASE_NAME),)
+	@echo "$(LEVEL) is not a released level and has no release digests"
+else
+	test -f $(RELEASE_DIGESTS) || { echo "released level $(LEVEL) has no digests in $(RELEASE_DIGESTS)"; exit 1; }
+	for item in $(RELEASE_FILES); do test -f $${item#*=} || { echo "$${item#*=} is not built"; exit 1; }; done
+	sed -f tests/cases/eco_def_other_net.sed $(RELEASE_DEF) > $(RELEASE_BAD).def
+	if cmp -s $(RELEASE_DEF) $(RELEASE_BAD).def; then echo "eco_def_other_net.sed changes nothing"; exit 1; fi
+	if $(RELEASE_CHECK) --file def=$(RELEASE_BAD).def > $(RELEASE_BAD).log 2>&1; then \
+	  echo "the digest check passed a DEF with a moved wire"; exit 1; fi
+	grep -q '^def .* differs from ' $(RELEASE_BAD).log || { cat $(RELEASE_BAD).log; exit 1; }
+	echo "Bad DEF rejected: $$(grep -m1 '^def ' $(RELEASE_BAD).log)"
+	$(RELEASE_CHECK) $(addprefix --file ,$(RELEASE_FILES))
+	echo "$(LEVEL): $(words $(RELEASE_FILES)) files equal release $(RELEASE_NAME)"
 endif

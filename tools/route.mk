@@ -142,10 +142,14 @@ clock-tree-check: $(LAYOUT_DIR)/final.def
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run. The clock
 # tree check runs whatever the sign-off verdict, and the target fails if
-# either failed. SIGNOFF_CORES (7) pins the sign-off run's cores, so that
-# the two chains of make signoff share the machine's 15 cores.
+# either failed. SIGNOFF_CORES (7) pins the sign-off run's cores. A run
+# takes up to 18 GB of the machine's 47, so the three chains of make
+# signoff run at most SIGNOFF_SLOTS (2) sign-off runs at once, each holding
+# one of the slot lock files in build/ while the others wait, and the two
+# runs share the machine's 15 cores.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 7
+SIGNOFF_SLOTS ?= 2
 
 # An ECO level takes its start as built, checks it against release 2.0
 # and stops on a difference, before its own steps.
@@ -161,6 +165,15 @@ else
 	$(MAKE) route
 endif
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	while :; do \
+	  for slot in $$(seq 1 $(SIGNOFF_SLOTS)); do \
+	    flock -n -E 75 build/.signoff_slot_$$slot \
+	      signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_FLAGS); \
+	    code=$$?; \
+	    [ $$code -ne 75 ] && break 2; \
+	  done; \
+	  sleep 20; \
+	done; \
+	[ $$code -eq 0 ] || status=1; \
 	$(MAKE) clock-tree-check || status=1; \
 	exit $$status
