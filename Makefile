@@ -227,11 +227,16 @@ SIGNOFF_RUN_NAME ?= $(shell git rev-parse --short HEAD)
 # the check of their start against release 2.0, the test enable trace and
 # the scan_en arrival report. The 100 MHz grade adds the scan_en arrival
 # report and the proofs of its capture register waivers on the routed chip.
+# The base part's ECO level and the grade record the scan_en stuck-at-1
+# survivor at register level and run it in lockstep. Every level checks its
+# built files against its release's digests.
 SIGNOFF_CHECKS = $(if $(filter anguilla,$(LEVEL)),equivalence-release) mutant-proof floorplan-check \
                  bus-slack bus-plan tap-latency duty-cycle port-margins tap-sim scan-sim xprop-sim handoff \
                  $(if $(filter anguilla_lf%,$(LEVEL)),spare-table) sce-trace capture-check \
-                 test-exit-reset $(if $(ECO_START),eco-start-check equivalence-start scan-en-arrival eco-table) \
-                 $(if $(GRADE_RTL),scan-en-arrival capture-timing-proof)
+                 test-exit-reset release-digest-check \
+                 $(if $(ECO_START),eco-start-check equivalence-start scan-en-arrival eco-table) \
+                 $(if $(GRADE_RTL),scan-en-arrival capture-timing-proof) \
+                 $(if $(filter anguilla_eco anguilla_100,$(LEVEL)),mutant-scan-en scan-en-lockstep)
 
 # Each part's levels run in turn, its released level first, and the two
 # parts side by side, so that at most two whole sign-off runs overlap, each

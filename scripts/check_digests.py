@@ -114,8 +114,8 @@ def main():
             print(f'{name:8} {path}: {actual} differs from {expected} ({source})')
             failed += 1
     if failed:
-        sys.exit(f'start check: {failed} of {len(args.file)} files differ from release 2.0')
-    print(f'start check: {len(args.file)} files equal release 2.0')
+        sys.exit(f'digest check: {failed} of {len(args.file)} files differ from {args.digests}')
+    print(f'digest check: {len(args.file)} files equal {args.digests}')
 
 
 if __name__ == '__main__':
