@@ -164,6 +164,21 @@ period is 50 ns, so the 1.45 ns costs the shift paths nothing that the
 sign-off slack check does not already count, and the SPI tree is balanced
 against ``spi_sck`` in the functional mode, where it serves.
 
+In release 2.1 the tree's own skew at the slow corner is 0.561 ns at
+``anguilla_eco`` against 0.538 ns at ``anguilla``, and 0.517 ns against
+0.510 ns in the derivative, between the same extreme pins. The ECO leaves
+every clock cell, place and wire of release 2.0 unchanged, and the rise
+comes from the extraction of the rerouted nets. At the base part the rest of
+the ``test_mode`` branch ``net9127`` now runs 103 um on the Metal4 track
+beside ``clknet_4_2__f_clock_trunk_net_4``, which drives the register
+file's count and configuration gates. Its coupling adds 6.1 fF to that
+clock net, so the latest register behind the count gate
+(``pulse_drops_q[14]``) is clocked 23 ps later (run R28). In the derivative
+the ``scan_en`` branch ``net5993`` adds 1.6 fF to
+``clknet_7_24__f_clock_trunk_net_4`` in the same way. Both coupled nets hold
+constant values in functional operation, so the coupling acts as a static
+load. The sign-off command's ``clock_skew_ns`` (1.450 ns) is unchanged.
+
 1.4 Board clock
 ---------------
 
