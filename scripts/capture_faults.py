@@ -311,7 +311,7 @@ def prepare(args):
 # ----------------------------------------------------------------------------
 
 FAULTS = ("stuck-at-0", "stuck-at-1")
-LEVELS = ("anguilla", "anguilla_lf", "anguilla_eco", "anguilla_lf_eco")
+LEVELS = ("anguilla", "anguilla_lf", "anguilla_eco", "anguilla_lf_eco", "anguilla_100")
 
 LOG_LINES = {
     "shifted": re.compile(r"^shifted load and unload of (.+): (\d+) flops observed, (\d+) errors$"),
