@@ -110,6 +110,7 @@ foreach pin [all_registers -clock_pins] {
   }
   set late  [edge_delay [get_property $pin arrival_max_rise] $half pad_late]
   set early [edge_delay [get_property $pin arrival_min_rise] $half pad_early]
+  set insertion($name) $late
   if { $late > $latest } {
     set latest $late
     set latest_pin $name
@@ -150,6 +151,29 @@ if { $checked > 0 } {
   puts $out [format "%-22s %8.3f ns  %s" "earliest insertion" $earliest $earliest_pin]
   puts $out [format "%-22s %8.3f ns  limit %.3f ns" "insertion delay" $latest $insertion_limit]
   puts $out [format "%-22s %8.3f ns  limit %.3f ns" "skew" $skew $skew_limit]
+}
+
+# SRAMs against their read registers, the offsets that the 100 MHz grade
+# schedules
+puts $out ""
+puts $out [format "%-34s %8s %8s %8s %8s %8s" "SRAM clock and its read registers" "SRAM" "min" "mean" "max" "offset"]
+foreach name [lsort [array names insertion]] {
+  if { ![regexp {^(.*/)u_macro/A_CLK$} $name -> prefix] } {
+    continue
+  }
+  set reads {}
+  foreach other [array names insertion] {
+    if { [string first "${prefix}rdata" [string map {\\ {}} $other]] == 0 } {
+      lappend reads $insertion($other)
+    }
+  }
+  if { [llength $reads] == 0 } {
+    puts $out [format "%-34s %8.3f" [string map {\\ {}} $prefix] $insertion($name)]
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$reads] / double([llength $reads])}]
+  puts $out [format "%-34s %8.3f %8.3f %8.3f %8.3f %8.3f" [string map {\\ {}} $prefix] $insertion($name) \
+    [tcl::mathfunc::min {*}$reads] $mean [tcl::mathfunc::max {*}$reads] [expr {$mean - $insertion($name)}]]
 }
 puts $out ""
 puts $out "Clock pins on other clock ports: [llength $others]"

@@ -124,7 +124,7 @@ parser.add_argument("--run", required=True)
 parser.add_argument("--count", type=int, default=5)
 args = parser.parse_args()
 
-sections = [("setup", "func", "slow"), ("hold", "func", "fast"), ("hold", "shift", "fast")]
+sections = [("setup", "func", "slow"), ("setup", "shift", "slow"), ("hold", "func", "fast"), ("hold", "shift", "fast")]
 out = []
 for side, mode, corner in sections:
     folders = sorted((args.timing / mode).glob(f"{corner}_*"))
