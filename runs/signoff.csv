@@ -15,6 +15,22 @@ anguilla,setup_slack_ns,1.26399
 anguilla,synth_cells,23978
 anguilla,timed_endpoints,24448
 anguilla,wire_length_um,1.93308e+06
+anguilla_100,bench_channel_samples_per_kcycle,250
+anguilla_100,bench_cycles,65112
+anguilla_100,bench_tap_latency_cycles,8
+anguilla_100,cell_area_um2,523656
+anguilla_100,core_area_um2,5.08453e+06
+anguilla_100,die_area_um2,8.62632e+06
+anguilla_100,excepted_endpoints,5506
+anguilla_100,exceptions,19
+anguilla_100,hold_slack_ns,0.0812
+anguilla_100,max_delays_ns,30
+anguilla_100,period_ns,10
+anguilla_100,power_mw,55.9726
+anguilla_100,setup_slack_ns,0.081239
+anguilla_100,synth_cells,23941
+anguilla_100,timed_endpoints,24432
+anguilla_100,wire_length_um,1.94036e+06
 anguilla_eco,bench_channel_samples_per_kcycle,250
 anguilla_eco,bench_cycles,64728
 anguilla_eco,bench_tap_latency_cycles,8
