@@ -610,3 +610,71 @@ pattern, as in 2.0 parts. The board must hold ``rst_n`` low after a scan
 test and before functional use, with ``test_mode`` and ``scan_en`` low, for
 the time that the interface specification gives. Without that reset the
 SPI slave's first transfer is one bit out of frame.
+
+
+11. Speed grade at 100 MHz
+==========================
+
+The ``anguilla_100`` part is the base part closed at a 100 MHz core clock
+(design specification, section 12). Pins, pads, package, supplies,
+registers, the ``ID`` (0xDA54) and the function are those of the base part
+of release 2.1, its clock gates included. What changes for the board and
+the host is listed below, with the figures of run R30 on the grade's routed
+chip.
+
+.. table:: The speed grade against the base part
+
+   ================================  =========================  =========================
+   Item                              Base part                  Speed grade
+   ================================  =========================  =========================
+   Core clock ``clk``                87.5 MHz (11.428 ns)       100 MHz (10.0 ns)
+   Host port clock ``out_clk``       43.75 MHz                  50 MHz
+   Channel length                    4.7 m, 9.6 km for 2,048    4.1 m, 8.4 km for 2,048
+   Pulse rate                        up to 10 kHz               up to 11.4 kHz (8,750
+                                                                cycles between pulses)
+   Tap latency, pad to pad           nine periods, 102.85 ns    nine periods, 90.0 ns
+   Tap latency at the pins, slow     100.48 ns (R27)            89.09 ns
+   Tap latency at the pins, fast     94.51 ns (R27)             83.12 ns
+   Power on the workload (estimate)  49.16 mW                   55.97 mW
+   ================================  =========================  =========================
+
+The host firmware's offset of nine core cycles holds. The sample window (1.0
+to 4.6 ns after ``clk`` at its pad), the host port's 10 ns setup and 2 ns
+hold against ``out_clk``, the SPI timing and the scan shift at 20 MHz are
+the base part's in ns. At 45% and 55% duty the host port keeps 2.785 ns of
+setup and 1.039 ns of hold at the slow corner, and 1.732 ns of hold at the
+fast corner (R30).
+
+11.1 Supplies
+-------------
+
+The mean supply current is estimated as in section 9.4, at the typical
+corner over the workload, with the pads' power drawn from IOVDD and the rest
+from VDD. The static IR drop is 0.43% (5.1 mV) on the worse rail.
+
+.. table:: Mean supply current of the speed grade, typical corner (estimate, R30)
+
+   ============  =======  =====  ========  ========
+   Supply        Voltage  Pairs  Total     A pair
+   ============  =======  =====  ========  ========
+   VDD, VSS      1.2 V    6      23.97 mA  4.00 mA
+   IOVDD, IOVSS  3.3 V    5      8.25 mA   1.65 mA
+   ============  =======  =====  ========  ========
+
+11.2 Scan
+---------
+
+The grade's scan chains, test pins and protocol are those of release 2.1
+parts (section 10), with one addition: the tester holds ``din_valid`` and
+``pulse_start`` low while it shifts. Neither is a scan input, and the
+grade's shift timing takes both as constants. The ``scan_en`` window of
+section 10.2 was measured on the 87.5 MHz layouts; the grade's own report
+is in its sign-off run record.
+
+11.3 Telling the grade from the base part
+-----------------------------------------
+
+Both parts read ``ID`` 0xDA54, since the grade changes no function, and the
+grade is told apart from the base part by its marking alone. Its scan
+patterns are those of release 2.1 parts, and its hand-off netlist, not the
+base part's, gives their expected unload values.

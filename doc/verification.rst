@@ -562,12 +562,25 @@ part's ECO level, as the table below gives for run R26.
 The new survivor at ``anguilla_eco`` holds the ``scan_en`` pad's output at
 1. The patch gives that pad loads in the RTL, so the draw now takes it
 where it took the ``test_mode`` pad in 2.0, whose mutant was caught. With
-``scan_en`` at 1 every clock gate is held open, and since each gated
-register keeps its own enable, no output of any functional run changes. In
-the netlist the same fault holds every scan flop in shift during capture,
-which any scan pattern shows, but the RTL has no scan chains and the bench
-cannot load one. No better test was written, and the survivor is listed
-here. The bar of 85% is met with 26 of 30.
+``scan_en`` stuck at 1 every clock gate of the patched RTL is held open.
+``make mutant-scan-en`` compares that RTL with the netlist at ``scan_en`` 0,
+register by register, reading each clock gate as the enable of its
+registers, which is exact for an open gate, since such a gate clocks its
+registers in every cycle. It finds them different at 341 points at both
+``anguilla_eco`` and ``anguilla_100`` (exit code 1), among them the output
+pad registers and the registers and SRAM read data behind the detector and
+grouping gates, while the same comparison of the unchanged RTL passes. At
+the outputs the equivalence tool gave no answer (exit code 2). ``make
+scan-en-lockstep`` simulates two copies of the patched RTL in lockstep, one
+with ``scan_en`` low and one high, over nine test scripts (about 1.7
+million ``clk`` cycles at each level), and finds no difference on any
+output pin, while the open gates clock up to four times as often. A copy
+with the half-rate gate held shut differs at cycle 7,757. The pad registers
+show why no output changes: they load the alignment registers, which change
+only at a launch edge that is always followed by a half-rate edge, so an
+extra load repeats the value already held. The lockstep run is a test that
+did not kill the mutant, not a proof, and the mutant stays listed as a
+survivor. The bar of 85% is met with 26 of 30.
 
 The capture check (section 2) simulates every clock gate's enable stuck at 0
 and at 1 on the routed netlist, with 131 scan loads (64 random, 32 sparse,
@@ -591,3 +604,45 @@ level (exit code 2).
 
 The test enable trace and the equivalence of the ECO netlists with the
 patched RTL are described in the design specification, section 11.5.
+
+
+7. Speed grade at 100 MHz
+=========================
+
+The grade ``anguilla_100`` runs the locked testbench on its own copy of the
+patched RTL at 10.0 ns. Ten of its twelve runs pass, on the RTL and on the
+synthesized and routed netlists. Two fail, and with them coverage and
+mutants, which need every run to pass (run R30):
+
+.. table:: Testbench runs that fail at 10 ns
+
+   ============================  ==========================================  ======================================
+   Run                           Failure                                     Cause
+   ============================  ==========================================  ======================================
+   ``+test=registers +seed=8``   pulse requested for cycle 108074 too late   twelve reads and three writes after a
+                                 (cycle 108244)                              soft reset take 4,740 cycles at 10 ns
+                                                                             against the script's 4,570
+   ``+test=softreset +seed=4``   watchdog after 251,000 cycles               the aimed soft reset's write reaches
+                                                                             its pause after the frame's records
+                                                                             have left, and the bench waits for
+                                                                             one more
+   ============================  ==========================================  ======================================
+
+Both pass at 11.428 ns on the same RTL. The bench and its scripts are
+locked and count their SPI transfers in core cycles at 87.5 MHz, while the
+SPI runs at a fixed 100 ns SCK: a 24-bit write takes 251 cycles at 10 ns,
+a 32-bit read 331, against the 240 and 320 that the scripts allow. No change
+of the chip shortens a transfer. With scratch copies of the bench outside
+the project, ``registers`` passed with the pulse started 171 cycles late,
+and ``softreset`` passed in 208,990 cycles with its aimed writes started 30
+cycles earlier, so the chip's function was not found at fault. The four
+checks stand in ``tb/pending``.
+
+The grade's own checks are those of the base part, with the capture check
+and the test enable trace required as at the ECO levels, and three more:
+``make capture-timing-proof`` proves the capture registers' two timing
+exceptions (design specification, section 12.4) and fails when either copy
+is timed in the other mode; ``make mutant-scan-en`` and ``make
+scan-en-lockstep`` treat the ``scan_en`` survivor as at ``anguilla_eco``. The
+capture check detects 30 of 54 faults on the placed grade and finds the
+other 24 listed for it, as at ``anguilla_eco``.
