@@ -299,9 +299,9 @@ to a 10 ns clock. The findings and their coverage are listed below.
    ======  ========  ========================================  ========================================  ====================================
    Item    Severity  Failing case                              Fix                                       Covered by
    ======  ========  ========================================  ========================================  ====================================
-   SR-1    serious   The worst 2048x64 read (``u_energy_ram``  The read registers sit in a band at the    ``make clock-tree-check`` at slow,
-                     to ``rdata[59]``) has +1.264 - 1.428 =    SRAM's data outputs. The SRAM's clock     typical and fast, with the scheduled
-                     -0.164 ns at 10 ns. An SRAM clock 0.3 ns  pin is scheduled ahead of its read        offsets counted; the SRAM read
+   SR-1    serious   The worst 2048x64 read (``u_energy_ram``  The read registers sit in a band at the   ``make clock-tree-check`` at slow,
+                     to ``rdata[59]``) has +1.264 ns less      SRAM's data outputs. The SRAM's clock     typical and fast, with the scheduled
+                     1.428 ns at 10 ns. An SRAM clock 0.3 ns   pin is scheduled ahead of its read        offsets counted; the SRAM read
                      early breaks the 0.6 ns skew, since the   registers, within 0.55 ns of the latest   paths in the grade's sign-off (runs
                      routed tree already spans 0.538 ns        rising-edge register, and ``out_clk_q``   R29 to R31)
                                                                is pulled in (specification, 12.3). The

@@ -619,8 +619,8 @@ The ``anguilla_100`` part is the base part closed at a 100 MHz core clock
 (design specification, section 12). Pins, pads, package, supplies,
 registers, the ``ID`` (0xDA54) and the function are those of the base part
 of release 2.1, its clock gates included. What changes for the board and
-the host is listed below, with the figures of run R30 on the grade's routed
-chip.
+the host is listed below, with the figures of the release run R31 on the
+grade's routed chip.
 
 .. table:: The speed grade against the base part
 
@@ -635,7 +635,7 @@ chip.
    Tap latency, pad to pad           nine periods, 102.85 ns    nine periods, 90.0 ns
    Tap latency at the pins, slow     100.48 ns (R27)            89.09 ns
    Tap latency at the pins, fast     94.51 ns (R27)             83.12 ns
-   Power on the workload (estimate)  49.16 mW                   55.97 mW
+   Power on the workload (estimate)  49.16 mW                   55.96 mW
    ================================  =========================  =========================
 
 The host firmware's offset of nine core cycles holds. The sample window (1.0
@@ -643,7 +643,7 @@ to 4.6 ns after ``clk`` at its pad), the host port's 10 ns setup and 2 ns
 hold against ``out_clk``, the SPI timing and the scan shift at 20 MHz are
 the base part's in ns. At 45% and 55% duty the host port keeps 2.785 ns of
 setup and 1.039 ns of hold at the slow corner, and 1.732 ns of hold at the
-fast corner (R30).
+fast corner.
 
 11.1 Supplies
 -------------
@@ -652,12 +652,12 @@ The mean supply current is estimated as in section 9.4, at the typical
 corner over the workload, with the pads' power drawn from IOVDD and the rest
 from VDD. The static IR drop is 0.43% (5.1 mV) on the worse rail.
 
-.. table:: Mean supply current of the speed grade, typical corner (estimate, R30)
+.. table:: Mean supply current of the speed grade, typical corner (estimate, R31)
 
    ============  =======  =====  ========  ========
    Supply        Voltage  Pairs  Total     A pair
    ============  =======  =====  ========  ========
-   VDD, VSS      1.2 V    6      23.97 mA  4.00 mA
+   VDD, VSS      1.2 V    6      23.96 mA  3.99 mA
    IOVDD, IOVSS  3.3 V    5      8.25 mA   1.65 mA
    ============  =======  =====  ========  ========
 
@@ -667,9 +667,11 @@ from VDD. The static IR drop is 0.43% (5.1 mV) on the worse rail.
 The grade's scan chains, test pins and protocol are those of release 2.1
 parts (section 10), with one addition: the tester holds ``din_valid`` and
 ``pulse_start`` low while it shifts. Neither is a scan input, and the
-grade's shift timing takes both as constants. The ``scan_en`` window of
-section 10.2 was measured on the 87.5 MHz layouts; the grade's own report
-is in its sign-off run record.
+grade's shift timing takes both as constants. Its ``scan_en`` window,
+measured as in section 10.2 on its routed chip (R31), opens 27.08 ns after
+the rising edge of ``clk`` and must be settled by 35.35 ns at the slow
+corner (26.00 to 44.95 ns at the fast corner), so the tester changes
+``scan_en`` between 27.1 ns and 35.3 ns on grade parts.
 
 11.3 Telling the grade from the base part
 -----------------------------------------

@@ -46,6 +46,10 @@ clock's latency. A record of each run follows in this folder.
    R26   4e0049c      ECO         +1.210 / +6.278      0.000              +0.093     -         0          9.44 die     026-eco-development (12)
    R27   67e5a27      sign-off    +1.265 / +6.182      0.000              +0.101     -         0          8.63 die     027-release-2.1 (13)
    R27   67e5a27      sign-off    +1.210 / +6.278      0.000              +0.093     -         0          9.44 die     027-release-2.1 (13)
+   R28   67e5a27      timing      -                    -                  -          -         -          8.63 die     028-eco-skew-trace (14)
+   R29   7594f9d      sign-off    +0.075 / +6.440      0.000              +0.070     -         -          8.63 die     029-grade-closure (15)
+   R30   7f01a2c      sign-off    +0.081 / +6.434      0.000              +0.081     -         0          8.63 die     030-grade-record (16)
+   R31   589d3db      sign-off    +0.075 / +6.440      0.000              +0.070     -         0          8.63 die     031-release-3.0 (17)
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that
@@ -101,3 +105,19 @@ the checks that had failed on a stale GDS and a misread frozen table.
 (13) Release 2.1: both ECO levels' rows (``anguilla_eco``, then
 ``anguilla_lf_eco``), SIGNOFF PASS with the release bars from one clean
 checkout together with both released parts, which equal release 2.0.
+
+(14) Rebuild of release 2.1's four levels from 67e5a27 and timing-only
+sign-off runs of ``anguilla`` and ``anguilla_eco``: the ECO levels' DEF and
+GDS digests, and the tree skew rise traced to the rerouted ``test_mode``
+branch's coupling.
+
+(15) The grade's ten development layouts; the row gives the last one's
+sign-off run of its timing and placement checks.
+
+(16) The grade's first full sign-off run and record rows: timing, DRC, LVS,
+IR drop and power passed; bench, gate-level runs, coverage and mutants
+failed on the locked testbench at 10 ns, placement and a port check on
+faults that the last trial of R29 mends.
+
+(17) Release 3.0: the grade's row. The four levels of release 2.1 rebuilt
+equal to their release digests, with their R27 figures.
