@@ -238,10 +238,10 @@ SIGNOFF_CHECKS = $(if $(filter anguilla,$(LEVEL)),equivalence-release) mutant-pr
                  $(if $(GRADE_RTL),scan-en-arrival capture-timing-proof) \
                  $(if $(filter anguilla_eco anguilla_100,$(LEVEL)),mutant-scan-en scan-en-lockstep)
 
-# Each part's levels run in turn, its released level first, and the two
-# parts side by side, so that at most two whole sign-off runs overlap, each
-# on SIGNOFF_CORES (7) cores. The release run of 2.1 took 121 minutes this
-# way and up to 36 GB of the machine's 47.
+# Each part's levels run in turn, its released level first, beside the two
+# parts' chains the grade runs alone, and at most two sign-off runs overlap
+# (SIGNOFF_SLOTS), each on SIGNOFF_CORES (7) cores. The release run of 3.0
+# took 138 minutes this way and up to 40.5 GB of the machine's 47.
 signoff: $(ECO_RTL_STAMP) $(GRADE_RTL_STAMP)
 	$(call run_chains,signoff-level)
 

@@ -9,7 +9,8 @@ Anguilla-DAS releases
 Two parts are built from the same RTL and flow: the base part (level
 ``anguilla``) and the derivative Anguilla-DAS LF (level ``anguilla_lf``).
 Each has a metal-only ECO level since release 2.1 (``anguilla_eco`` and
-``anguilla_lf_eco``). A release is a commit whose levels were built on a
+``anguilla_lf_eco``), and release 3.0 adds a 100 MHz grade of the base part
+(``anguilla_100``). A release is a commit whose levels were built on a
 clean clone beside the locked limits and signed off with the release bars.
 The current release's targets and figures are in the README, and this
 document keeps every release's run, figures and open items.
@@ -30,6 +31,8 @@ signed them off.
    2.0      f278073  base part as 1.1, Anguilla-DAS LF with spare cells      R23 (record), R25
    2.1      67e5a27  both parts as 2.0, and their ECO levels with the clock  R26 (record), R27
                      gate test enable on ``scan_en``
+   3.0      589d3db  the four levels as 2.1, and the 100 MHz grade           R30 (record), R31
+                     ``anguilla_100``, not signed off
    =======  =======  ======================================================  ======================
 
 Release 2.0 released both parts from one checkout, the derivative for the
@@ -600,3 +603,59 @@ and seal ring offset outside the core. The outline is set in
 ``flow/config.mk`` and held by the locked die-area goal and by the core and
 die goals in ``signoff/anguilla.toml``. Every later RTL change needs a
 reason from a report, a review or a failing test.
+
+
+6. Release 3.0
+==============
+
+Release 3.0 (commit 589d3db) adds the 100 MHz grade of the base part,
+level ``anguilla_100`` (design specification, section 12), and keeps the
+four levels of release 2.1 as released.
+
+6.1 Release run
+---------------
+
+On a clean clone of commit 589d3db beside the locked limits, with an empty
+home folder, one ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_RUN_NAME=R31`` ran the five levels (run R31,
+``runs/031-release-3.0.rst``) as three chains, with at most two sign-off
+runs at once. The four levels of release 2.1 ended SIGNOFF PASS with the
+release bars, and their built files equal their release digests
+(``make release-digest-check``): the parts' netlists, DEFs and GDS those of
+release 2.0, and the ECO levels' DEFs and GDS those of release 2.1. The grade
+ended SIGNOFF FAIL on its bench, gate-level runs, coverage and mutants,
+which its locked testbench fails at 10 ns, and on its record, whose rows
+(from R30) were committed after the clone. Every own check of the grade
+passed.
+
+6.2 The grade before and after
+------------------------------
+
+The grade's first layout with the base part's flow at 10 ns (R29, trial 1)
+is compared below with the released one.
+
+.. table:: anguilla_100, first trial against release 3.0
+
+   ================================  =====================  =====================
+   Figure                            R29, trial 1           R31
+   ================================  =====================  =====================
+   Worst 2048x64 read                -0.124 ns (global      +0.075 ns (routed,
+                                     route)                 sign-off)
+   Sample input stage                about 0.11 ns (plan)   1.502 ns
+   Tree's own skew, slow             -                      0.570 ns
+   Tap latency pad to pad, slow      89.06 ns (plan)        89.091 ns
+   Power                             about 56 mW (plan)     55.96 mW
+   ================================  =====================  =====================
+
+The grade's placed cells by unit (``doc/figures/placed_100.png``) and its
+routed layout before fill (``doc/figures/routed_100.png``) are R31's.
+
+6.3 Views for packaging
+-----------------------
+
+``make handoff LEVEL=anguilla_100`` writes the grade's views to
+``build/handoff_100/`` and reads each back, as for the base part (section
+2). In R31 the abstract read back at 2937.060 x 2937.060 um with 46 signal
+pins, the Liberty models of the three corners with 46 pins each and the
+netlist with 68 I/O cells. The pad list, outline and package are the base
+part's.

@@ -27,31 +27,35 @@ table and event queue in the south strip.
 
 ## Targets and results
 
-The table below gives each level's targets and its figures from run R27, the
-release run of 2.1 at commit 67e5a27, unless a cell names another run. R27
-rebuilt the released parts byte-identical to release 2.0 and so to R25's and,
-for the base part, R17's layouts. The ECO levels' tap figures are their R26
-rows in `runs/signoff.csv`. Setup is timed at slow, hold at fast. Earlier
-releases, their runs and figures are in `doc/releases.rst`.
+The table below gives each level's targets and its figures. The four
+levels of release 2.1 take theirs from run R27, the release run of 2.1 at
+commit 67e5a27, unless a cell names another run. R27 rebuilt the released
+parts byte-identical to release 2.0 and so to R25's and, for the base part,
+R17's layouts, and the release run of 3.0 (R31, commit 589d3db) rebuilt all
+four byte-identical to release 2.1. The ECO levels' tap figures are their R26
+rows in `runs/signoff.csv`. The grade `anguilla_100` takes its figures from
+R31, at a 10 ns clock and with the limits in ns of its own where the table
+gives two. Setup is timed at slow, hold at fast. Earlier releases, their runs
+and figures are in `doc/releases.rst`.
 
 | Target | Limit | `anguilla` | `anguilla_lf` | `anguilla_eco` | `anguilla_lf_eco` | `anguilla_100` |
 |---|---|---|---|---|---|---|
-| Tap words per 1,000 cycles, tap latency | at least 250, at most 9 cycles | 250, 8 (R17) | 250, 8 (R25) | 250, 8 (R26) | 250, 8 (R26) | open |
-| Setup slack, `func` / `shift` | at least 0 | +1.264 / +6.182 ns | +1.210 / +6.274 ns | +1.265 / +6.182 ns | +1.210 / +6.278 ns | open |
-| Hold slack, both modes | at least 0 | +0.101 ns | +0.093 ns | +0.101 ns | +0.093 ns | open |
-| Tap latency pad to pad, slow / fast | nine periods, 102.85 ns (90.0 ns at `anguilla_100`) | 100.483 / 94.511 ns | 100.430 / 94.526 ns | 100.484 / 94.511 ns | 100.430 / 94.526 ns | open |
-| Tap latency by simulation with delays | as above | 99.613 ns slow, 94.320 ns fast (R17) | 99.037 to 99.528 ns slow (R25) | 90.51 to 99.61 ns | 90.52 to 99.53 ns | open |
-| Bus stage slack, worst stage | at least 1.143 ns (1.0 ns at `anguilla_100`) | 1.542 ns | 1.254 ns | 1.542 ns | 1.254 ns | open |
-| Host port at 45% to 55% duty, setup / hold | at least 0 | 5.470 / 1.293 ns (R17) | 5.390 / 1.316 ns (R25) | passed | passed | open |
-| Clock insertion / tree's own skew, slow | at most 3.5 / 0.6 ns | 2.761 / 0.538 ns | 2.487 / 0.510 ns | 2.784 / 0.561 ns | 2.493 / 0.517 ns | open |
-| Static IR drop, VDD (estimate) | at most 3% | 0.37% | 0.46% | 0.37% | 0.46% | open |
-| DRC, LVS with seal ring and fill | clean | clean | clean | clean | clean | open |
-| Die area | at most 8,626,330 um2 (base part), 9,444,200 um2 (LF) | 8,626,321 um2 (R17) | 9,444,189 um2 (R25) | 8,626,321 um2 | 9,444,189 um2 | open |
-| Line / branch coverage | 90% | 99.8% / 99.3% (R17) | 99.8% / 99.3% (R25) | 99.8% / 99.3% | 99.8% / 99.3% | open |
-| Mutants caught, all / control | 85% / 70% (26 of 30 / 14 of 20) | 27 of 30 / 19 of 20 (R17) | 27 of 30 / 19 of 20 (R25) | 26 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | open |
-| Capture check, clock gate enable faults | detected or listed | 0 of 54, reported | 0 of 60, reported | 30 of 54, 24 listed | 33 of 60, 27 listed | open |
+| Tap words per 1,000 cycles, tap latency | at least 250, at most 9 cycles | 250, 8 (R17) | 250, 8 (R25) | 250, 8 (R26) | 250, 8 (R26) | 250, 8 (R31) |
+| Setup slack, `func` / `shift` | at least 0 | +1.264 / +6.182 ns | +1.210 / +6.274 ns | +1.265 / +6.182 ns | +1.210 / +6.278 ns | +0.075 / +6.440 ns |
+| Hold slack, both modes | at least 0 | +0.101 ns | +0.093 ns | +0.101 ns | +0.093 ns | +0.070 ns |
+| Tap latency pad to pad, slow / fast | nine periods, 102.85 ns (90.0 ns at `anguilla_100`) | 100.483 / 94.511 ns | 100.430 / 94.526 ns | 100.484 / 94.511 ns | 100.430 / 94.526 ns | 89.091 / 83.115 ns |
+| Tap latency by simulation with delays | as above | 99.613 ns slow, 94.320 ns fast (R17) | 99.037 to 99.528 ns slow (R25) | 90.51 to 99.61 ns | 90.52 to 99.53 ns | 79.04 to 88.20 ns |
+| Bus stage slack, worst stage | at least 1.143 ns (1.0 ns at `anguilla_100`) | 1.542 ns | 1.254 ns | 1.542 ns | 1.254 ns | 1.502 ns |
+| Host port at 45% to 55% duty, setup / hold | at least 0 | 5.470 / 1.293 ns (R17) | 5.390 / 1.316 ns (R25) | passed | passed | 2.785 / 1.039 ns |
+| Clock insertion / tree's own skew, slow | at most 3.5 / 0.6 ns | 2.761 / 0.538 ns | 2.487 / 0.510 ns | 2.784 / 0.561 ns | 2.493 / 0.517 ns | 2.523 / 0.570 ns (0.380, 0.262 ns typical, fast) |
+| Static IR drop, VDD (estimate) | at most 3% | 0.37% | 0.46% | 0.37% | 0.46% | 0.43% |
+| DRC, LVS with seal ring and fill | clean | clean | clean | clean | clean | clean |
+| Die area | at most 8,626,330 um2 (base part), 9,444,200 um2 (LF) | 8,626,321 um2 (R17) | 9,444,189 um2 (R25) | 8,626,321 um2 | 9,444,189 um2 | 8,626,321 um2 |
+| Line / branch coverage | 90% | 99.8% / 99.3% (R17) | 99.8% / 99.3% (R25) | 99.8% / 99.3% | 99.8% / 99.3% | **open**: two locked bench runs fail at 10 ns |
+| Mutants caught, all / control | 85% / 70% (26 of 30 / 14 of 20) | 27 of 30 / 19 of 20 (R17) | 27 of 30 / 19 of 20 (R25) | 26 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | **open**, as coverage |
+| Capture check, clock gate enable faults | detected or listed | 0 of 54, reported | 0 of 60, reported | 30 of 54, 24 listed | 33 of 60, 27 listed | 30 of 54, 24 listed |
 | Cells added, removed, moved or resized / nets rerouted | 0 / recorded (ECO levels) | - | - | 0 / 9 | 0 / 23 | - |
-| Power on the workload (estimate) | at most 50.37 mW at `anguilla` and `anguilla_eco`, recorded at the others | 49.16 mW | 52.88 mW | 49.16 mW | 52.88 mW | open |
+| Power on the workload (estimate) | at most 50.37 mW at `anguilla` and `anguilla_eco`, recorded at the others | 49.16 mW | 52.88 mW | 49.16 mW | 52.88 mW | 55.96 mW (recorded) |
 
 ## Building and testing
 
@@ -60,21 +64,24 @@ The test command is
     make ci
 
 which `.ci/run` calls after installing what it needs. It runs the model tests,
-then each part as a chain of its released level and its ECO level, the two
-chains side by side. Every level runs the sign-off command's lock, design,
-bench, coverage and mutant checks, the four-state reset simulation, `make
-waiting-writes`, `make test-exit-reset`, the flow through global placement
-with equivalence, the early sign-off run, the floorplan and scan checks and
-the scan shift simulation. An ECO level adds the connectivity step, proves
-its start different from the patched RTL and runs the test enable trace and
-the capture check. `make ci LEVEL=anguilla_lf` runs one level. The four levels
-took 15.5 minutes from a clean checkout (commit 67e5a27), beside a release run.
+then three chains side by side: each part as a chain of its released level
+and its ECO level, and the grade. Every level runs the sign-off command's
+lock, design, bench, coverage and mutant checks, the four-state reset
+simulation, `make waiting-writes`, `make test-exit-reset`, the flow through
+global placement with equivalence, the early sign-off run, the floorplan and
+scan checks and the scan shift simulation. An ECO level adds the
+connectivity step, proves its start different from the patched RTL and runs
+the test enable trace and the capture check, which the grade runs too. `make
+ci LEVEL=anguilla_lf` runs one level. The five levels took 17.7 minutes from
+a clean checkout (commit cdbd4d4), beside a release run.
 
 `make signoff` builds every level from a clean checkout to GDS and runs the
 full sign-off run, every own check on the routed chip and the hand-off views
-(`SIGNOFF_FLAGS=--release` for the release run). It uses the same two chains,
-so at most two sign-off runs overlap, each on 7 cores (`SIGNOFF_CORES`). The
-release run of 2.1 took 121 minutes and up to 36 GB of the machine's 47.
+(`SIGNOFF_FLAGS=--release` for the release run). It uses the same three
+chains, and a sign-off run takes up to 18 GB, so at most two run at once
+(`SIGNOFF_SLOTS`), each on 7 cores (`SIGNOFF_CORES`), while a third waits.
+The release run of 3.0 took 138 minutes and up to 40.5 GB of the machine's 47,
+with a CI run beside it.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2
 kit at `$PDK_ROOT`, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, and the
@@ -84,7 +91,7 @@ are listed below.
 
 | Target | What it does |
 |---|---|
-| `LEVEL=anguilla`, `anguilla_lf`, `anguilla_eco` or `anguilla_lf_eco` | the level that a target builds or checks (default `anguilla`); `make ci` and `make signoff` take all four unless it is given |
+| `LEVEL=anguilla`, `anguilla_lf`, `anguilla_eco`, `anguilla_lf_eco` or `anguilla_100` | the level that a target builds or checks (default `anguilla`); `make ci` and `make signoff` take all five unless it is given |
 | `make synth`, `counts`, `place`, `route` | synthesis and the cell count by unit; floorplan, pad ring, grid, scan and placement; clock tree, routing, the ECO stage, fill, seal ring and GDS |
 | `make function`, `early`, `equivalence` | sign-off checks of RTL and testbench; early sign-off of the placed DEF; equivalence of the placed netlist with the RTL |
 | `make equivalence-release`, `mutant-proof` | the base part's synthesized netlist against the RTL of release 1.1 (f5e1bd5), clock gates as enables, where a netlist with one gate held shut must be found different; the netlist carrying a gate's test-enable mutant against the RTL, `test_mode` free |
@@ -94,37 +101,48 @@ are listed below.
 | `make handoff` | hand-off views in `build/handoff/` (`build/handoff_lf/` for the derivative), each read back: GDS, LEF abstract, netlists with and without supplies, SPEF of each corner, SDC of both modes, a Liberty model at each corner and the checked pad list |
 | `make eco-start-check`, `eco-connect`, `eco-route`, `eco-table` (ECO levels) | the start against release 2.0's digests, the connectivity step, the route of the changed nets and the net comparison with its table and picture (`ECO_RUN_NAME` names the run) |
 | `make sce-trace`, `capture-check`, `scan-en-arrival`, `equivalence-start`, `test-exit-reset` | the test enable trace, the capture check of clock gate enable faults, the tester's `scan_en` window, the start against the patched RTL, and the bench after leaving test mode |
+| `make release-digest-check`, `capture-timing-proof`, `mutant-scan-en`, `scan-en-lockstep` | a released level's built files against its release's digests; the proofs of the grade's capture register exceptions; the `scan_en` stuck-at-1 survivor at register level and in lockstep |
 
 ## Closed and open
 
-Release 2.1 is commit 67e5a27, with the figures of run R27
-(`runs/027-release-2.1.rst`) above. All four levels ended **SIGNOFF PASS**
-with the release bars and none open. These items are closed at both parts:
+Release 3.0 is commit 589d3db, with the grade's figures of run R31
+(`runs/031-release-3.0.rst`) above. In R31 the four levels of release 2.1
+ended **SIGNOFF PASS** with the release bars and none open, and
+their netlists, DEFs and GDS equal their release digests. The grade
+`anguilla_100` is **not signed off**: it ended SIGNOFF FAIL on its locked
+testbench and its record.
 
-- GR-7: every clock gate's enable is observed in scan capture, and every
-  stuck-shut enable is detected. The stuck-open enables left (24 at the base
-  part, 27 at the derivative) belong to gates whose registers load only under
-  the gate's own enable, which no test can see. Each is listed with that
-  enable in `tests/cases/capture_undetectable.txt`.
-- The derivative's record rows are renewed from its released layout (R26).
-- Leaving test mode is specified (interface specification, section 7.4), and
-  the `testexit` step checks the first SPI transfer and an access in the
-  first cycle after the reset at every level.
-- The release run of all levels is one make (`doc/releases.rst`, section 2.1).
+Closed in 3.0:
 
-These items are open:
+- The grade's timing at 10 ns: the 2048x64 reads (SR-1) close on read
+  registers beside the SRAM outputs and scheduled SRAM clocks within the
+  0.6 ns skew (0.570 ns at slow), the sample stage (SR-2) has 1.502 ns
+  against 1.0 ns with each mode timing the capture registers' selected
+  input, proved by `make capture-timing-proof`, and the tap latency, host
+  port at 45% and 55% duty, tree, IR drop, DRC and LVS pass. No RTL change
+  was needed.
+- The ECO's tree skew rise is traced to coupling of the rerouted
+  `test_mode` branch onto one clock net (R28, specification, section 1.3).
+- The released levels are shown unchanged in every `make signoff`
+  (`make release-digest-check`, with 2.1's ECO digests recorded).
+- The README is short, and the release history lives in `doc/releases.rst`.
 
-- The mutant survivor at `anguilla_eco` (`scan_en` pad stuck at 1) is
-  invisible in every functional run and has no better test (verification,
-  section 6). The bar is met with 26 of 30.
-- The connectivity step connects no spare buffer. No branch broke a limit,
-  so none was needed, and the derivative's step stops if one would be.
-- The tester's `scan_en` window combines the extremes of different pins and
-  assumes the shift protocol of the integration notes, section 6.
-- The items of release 2.0 that the ECO does not touch: power and IR
-  estimates, the package's bond wires and paddle, and the release 1.1 items
-  (`doc/releases.rst`, sections 3.6 and 4.6).
-- Release 3.0, the speed grade `anguilla_100`, has no figures yet.
+Open:
+
+- The grade's bench, gate-level runs, coverage and mutants (`tb/pending`):
+  two runs of the locked testbench (`registers`, `softreset`) fail at
+  10 ns because its locked scripts count the fixed-rate SPI transfers in
+  87.5 MHz cycles. Both pass at 11.428 ns, and no change of the chip can
+  shorten an SPI transfer (verification, section 7). The grade's record
+  rows were committed after R31's clone (R30's rows).
+- The `scan_en` stuck-at-1 survivor at `anguilla_eco` and the grade is
+  different from the fault-free netlist at register level and showed no
+  output difference in lockstep over nine scripts, but it is neither proved
+  equivalent nor killed (verification, section 6).
+- The connectivity step connects no spare buffer; the tester's `scan_en`
+  window combines the extremes of different pins; power and IR drop are
+  estimates; the package's bond wires and paddle are unchecked; the
+  release 1.1 items stand (`doc/releases.rst`, sections 3.6 and 4.6).
 
 ## Documents
 
