@@ -72,8 +72,9 @@ global placement with equivalence, the early sign-off run, the floorplan and
 scan checks and the scan shift simulation. An ECO level adds the
 connectivity step, proves its start different from the patched RTL and runs
 the test enable trace and the capture check, which the grade runs too. `make
-ci LEVEL=anguilla_lf` runs one level. The five levels took 17.7 minutes from
-a clean checkout (commit cdbd4d4), beside a release run.
+ci LEVEL=anguilla_lf` runs one level. The five levels took 11.9 minutes from
+a clean checkout (commit 5bb060c) on an idle machine, and 17.7 minutes
+(cdbd4d4) beside a release run.
 
 `make signoff` builds every level from a clean checkout to GDS and runs the
 full sign-off run, every own check on the routed chip and the hand-off views
