@@ -87,7 +87,7 @@ latest pin moved.
    ======  ==================  ======================  =========
 
 The clock path of the latest pin was walked back to the pad at the slow
-corner, in laypnr, on each level's ``final.def`` with the tree check's
+corner, in the layout tool, on each level's ``final.def`` with the tree check's
 views, its case values and its extracted SPEF. The arrivals stay equal up
 to the input of ``clkbuf_4_2__f_clock_trunk_net_4`` and separate at its
 output, as the following table shows.
