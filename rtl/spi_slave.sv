@@ -51,15 +51,16 @@ module spi_slave (
     .clk_out (arm_clk)
   );
 
-  // Each falling edge of chip select also flips start_q, which tells the
-  // first sampling edge of the transfer to restart the bit counter.
+  // Each falling edge of chip select also sets start_q unlike seen_q, which
+  // tells the first sampling edge of the transfer to restart the bit
+  // counter, however many selects came without a sampling edge.
   always_ff @(posedge arm_clk or negedge rst_n) begin
     if (!rst_n) begin
       armed_q <= 1'b0;
       start_q <= 1'b0;
     end else begin
       armed_q <= 1'b1;
-      start_q <= ~start_q;
+      start_q <= ~seen_q;
     end
   end
 
@@ -71,7 +72,9 @@ module spi_slave (
   // instead of resetting it while high. A reset held by chip select since
   // power-up has no edge, and simulators then leave these flops at their
   // start values. Only rst_n resets them, so scan shift is never held.
-  assign sampling  = armed_q | test_mode;
+  // Outside test_mode they take SCK edges only while chip select is low, so
+  // another device's clock on the same SCK moves none of them.
+  assign sampling  = (armed_q & chip_selected) | test_mode;
   assign first_bit = seen_q != start_q;
   assign bit_count = first_bit ? 6'd0 : bit_count_q;
   assign command   = first_bit ? 8'd0 : command_q;
