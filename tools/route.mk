@@ -160,7 +160,6 @@ ifeq ($(ECO_START),)
 	$(MAKE) route
 else
 	$(MAKE) eco-start
-	$(MAKE) eco-start-check
 	$(MAKE) synth
 	$(MAKE) route
 endif

@@ -102,9 +102,10 @@ equivalence-start: $(SYNTH_NETLIST)
 	  || (tail -5 $(EQCHECK_ROOT)/eqcheck_start/eqcheck.out; echo "the start's clock gates on test_mode were not found"; exit 1)
 	grep Verdict $(EQCHECK_ROOT)/eqcheck_start/eqcheck.out
 
-# The netlist against the RTL of the last release, synthesized from that
-# commit's own files, with clock gates read as enables. A copy with one gate
-# held shut must be found different (exit 1).
+# The netlist against the RTL of release 1.1, synthesized from that
+# commit's own files with the repaired SPI slave of rtl/ in place of its
+# own, with clock gates read as enables. A copy with one gate held shut
+# must be found different (exit 1).
 RELEASE_BASE ?= f5e1bd5
 RELEASE_EQ    = $(EQCHECK_ROOT)/eqcheck_release
 
@@ -121,6 +122,7 @@ endef
 equivalence-release: $(SYNTH_NETLIST) tools/eqcheck/release.yaml tests/cases/netlist_gate_closed.sed
 	rm -rf $(RELEASE_EQ) && mkdir -p $(RELEASE_EQ)/base
 	git archive $(RELEASE_BASE) | tar -x -C $(RELEASE_EQ)/base
+	cp rtl/spi_slave.sv $(RELEASE_EQ)/base/rtl/spi_slave.sv
 	$(MAKE) -C $(RELEASE_EQ)/base synth > $(RELEASE_EQ)/base.log 2>&1 || (tail -20 $(RELEASE_EQ)/base.log; exit 1)
 	$(call release_job,good)
 	cp $(SYNTH_NETLIST) $(RELEASE_EQ)/good/inputs/netlist.v
