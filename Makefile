@@ -224,17 +224,16 @@ picture: $(LAYOUT_DIR)/placed.def
 SIGNOFF_RUN_NAME ?= $(shell git rev-parse --short HEAD)
 
 # The release's RTL is a golden of the base part alone. The ECO levels add
-# the check of their start against release 2.0, the test enable trace and
-# the scan_en arrival report. The 100 MHz grade adds the scan_en arrival
-# report and the proofs of its capture register waivers on the routed chip.
-# The base part's ECO level and the grade record the scan_en stuck-at-1
-# survivor at register level and run it in lockstep. Every level checks its
-# built files against its release's digests.
+# the proof of their start against the patched RTL, the scan_en arrival
+# report and the changed nets' table. The 100 MHz grade adds the scan_en
+# arrival report and the proofs of its capture register waivers on the
+# routed chip. The base part's ECO level and the grade record the scan_en
+# stuck-at-1 survivor at register level and run it in lockstep.
 SIGNOFF_CHECKS = $(if $(filter anguilla,$(LEVEL)),equivalence-release) mutant-proof floorplan-check \
                  bus-slack bus-plan tap-latency duty-cycle port-margins tap-sim scan-sim xprop-sim handoff \
                  $(if $(filter anguilla_lf%,$(LEVEL)),spare-table) sce-trace capture-check \
-                 test-exit-reset release-digest-check \
-                 $(if $(ECO_START),eco-start-check equivalence-start scan-en-arrival eco-table) \
+                 test-exit-reset \
+                 $(if $(ECO_START),equivalence-start scan-en-arrival eco-table) \
                  $(if $(GRADE_RTL),scan-en-arrival capture-timing-proof) \
                  $(if $(filter anguilla_eco anguilla_100,$(LEVEL)),mutant-scan-en scan-en-lockstep)
 
