@@ -143,22 +143,15 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # Register names
 # ----------------------------------------------------------------------------
 
-# The band filter's stage arrays are packed since release 1.1 and pair by
-# name, but its stage valid flags are an unpacked array indexed 1 to 8.
+# The band filter's stage valid flags are an unpacked array indexed 1 to 8.
 # Synthesis names those bits by index and the sign-off's RTL reading counts
-# from 0, so each flag meets its neighbour's partner and the stages behind
-# them differ. Run without this entry on the routed base part (release 1.1
-# layout), the rtl check reports 693 registers and 15 macro inputs, all in
-# the band filter and what it feeds:
-#   differs registers u_core.u_band.stage_valid_q[1]
-#   only in the final netlist: u_core.u_band.stage_valid_q[8]
-#   4 registers of the RTL have no partner: u_core.u_band.stage_valid_q[0], ...
-# Nothing is retimed: the flow's equivalence check (make equivalence) proves
-# the synthesized and placed netlists equal to the RTL register by register,
-# and here the unit's registers rest on the random runs.
+# from 0, so each flag would meet its neighbour's partner. Listed here, the
+# flags rest on the random runs with what they feed, and the rtl check
+# proves the rest of the unit. Nothing is retimed: make equivalence proves
+# the synthesized and placed netlists equal to the RTL register by register.
 [[retimed]]
-registers = ["u_core.u_band.*"]
-reason    = "synthesis names the band filter's unpacked stage valid flags (indexed 1 to 8) by index and the RTL reading counts from 0, so the flags pair with their neighbours; the unit's registers are paired by the random runs, and make equivalence proves them by name"
+registers = ["u_core.u_band.stage_valid_q"]
+reason    = "synthesis names the band filter's unpacked stage valid flags (indexed 1 to 8) by index and the RTL reading counts from 0, so each flag pairs with its neighbour's partner; make equivalence proves them by name"
 
 [[allow]]
 what   = "latch"

@@ -146,26 +146,22 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # Register names
 # ----------------------------------------------------------------------------
 
-# The band filter's stage arrays are packed since release 1.1 and pair by
-# name, but its stage valid flags are an unpacked array indexed 1 to 8.
+# The band filter's stage valid flags are an unpacked array indexed 1 to 8.
 # Synthesis names those bits by index and the sign-off's RTL reading counts
-# from 0, so each flag meets its neighbour's partner and the stages behind
-# them differ. Run without this entry on the derivative's first routed
-# layout (run R20), the rtl check reports 994 of 5,225 registers and 15
-# macro inputs, in the band filter and what it feeds:
-#   differs registers u_core.u_band.stage_valid_q[1]
-#   only in the final netlist: u_core.u_band.stage_valid_q[8]
-#   6 registers of the RTL have no partner: u_core.g_fraction.bank_enable[1], ...
-# The fraction port's bank enables, whose register drives an output port
-# straight, take the port's name in the RTL reading (bank_enable) and keep
-# their own in synthesis (enable_q); with the entry the check pairs them by
-# the random runs and passes.
-# Nothing is retimed: the flow's equivalence check (make equivalence) proves
-# the synthesized and placed netlists equal to the RTL register by register,
-# and here the unit's registers rest on the random runs.
+# from 0, so each flag would meet its neighbour's partner. Listed here, the
+# flags rest on the random runs with what they feed, and the rtl check
+# proves the rest of the unit. Nothing is retimed: make equivalence proves
+# the synthesized and placed netlists equal to the RTL register by register.
 [[retimed]]
-registers = ["u_core.u_band.*"]
-reason    = "synthesis names the band filter's unpacked stage valid flags (indexed 1 to 8) by index and the RTL reading counts from 0, so the flags pair with their neighbours; the unit's registers are paired by the random runs, and make equivalence proves them by name"
+registers = ["u_core.u_band.stage_valid_q"]
+reason    = "synthesis names the band filter's unpacked stage valid flags (indexed 1 to 8) by index and the RTL reading counts from 0, so each flag pairs with its neighbour's partner; make equivalence proves them by name"
+
+# The fraction port's bank enable register drives an output port straight,
+# so the RTL reading names it after the port (bank_enable) while synthesis
+# keeps its own name (enable_q).
+[[retimed]]
+registers = ["u_core.g_fraction.bank_enable"]
+reason    = "the fraction port's bank enable register drives its output port straight, so the RTL reading names it after the port (bank_enable) and synthesis keeps the register's name (enable_q)"
 
 [[allow]]
 what   = "latch"
