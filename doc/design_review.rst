@@ -35,7 +35,7 @@ The first review found the faults below.
                     with ``clk_half`` after a stretch         resampled on the falling edge; holds      by one ``out_clk`` rise 1.5T later,
                                                               only while ``out_clk`` is low             2.5T after a stretch)
    DR-4   serious   ``rst_n`` released mid-transfer           Armed flag cleared by ``rst_n``, set      ``spi_reset``
-                    misframes the SPI slave                   while ``spi_cs_n`` is high
+                    misframes the SPI slave                   by the next falling ``spi_cs_n``
    DR-5   serious   Chip select clears a finished write       Holding register reset only by            ``spi_select``
                     before the core takes it                  ``rst_n``
    DR-6   serious   Soft reset mid-record misframes the       Output stage resets only at a record      ``softreset``

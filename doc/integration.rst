@@ -70,17 +70,20 @@ are 8,750 cycles apart.
 =====================
 
 The board holds ``rst_n`` low for at least 50 ns with ``clk`` running, and
-holds ``test_mode`` and ``scan_en`` low at all times. After ``rst_n`` rises
-the chip clears its memories for about 2,060 cycles (23.5 us), and pulses in
-that time are dropped and counted. The host waits for ``STATUS.READY`` before
-it relies on the output. Every register has a working reset value, so a
-chip that is never configured still streams taps with G = 4, four bands and
-frames of 100 pulses.
+holds ``test_mode`` and ``scan_en`` low at all times. ``spi_cs_n`` may first
+fall 20 ns after ``rst_n`` rises, because an earlier chip select can find the
+SPI slave still in reset, and its transfer is then ignored. After ``rst_n``
+rises the chip clears its memories for about 2,060 cycles (23.5 us), and
+pulses in that time are dropped and counted. The host waits for
+``STATUS.READY`` before it relies on the output. Every register has a working
+reset value, so a chip that is never configured still streams taps with
+G = 4, four bands and frames of 100 pulses.
 
 A typical start-up writes ``GAUGE``, ``FRAME_LEN``, ``SHIFT``, the detector
-settings, ``MEAN_INIT``, ``SPREAD_INIT`` and the class table, then writes 1 to
-``CTRL.SOFT_RESET`` so that the sweep loads the new start values of the mean
-and spread, and waits for ``STATUS.READY``.
+settings, ``MEAN_INIT``, ``SPREAD_INIT`` and the class table, waits for
+``STATUS.READY``, then writes 1 to ``CTRL.SOFT_RESET`` so that the sweep loads
+the new start values of the mean and spread, and waits for ``STATUS.READY``
+again. A soft reset written before the first sweep has ended starts nothing.
 
 4. Host port
 ============
@@ -609,7 +612,8 @@ A scan test leaves the registers and memories in the state of its last
 pattern, as in 2.0 parts. The board must hold ``rst_n`` low after a scan
 test and before functional use, with ``test_mode`` and ``scan_en`` low, for
 the time that the interface specification gives. Without that reset the
-SPI slave's first transfer is one bit out of frame.
+registers keep what the scan test left in them and the memories are not
+swept, though SPI transfers are framed correctly.
 
 
 11. Speed grade at 100 MHz

@@ -218,8 +218,8 @@ a = ``DET_SHIFT[3:0]`` and b = ``DET_SHIFT[7:4]`` clamped to 1 to 12,
 
 where both use the old M. M' and P' are written back. The channel's signature
 is the set of flagged bands (bit k - 1 for band k). While fewer than ``WARMUP``
-frames have ended since the last memory sweep (a count that stops at 255),
-every signature is forced to 0, though M and P still learn. ``WARMUP``,
+earlier frames have ended since the last memory sweep (a count that stops at
+255), every signature is forced to 0, though M and P still learn. ``WARMUP``,
 ``CONFIRM`` and the ``CLASS`` table are read while the frame's last pulse and
 its merge run. A write to them in that time may reach some channels or runs of
 the frame and not others, so the host writes them between frames.
@@ -244,9 +244,10 @@ frame are taken in channel order, and each does exactly one of these:
    track. The track's extent becomes the run's, its speed is the new centroid
    minus the old (saturated to -128 to 127), its signature the run's, its hits
    rise by one (saturating at 255) and its class is ``CLASS`` entry
-   [signature]. A track that reaches ``CONFIRM`` hits becomes confirmed and
-   gives a CONFIRM event. An already confirmed track gives an UPDATE event,
-   and any other inherit gives none.
+   [signature]. A track that is not confirmed becomes confirmed when its
+   hits after the increment are at least ``CONFIRM``, and gives a CONFIRM
+   event. An already confirmed track gives an UPDATE event, and any other
+   inherit gives none.
 2. **Open.** Otherwise the lowest free entry opens a track with the run's
    extent, speed 0, hits 1 and its class, and gives an OPEN event. With
    ``CONFIRM`` at 0 or 1 it is confirmed at once and a CONFIRM event follows.
@@ -266,9 +267,12 @@ not grouped when the merge of the previous grouped frame is still running 32
 cycles after the start of its last pulse: its signatures are ignored, ``GROUP_SKIPS`` adds one
 and the kept runs stay as they were. This never happens while 16 (R + Q) + 400
 is less than the number of cycles from a frame's last raw sample to the start
-of the next frame's last pulse. ``alarm`` is 1 while
-at least one open track is confirmed, and it changes only at the end of a
-merge.
+of the next frame's last pulse.
+
+``alarm`` is 1 while at least one open track is confirmed. It changes only at
+the end of a merge, or when a soft reset clears it. Every launch from the
+second rising edge of ``clk`` after the edge at which the write to
+``CTRL.SOFT_RESET`` lands carries ``alarm`` at 0.
 
 3.7 Event records
 -----------------
@@ -305,7 +309,8 @@ by such a drop.
 
 Words are launched on the rising edges of ``clk_half``, every second core
 cycle, and the host captures them on the rising edge of ``out_clk``, 1.5 core
-periods after launch. ``out_clk`` is the phase register resampled on the
+periods after launch (2.5 core periods for the word launched just before a
+stretch). ``out_clk`` is the phase register resampled on the
 falling edge of ``clk``, so it has a 50% duty cycle and a period of two core
 cycles except where stretched. Every launch changes ``out_valid``,
 ``out_type``, ``out_data`` and ``alarm`` together, and every launch is followed
@@ -323,8 +328,8 @@ every four core cycles, 2,048 per pulse, and are never delayed by events.
 
 When the first tap word of a pulse would fall between two ``clk_half`` edges,
 the phase register is held for one cycle while ``out_clk`` is low. This
-stretches one low phase of ``out_clk`` and one gap between launches to three
-core cycles, at most once per pulse and before its first tap word.
+stretches one low phase of ``out_clk`` to two core cycles and one gap between
+launches to three, at most once per pulse and before its first tap word.
 
 4.3 Event words
 ---------------
@@ -335,12 +340,21 @@ the words of a record. The host finds record boundaries by counting event
 words from the last reset, so a record is never cut: a soft reset waits for the
 record on the port to finish.
 
+A waiting record starts in the first launch that carries no tap word, follows
+the last word of the record before it, and comes at the sixth rising edge of
+``clk`` or later after the cycle in which the merge made the record (the
+seventh for an OPEN record that a CONFIRM record follows). A record that finds
+no other record waiting or on the port is therefore launched by the eleventh
+rising edge of ``clk`` after that cycle.
+
 5. SPI
 ======
 
 The slave uses SPI mode 0 (data sampled on the rising edge of ``spi_sck`` and
 changed on the falling edge), most significant bit first, at up to 10 MHz. A
-transfer begins at a falling edge of ``spi_cs_n``.
+transfer begins at a falling edge of ``spi_cs_n``. The slave takes no edge of
+``spi_sck`` while ``spi_cs_n`` is high, so other devices may share ``spi_sck``
+and ``spi_mosi``. ``spi_miso`` is always driven and cannot be shared.
 
 .. table:: Transfers
 
@@ -361,9 +375,9 @@ before that bit writes nothing. Bits after the 24th of a write, and after the
 8 core cycles of the eighth rising edge and is stable before the first data
 bit is driven. ``spi_miso`` is driven on the falling edges of ``spi_sck`` and
 is 0 whenever no data bit is being sent, except after a read cut short: it
-then keeps its last bit until the first falling edge of ``spi_sck`` in the
-next transfer. ``spi_cs_n`` must stay high for at
-least 100 ns between transfers.
+then keeps its last bit, through any ``spi_sck`` edges while ``spi_cs_n`` is
+high, until the first falling edge of ``spi_sck`` in the next transfer.
+``spi_cs_n`` must stay high for at least 100 ns between transfers.
 
 6. Registers
 ============
@@ -379,8 +393,12 @@ start of each accepted pulse, ``FRAME_LEN`` at the start of each frame.
    =======  ==============  ======  =========  ===================================================
    0x00     ID              RO      0xDA54     0xDA50 + NUM_BANDS, 0xDA64 in Anguilla-DAS LF
    0x01     CTRL            RW      0x0001     [0] ENABLE, [1] SOFT_RESET (write 1 to start, reads
-                                               1 until the sweep has ended)
-   0x02     STATUS          RO      live       [0] READY, [1] GROUPING_BUSY, [2] QUEUE_EMPTY
+                                               1 from a write of 1 that starts a soft reset
+                                               until its sweep has ended, section 7.3)
+   0x02     STATUS          RO      live       [0] READY, [1] GROUPING_BUSY (1 from 32 cycles
+                                               after the start of a grouped frame's last pulse
+                                               until its merge has ended), [2] QUEUE_EMPTY (1
+                                               while no record waits, section 3.7)
    0x03     GAUGE           RW      0x0003     [3:0] G - 1 (latched)
    0x04     FRAME_LEN       RW      0x0064     [15:0] pulses per frame (latched at frame start)
    0x05     SHIFT           RW      0x2211     [3:0] s(1), [7:4] s(2), [11:8] s(3), [15:12] s(4)
@@ -409,7 +427,8 @@ start of each accepted pulse, ``FRAME_LEN`` at the start of each frame.
 STATUS shows the present state, so it reads 0x0005 once a sweep has ended
 with the queue empty. RC counters count up to 0xFFFF and stay there. Writing any value clears one.
 PULSE_DROPS and PULSE_ERRORS are kept through a soft reset, the other counters
-and FRAME_COUNT, PULSE_COUNT and TRACKS_OPEN are cleared by it. The class
+and FRAME_COUNT, PULSE_COUNT and TRACKS_OPEN are cleared by it. A frame ends
+with the last raw sample of its last pulse. The class
 entry for signature n is in register 0x0C + (n >>> 2), bits [4(n mod 4)+3 :
 4(n mod 4)].
 
@@ -434,6 +453,14 @@ one core period (11.43 ns). The synchronizer then holds the core's registers
 in reset until after the release, and the sweep clears the memories after it,
 so 50 ns is more than four times what the logic needs.
 
+``spi_cs_n`` may first fall 20 ns after ``rst_n`` rises. The SPI slave's
+armed and start flags are clocked by the falling edge of ``spi_cs_n``, and
+their release from reset is bounded only by the one core period above, not
+timed against chip select. A chip select that falls sooner can reach the
+flags while they are still in reset or within their recovery time, and the
+whole transfer is then ignored, so a write is lost and a read returns 0. The
+20 ns cover that bound and the flags' recovery time.
+
 An SPI transfer that ``rst_n`` cuts is ignored to its end: the slave stays in
 reset until ``spi_cs_n`` has been high after ``rst_n`` rose, and the next
 falling edge of ``spi_cs_n`` starts a new transfer. A write still in its
@@ -443,10 +470,11 @@ holding register is lost, and every register returns to its reset value.
 ---------------
 
 A falling edge of ``spi_cs_n`` starts a new transfer: the slave's bit counter
-restarts at the transfer's first sampling edge, whatever an earlier transfer
-left in it. Chip select never clears a
-finished write or the core's registers, and it acts only while ``test_mode``
-is 0.
+restarts at the transfer's first sampling edge, whatever earlier transfers
+left in it. A select without a rising edge of ``spi_sck`` does nothing, and
+``spi_sck`` edges while ``spi_cs_n`` is high change nothing. Chip select never
+clears a finished write or the core's registers, and it acts only while
+``test_mode`` is 0.
 
 7.3 Soft reset and memory sweep
 -------------------------------
@@ -457,13 +485,15 @@ write lands, for at least 8 core cycles and until the output stage has no
 record part-sent. The output stage is reset at that point, after finishing the
 record on the port, and no tap word launches after the write has landed.
 Registers, counters PULSE_DROPS and PULSE_ERRORS, the SPI slave and the output
-phase are not affected. A write of 1 while a soft reset or sweep is running is
-ignored.
+phase are not affected. A write of 1 to ``CTRL.SOFT_RESET`` while a soft reset
+or sweep runs starts nothing, and the write's ``ENABLE`` bit is taken.
 
 After either reset the core clears its memories in a sweep of 2,048 cycles:
 filter state and energies to 0, means to ``MEAN_INIT`` and spreads to
 ``SPREAD_INIT`` in every band, run lists and track table to empty, event queue
-to empty. ``STATUS.READY`` is 0 until the sweep has ended, and a pulse that
+to empty. A write to ``MEAN_INIT`` or ``SPREAD_INIT`` during a sweep may
+reach some channels and not others, so the host writes them before it starts
+a soft reset. ``STATUS.READY`` is 0 until the sweep has ended, and a pulse that
 starts before then is dropped and counted. ``STATUS.READY`` rises at most 2,060
 cycles after the core leaves reset. The first pulse that starts in the cycle
 after ``STATUS.READY`` rises is accepted.
@@ -493,15 +523,12 @@ patterns left them. Before operation ``test_mode`` and ``scan_en`` are set to
 of section 7.1 and both test inputs held at 0 throughout. The reset returns
 every register of section 6 to its reset value, clears the SPI slave and
 restarts the memory sweep, and ``STATUS.READY`` then rises as in section 7.3.
-A transfer may begin in the first ``clk`` cycle after ``rst_n`` rises, as
-after any chip reset.
+As after any chip reset, ``spi_cs_n`` may first fall 20 ns after ``rst_n``
+rises (section 7.1).
 
-Without the chip reset the SPI slave is out of step. Its transfer start flag
-is clocked by ``clk`` in test mode, so the next falling edge of ``spi_cs_n``
-does not restart the bit counter, and the first transfer after test mode is
-taken one bit out of frame. A read then returns 0, and a write is lost or
-lands in another register with other data. Later transfers are framed
-correctly, but every register and counter keeps what the test left in it.
+Without the chip reset the first transfer after test mode is framed
+correctly, but every register and counter keeps what the scan test left in
+it and the memories are not swept, so the chip reset is required.
 
 8. Where requests meet
 ======================

@@ -73,9 +73,6 @@ the simplest reading.
 * A frame f (counted from 0 after a sweep) has its signatures forced to 0
   when f is less than ``WARMUP``. The count does not wrap, so warm-up is not
   entered again when ``FRAME_COUNT`` passes 0xFFFF.
-* An inherited track that is not yet confirmed and does not reach
-  ``CONFIRM`` makes no event. A track is confirmed when its hits are at
-  least ``CONFIRM`` after the increment.
 * ``CONFIRM``, ``WARMUP`` and ``CLASS0`` to ``CLASS3`` are read at the
   frame's last pulse. Register writes between pulses land before the next
   pulse starts.

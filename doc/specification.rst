@@ -56,11 +56,11 @@ moves both by up to 0.57 ns (section 1.4).
 The output phase is aligned to the tap words. A tap word launches exactly
 eight core cycles after its channel's last raw sample. The output stage learns
 of it seven cycles ahead, and where the phase disagrees it holds the phase
-register for one cycle while ``out_clk`` is low. That stretches one low phase
-of ``out_clk`` and one gap of ``clk_half`` to three core cycles. Because
-``out_clk`` is the phase register itself, resampled, it cannot lose step with
-``clk_half``, and because a stretch only lengthens a period, the regular
-waveforms in the constraints stay conservative.
+register for one cycle while ``out_clk`` is low. This stretches one low phase
+of ``out_clk`` to two core cycles and one gap between launches to three.
+Because ``out_clk`` is the phase register itself, resampled, it cannot lose
+step with ``clk_half``, and because a stretch only lengthens a period, the
+regular waveforms in the constraints stay conservative.
 
 The detector and grouping run on gated branches of ``clk`` that are enabled
 only while they have work. These are not constraint clocks of their own.
@@ -479,17 +479,20 @@ budgets that follow from the constraints are listed below.
 =========
 
 ``rst_n`` is asynchronous, asserted at once in every domain and released
-through a two-register synchronizer on ``clk``. In the SPI slave, a falling
-``spi_cs_n`` restarts the bit counter at the transfer's first sampling edge,
-and only ``rst_n`` resets the slave's registers, so chip select never holds
-scan flops in shift mode. The holding register of a finished write is reset only by
-``rst_n``, so a write lands exactly once however soon chip select rises. An
-armed flag, cleared by ``rst_n`` and set while ``spi_cs_n`` is high, keeps the
-slave in reset until the next falling ``spi_cs_n``, so a transfer cut by
-``rst_n`` is ignored to its end. A soft reset resets the processing units at
-once and the output stage at the next record boundary, then starts the memory
-sweep. The interface specification, section 7, gives the minimum lengths and
-the effect of each reset alone.
+through a two-register synchronizer on ``clk``. The SPI slave's registers are
+released directly, so the first falling ``spi_cs_n`` must keep the distance
+from the release that the interface specification, section 7.1, gives. In
+the slave, a falling ``spi_cs_n`` restarts the bit counter at the transfer's
+first sampling edge, and only ``rst_n`` resets the slave's registers, so chip
+select never holds scan flops in shift mode. The holding register of a
+finished write is reset only by ``rst_n``, so a write lands exactly once
+however soon chip select rises. An armed flag, cleared by ``rst_n`` and set by
+the next falling ``spi_cs_n``, keeps the slave in reset until then, so a
+transfer cut by ``rst_n`` is ignored to its end. Outside test mode the slave
+takes ``spi_sck`` edges only while ``spi_cs_n`` is low. A soft reset resets
+the processing units at once and the output stage at the next record
+boundary, then starts the memory sweep. The interface specification, section
+7, gives the minimum lengths and the effect of each reset alone.
 
 8. Size, test and verification
 ==============================

@@ -79,10 +79,10 @@ and ``TRACKS_OPEN`` and every counter except ``EVENT_DROPS`` must read their
 reset values. A grouping unit copy without the reset of its drop strobe reads
 ``TRACK_DROPS`` as 1 after the third stop, on both parts.
 
-The ``clockstop`` case leaves test mode without a chip reset, which leaves
-the SPI slave's transfer start flag one step off and would shift the next
-transfer by one bit. It therefore drives chip select once without SCK edges
-before its first read.
+The ``clockstop`` case leaves test mode without a chip reset and drives chip
+select once without SCK edges before its first read. Such a select does
+nothing (interface specification, section 7.2), so the read is framed as
+any other.
 
 The ``testexit`` case returns from a scan test as the interface
 specification requires (section 7.4), with no such pulse. Each of its two
@@ -491,36 +491,38 @@ every pulse entry is not caught there. The base part's waiting state and
 energy writes are exercised by ``backgap`` in its own case file, beside the
 locked ones.
 
-After ``test_mode`` is left without a chip reset, the SPI slave's first
-transfer is one bit out of frame. The RTL is unchanged, so this stays an
-item of the specification. The interface specification (section 7.4) now
-requires a chip reset at the minimum length of section 7.1 after a scan
-test, and the ``testexit`` case of section 1, which follows ``resets`` at
-both parts, checks that sequence. Its first transfer, in the first ``clk``
-cycle after ``rst_n`` rises, reads ``ID`` correctly, a write in that cycle
-reads back, and every register reads its reset value once the sweep has
-ended. The ``clockstop`` step still realigns the slave with one chip-select
-pulse, because it leaves test mode without a chip reset in order to judge a
-reset with ``clk`` stopped.
+After ``test_mode`` is left without a chip reset, the first SPI transfer is
+framed correctly, but the registers keep what the scan test left in them and
+the memories are not swept. The interface specification (section 7.4)
+therefore requires a chip reset at the minimum length of section 7.1 after a
+scan test, and the ``testexit`` case of section 1, which follows ``resets``
+at both parts, checks that sequence. Its first transfer, in the first
+``clk`` cycle after ``rst_n`` rises, reads ``ID`` correctly, a write in that
+cycle reads back, and every register reads its reset value once the sweep
+has ended. That transfer, like the write that ``resets`` makes straight
+after ``rst_n``, can start sooner than the 20 ns after ``rst_n`` that section
+7.1 asks for. The RTL has no recovery time, so no run judges a chip select
+that comes too soon. The ``clockstop`` step leaves test mode without a chip reset
+in order to judge a reset with ``clk`` stopped.
 
 The bench leaves the reset out of the case when ``+exit_without_reset`` is
 added to the run's plusargs (``+test=testexit`` alone, or ``+test=resets
-+then=testexit`` as in the function check). The function check's bench was
-run again in that form at each level, as the table below shows. Without the
-reset the first read returns 0x0000 for ``ID``, ``WARMUP`` keeps 0x00A5,
-``PULSE_COUNT`` and ``PULSE_ERRORS`` still count the pulse that capture
-accepted, and the write of 0x0011 to ``CONFIRM`` lands in ``SHIFT`` as
-0x8008.
++then=testexit`` as in the function check). The table below gives
+``testexit`` alone on the RTL of each level in the simulator, with seed 13.
+Without the reset the first read returns ``ID`` and the write of 0x0011 to
+``CONFIRM`` reads back, but in each trial ``WARMUP`` keeps 0x00A5 from before
+the scan test, ``PULSE_COUNT`` reads 0x0001 and ``PULSE_ERRORS`` 0x103F or
+0x17BA, from the pulse that capture accepted.
 
-.. table:: ``resets`` followed by ``testexit``, in the bench of this commit's function check
+.. table:: ``testexit`` on the RTL in the simulator, seed 13
 
    =====================  ======================  ==========================
    Level                  ``rst_n`` for 50 ns     ``+exit_without_reset``
    =====================  ======================  ==========================
-   ``anguilla``           BENCH PASS              BENCH FAIL, 9 errors
-   ``anguilla_lf``        BENCH PASS              BENCH FAIL, 9 errors
-   ``anguilla_eco``       BENCH PASS              BENCH FAIL, 9 errors
-   ``anguilla_lf_eco``    BENCH PASS              BENCH FAIL, 9 errors
+   ``anguilla``           BENCH PASS              BENCH FAIL, 6 errors
+   ``anguilla_lf``        BENCH PASS              BENCH FAIL, 6 errors
+   ``anguilla_eco``       BENCH PASS              BENCH FAIL, 6 errors
+   ``anguilla_lf_eco``    BENCH PASS              BENCH FAIL, 6 errors
    =====================  ======================  ==========================
 
 The function check of this commit gives the figures below for both parts,

@@ -167,7 +167,7 @@ scheme = "other"
 from   = ["rst_n"]
 to     = ["u_core/u_spi/*"]
 modes  = ["func"]
-reason = "the SPI registers leave reset holding their reset values, because the armed flag keeps the bit counter in reset until chip select falls, so no holding register loads"
+reason = "spi_cs_n may first fall 20 ns after rst_n rises (interface specification, section 7.1), which covers the one-period bound on this path and the recovery time of the armed and start flags that chip select clocks, and until the armed flag is set the other SPI registers take no spi_sck edge, so no holding register loads"
 
 [[crossing]]
 scheme = "reset"

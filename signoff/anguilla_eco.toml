@@ -167,7 +167,7 @@ scheme = "other"
 from   = ["rst_n"]
 to     = ["u_core/u_spi/*"]
 modes  = ["func"]
-reason = "the SPI registers leave reset holding their reset values, because the armed flag keeps the bit counter in reset until chip select falls, so no holding register loads"
+reason = "spi_cs_n may first fall 20 ns after rst_n rises (interface specification, section 7.1), which covers the one-period bound on this path and the recovery time of the armed and start flags that chip select clocks, and until the armed flag is set the other SPI registers take no spi_sck edge, so no holding register loads"
 
 [[crossing]]
 scheme = "reset"
@@ -237,15 +237,14 @@ max    = 50.37
 # ----------------------------------------------------------------------------
 
 # The clock gates' test enables move from test_mode to scan_en in metal
-# alone, on the routed layout of release 2.0, which make rebuilds and checks
-# against that release's digests before the ECO. The layers listed are those
-# that must not change, so that wires and vias change only on Metal1 to
-# Metal5 and Via1 to Via4.
+# alone, on the part's routed layout, which make builds before the ECO in
+# the same chain. The layers listed are those that must not change, so that
+# wires and vias change only on Metal1 to Metal5 and Via1 to Via4.
 [frozen]
 start  = "build/anguilla/final.def"
 keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 2.1 is a metal-only change of the released masks: only the clock gates' test enable nets are cut and rerouted"
+reason = "the ECO level is a metal-only change of the part's masks: only the clock gates' test enable nets are cut and rerouted"
 
 [[goal]]
 figure = "cells_added"
