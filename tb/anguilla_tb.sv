@@ -62,6 +62,7 @@ module anguilla_tb;
   localparam logic [6:0] SPREAD_INIT  = 7'h09;
   localparam logic [6:0] WARMUP       = 7'h0A;
   localparam logic [6:0] CONFIRM      = 7'h0B;
+  localparam logic [6:0] CLASS2       = 7'h0E;
   localparam logic [6:0] PULSE_DROPS  = 7'h10;
   localparam logic [6:0] TRACK_DROPS  = 7'h13;
   localparam logic [6:0] EVENT_DROPS  = 7'h14;
@@ -485,10 +486,13 @@ module anguilla_tb;
   real  spi_phase      = -1.0;
   bit   aim_release    = 1'b0;
   bit   aim_waiting    = 1'b0;
+  bit   miso_held      = 1'b0;
+  logic miso_held_bit  = 1'b0;
   event spi_last_edge;
 
   typedef struct {
     int  cut_bits;        // chip select rises after this many bits
+    real cut_delay;       // after the last falling edge of a cut transfer
     real cs_delay;        // after the last sampling edge
     int  reset_bit;       // rst_n pulse at this bit
     bit  reset_on_edge;   // the pulse covers the bit's rising edge
@@ -497,8 +501,8 @@ module anguilla_tb;
   } spi_option_t;
 
   function automatic spi_option_t spi_plain();
-    return '{cut_bits: -1, cs_delay: 60.0, reset_bit: -1, reset_on_edge: 1'b0,
-             pause: 1'b0, phase: -1.0};
+    return '{cut_bits: -1, cut_delay: 60.0, cs_delay: 60.0, reset_bit: -1,
+             reset_on_edge: 1'b0, pause: 1'b0, phase: -1.0};
   endfunction
 
   task automatic spi_acquire();
@@ -540,8 +544,11 @@ module anguilla_tb;
     @(posedge clk);
     #(phase);
 
-    if (spi_miso !== 1'b0 && rst_n === 1'b1)
-      fail("spi_miso is not low before a transfer");
+    // After a cut read spi_miso keeps its last bit up to the first falling
+    // edge of the next transfer.
+    if (rst_n === 1'b1 && spi_miso !== (miso_held ? miso_held_bit : 1'b0))
+      fail(miso_held ? "spi_miso lost the last bit of a cut read before a transfer"
+                     : "spi_miso is not low before a transfer");
     spi_cs_n = 1'b0;
     spi_mosi = spi_mosi_word[spi_bits - 1];
     for (int b = 0; b < spi_bits; b++) begin
@@ -569,8 +576,13 @@ module anguilla_tb;
       spi_miso_word = {spi_miso_word[30:0], spi_miso};
       if ($isunknown(spi_miso))
         fail($sformatf("spi_miso unknown at bit %0d", b));
-      else if (spi_miso !== 1'b0 && (!read || b < 16 || reset_seen))
+      else if (b == 0 && miso_held) begin
+        if (spi_miso !== miso_held_bit)
+          fail("spi_miso lost the last bit of a cut read before the first falling edge");
+      end else if (spi_miso !== 1'b0 && (!read || b < 16 || reset_seen))
         fail($sformatf("spi_miso high at bit %0d of a %s", b, read ? "read" : "write"));
+      if (b == 0)
+        miso_held = 1'b0;
       if (b == spi_bits - 1) begin
         spi_anchor = host.cycle;
         -> spi_last_edge;
@@ -592,14 +604,20 @@ module anguilla_tb;
       end
     end
 
+    // Cut transfer
     if (spi_cs_n !== 1'b1) begin
-      #(SCK_HALF_NS);
-      spi_sck = 1'b0;
-      #(10.0);
+      #(spi_option.cut_delay);
       spi_cs_n = 1'b1;
+      spi_mosi = 1'b0;
+      #(CS_HIGH_NS);
+      if (read) begin
+        miso_held     = 1'b1;
+        miso_held_bit = spi_miso;
+      end
+    end else begin
+      spi_mosi = 1'b0;
+      #(CS_HIGH_NS);
     end
-    spi_mosi = 1'b0;
-    #(CS_HIGH_NS);
     spi_request = 1'b0;
   end
 
@@ -641,6 +659,7 @@ module anguilla_tb;
     pulse_request  = 1'b0;
     expected_records.delete();
     last_tap_cycle = -1;
+    miso_held      = 1'b0;
     rst_n = 1'b0;
     #(width);
     rst_n = 1'b1;
@@ -1271,6 +1290,105 @@ module anguilla_tb;
   endtask
 
   // ==========================================================================
+  // Chip select framing
+  // ==========================================================================
+
+  // Chip select low for 100 to 300 ns with spi_sck held low
+  task automatic select_alone();
+    logic [31:0] ignored;
+    spi_option_t option;
+    option = spi_plain();
+    option.cut_bits  = 0;
+    option.cut_delay = 100.0 + random_below(201);
+    spi_transfer(24, '0, ignored, option);
+  endtask
+
+  task automatic cut_transfer(input int bits, input logic [31:0] stream, input int cut,
+                              input real delay);
+    logic [31:0] ignored;
+    spi_option_t option;
+    option = spi_plain();
+    option.cut_bits  = cut;
+    option.cut_delay = delay;
+    spi_transfer(bits, stream, ignored, option);
+  endtask
+
+  // spi_sck and spi_mosi carry a word to another device while spi_cs_n
+  // stays high. spi_miso is checked 10 ns after every edge.
+  task automatic clock_deselected(input logic [15:0] word, input logic held);
+    int moved;
+    moved = -1;
+    spi_acquire();
+    #(CS_HIGH_NS);
+    for (int b = 0; b < 16; b++) begin
+      spi_mosi = word[15 - b];
+      #(SCK_HALF_NS - 10.0);
+      spi_sck = 1'b1;
+      #(10.0);
+      if (spi_miso !== held && moved < 0)
+        moved = 2 * b;
+      #(SCK_HALF_NS - 10.0);
+      spi_sck = 1'b0;
+      #(10.0);
+      if (spi_miso !== held && moved < 0)
+        moved = 2 * b + 1;
+    end
+    spi_mosi = 1'b0;
+    #(CS_HIGH_NS);
+    spi_busy = 1'b0;
+    if (moved >= 0)
+      fail($sformatf("spi_miso left its held %0b at SCK edge %0d of 32 with spi_cs_n high",
+                     held, moved + 1));
+  endtask
+
+  task automatic select_framing();
+    logic [15:0] expected [0:LAST_ADDRESS];
+    logic [15:0] written [2] = '{16'hBE01, 16'h5A3C};
+    int          cuts [3];
+
+    foreach (expected[a])
+      expected[a] = reset_value(a);
+
+    // Chip select alone after a whole read, then after a write cut at 2 to
+    // 20 bits. The next transfer, a write and then a read, must be framed
+    // from its own select.
+    for (int trial = 0; trial < 4; trial++) begin
+      if (trial % 2 == 0)
+        expect_register(ID, CHIP_ID);
+      else
+        cut_transfer(24, {8'h00, 1'b0, 7'(3 + random_below(13)), 16'(random32())},
+                     2 + random_below(19), real'(random_below(41)));
+      select_alone();
+      if (trial < 2) begin
+        spi_write(CLASS2, written[trial]);
+        expected[CLASS2] = written[trial];
+      end
+      expect_register(CLASS2, expected[CLASS2]);
+    end
+
+    // Cut writes, the first right after its command byte, and a read cut in
+    // its data, each followed by 0x1234 to another device on the same SCK
+    // and MOSI
+    cuts = '{8, 9 + random_below(7), 16 + random_below(8)};
+    foreach (cuts[c]) begin
+      logic [6:0] address;
+      address = c == 0 ? CLASS2 : 7'(3 + random_below(13));
+      cut_transfer(24, {8'h00, 1'b0, address, 16'(random32())}, cuts[c],
+                   c == 0 ? 20.0 : real'(random_below(41)));
+      clock_deselected(16'h1234, 1'b0);
+      expect_register(address, expected[address]);
+    end
+    cut_transfer(32, {1'b1, ID, 24'h000000}, 20, real'(random_below(41)));
+    clock_deselected(16'h1234, CHIP_ID[11]);
+
+    for (int a = 0; a <= LAST_ADDRESS; a++)
+      if (write_mask(a) != 0 || a == CTRL)
+        expect_register(7'(a), expected[a]);
+    $display("chip select framing: writes cut after %0d, %0d and %0d bits, a read after 20",
+             cuts[0], cuts[1], cuts[2]);
+  endtask
+
+  // ==========================================================================
   // rst_n at each bit of a transfer
   // ==========================================================================
 
@@ -1391,16 +1509,6 @@ module anguilla_tb;
     @(negedge clk);
     #(1.0);
     test_mode = 1'b0;
-
-    // The SPI slave's start flag toggled at every clk edge in test mode and
-    // would shift the next transfer by one bit. Chip select alone, without
-    // SCK edges, realigns it.
-    spi_acquire();
-    spi_cs_n = 1'b0;
-    #(CS_HIGH_NS);
-    spi_cs_n = 1'b1;
-    #(CS_HIGH_NS);
-    spi_busy = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1429,7 +1537,9 @@ module anguilla_tb;
 
   // Trial 0 opens with a read of ID, trial 1 with a write, each starting in
   // the first clk cycle after rst_n rises. +exit_without_reset leaves the
-  // chip reset out, and the first transfer of each trial must then fail.
+  // chip reset out. The transfers are still framed, but the registers keep
+  // the values written before and during the scan test, and the register
+  // check then fails.
   task automatic test_exit();
     bit          with_reset;
     logic [15:0] data;
@@ -1481,9 +1591,14 @@ module anguilla_tb;
       // Every other register back at its reset value once the sweep ends
       wait_ready(reset_rise_cycle + 3 + READY_CYCLES + 10);
       flush_after_reset();
-      for (int a = 0; a <= LAST_ADDRESS; a++)
-        if (!(trial == 1 && a == CONFIRM))
-          expect_register(7'(a), reset_value(a));
+      for (int a = 0; a <= LAST_ADDRESS; a++) begin
+        if (trial == 1 && a == CONFIRM)
+          continue;
+        spi_read(7'(a), data);
+        if (data !== reset_value(a))
+          fail($sformatf("register not reset after test mode: %02h reads %04h, expected %04h",
+                         a, data, reset_value(a)));
+      end
     end
   endtask
 
@@ -1576,6 +1691,7 @@ module anguilla_tb;
 
     case (test_name)
       "spi_reset": begin
+        select_framing();
         reset_each_bit(1'b0);
         reset_each_bit(1'b1);
         test_mode_checks();
