@@ -133,6 +133,42 @@ waiting-writes: $(SIM_RTL) $(BENCH_FILES) $(WAITING_SCRIPT) $(foreach name,$(WAI
 	done
 
 # ----------------------------------------------------------------------------
+# SPI framing on bad RTL copies
+# ----------------------------------------------------------------------------
+
+FRAMING_DIR   = $(SIM_DIR)/framing
+FRAMING_RTL   = $(filter %/spi_slave.sv,$(SIM_RTL))
+FRAMING_CASES = rtl_spi_start_toggles rtl_spi_sck_deselected
+FRAMING_RUN   = +test=spi_reset +seed=10 +period_ns=$(CORE_PERIOD_NS)
+
+.PHONY: spi-framing
+
+# The spi_reset run must pass on the RTL and fail its chip select checks,
+# before they end, on a slave copy with either half of the framing repair
+# undone.
+spi-framing: $(SIM_RTL) $(BENCH_FILES) $(foreach name,$(FRAMING_CASES),tests/cases/$(name).sed)
+	rm -rf $(FRAMING_DIR)
+	mkdir -p $(FRAMING_DIR)
+	$(BENCH_SIM) $(SIM_RTL) $(BENCH_FILES) $(FRAMING_RUN) > $(FRAMING_DIR)/unchanged.log 2>&1 \
+	  || (tail -20 $(FRAMING_DIR)/unchanged.log; exit 1)
+	grep -qx 'BENCH PASS' $(FRAMING_DIR)/unchanged.log && ! grep -q 'BENCH FAIL' $(FRAMING_DIR)/unchanged.log \
+	  || (tail -20 $(FRAMING_DIR)/unchanged.log; exit 1)
+	grep -E '^chip select framing' $(FRAMING_DIR)/unchanged.log
+	for name in $(FRAMING_CASES); do \
+	  mkdir -p $(FRAMING_DIR)/$$name; \
+	  sed -f tests/cases/$$name.sed $(FRAMING_RTL) > $(FRAMING_DIR)/$$name/$(notdir $(FRAMING_RTL)); \
+	  if cmp -s $(FRAMING_RTL) $(FRAMING_DIR)/$$name/$(notdir $(FRAMING_RTL)); then echo "$$name.sed changes nothing"; exit 1; fi; \
+	  $(BENCH_SIM) $(patsubst $(FRAMING_RTL),$(FRAMING_DIR)/$$name/$(notdir $(FRAMING_RTL)),$(SIM_RTL)) $(BENCH_FILES) \
+	    $(FRAMING_RUN) > $(FRAMING_DIR)/$$name.log 2>&1; \
+	  if grep -qx 'BENCH PASS' $(FRAMING_DIR)/$$name.log; then echo "bench passed the bad RTL $$name"; exit 1; fi; \
+	  first=$$(grep -n -m1 -E '^BENCH FAIL at .*(register [0-9a-f]+ reads|spi_miso)' $(FRAMING_DIR)/$$name.log | cut -d: -f1); \
+	  end=$$(grep -n -m1 '^chip select framing' $(FRAMING_DIR)/$$name.log | cut -d: -f1); \
+	  [ -n "$$first" ] && [ -n "$$end" ] && [ $$first -lt $$end ] \
+	    || { echo "$$name did not fail the chip select checks"; tail -20 $(FRAMING_DIR)/$$name.log; exit 1; }; \
+	  echo "Bad RTL $$name rejected: $$(grep -c '^BENCH FAIL at' $(FRAMING_DIR)/$$name.log) errors, first $$(sed -n $${first}p $(FRAMING_DIR)/$$name.log)"; \
+	done
+
+# ----------------------------------------------------------------------------
 # Tap words on the routed netlist with delays
 # ----------------------------------------------------------------------------
 
@@ -253,8 +289,9 @@ TESTEXIT_RUN = +test=testexit +seed=13
 
 .PHONY: test-exit-reset
 
-# The testexit run must pass on the RTL and fail its first SPI transfer
-# when the chip reset after test mode is left out.
+# The testexit run must pass on the RTL, and fail its register check when
+# the chip reset after test mode is left out, since the registers then keep
+# what the scan test left.
 test-exit-reset: $(SIM_RTL) $(BENCH_FILES)
 	rm -rf $(TESTEXIT_DIR)
 	mkdir -p $(TESTEXIT_DIR)
@@ -264,9 +301,9 @@ test-exit-reset: $(SIM_RTL) $(BENCH_FILES)
 	  || (tail -20 $(TESTEXIT_DIR)/with_reset.log; exit 1)
 	$(BENCH_SIM) $(SIM_RTL) $(BENCH_FILES) $(TESTEXIT_RUN) +exit_without_reset > $(TESTEXIT_DIR)/without_reset.log 2>&1; \
 	if grep -qx 'BENCH PASS' $(TESTEXIT_DIR)/without_reset.log; then echo "bench passed test mode left without reset"; exit 1; fi
-	grep -q 'first transfer after test mode' $(TESTEXIT_DIR)/without_reset.log \
-	  || { echo "the run without reset did not reach the first transfer check"; tail -20 $(TESTEXIT_DIR)/without_reset.log; exit 1; }
-	echo "Test mode left without reset rejected: $$(grep -m1 'first transfer after test mode' $(TESTEXIT_DIR)/without_reset.log)"
+	grep -q 'register not reset after test mode' $(TESTEXIT_DIR)/without_reset.log \
+	  || { echo "the run without reset did not reach the register check"; tail -20 $(TESTEXIT_DIR)/without_reset.log; exit 1; }
+	echo "Test mode left without reset rejected: $$(grep -m1 'register not reset after test mode' $(TESTEXIT_DIR)/without_reset.log)"
 
 # ----------------------------------------------------------------------------
 # Lockstep of scan_en low and high on the RTL
