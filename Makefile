@@ -156,15 +156,15 @@ ci: model-test $(ECO_RTL_STAMP) $(GRADE_RTL_STAMP)
 
 ifneq ($(GRADE_RTL),)
 # The grade's clock gates take scan_en, as at the ECO levels.
-ci-level: function xprop-sim waiting-writes test-exit-reset place equivalence early floorplan-check scan-sim
+ci-level: function xprop-sim waiting-writes test-exit-reset spi-framing place equivalence early floorplan-check scan-sim
 	$(MAKE) sce-trace SCE_TRACE_ODB=$(LAYOUT_DIR)/placed.odb
 	$(MAKE) capture-check CAPTURE_DEF=$(LAYOUT_DIR)/placed.def
 else ifeq ($(ECO_START),)
-ci-level: function xprop-sim waiting-writes test-exit-reset place equivalence early floorplan-check scan-sim
+ci-level: function xprop-sim waiting-writes test-exit-reset spi-framing place equivalence early floorplan-check scan-sim
 else
 # The trace and the capture check take the placed ECO here, which their
 # prerequisites must name on their own command line.
-ci-level: function xprop-sim waiting-writes test-exit-reset eco-connect-placed equivalence equivalence-start early \
+ci-level: function xprop-sim waiting-writes test-exit-reset spi-framing eco-connect-placed equivalence equivalence-start early \
           floorplan-check scan-sim
 	$(MAKE) sce-trace SCE_TRACE_ODB=$(LAYOUT_DIR)/placed.odb
 	$(MAKE) capture-check CAPTURE_DEF=$(LAYOUT_DIR)/placed.def

@@ -58,8 +58,11 @@ a netlist started from random states may move ``out_clk`` before it.
                     phase ramp that wraps every channel sum
    ``spi_select``   writes with chip select rising 1 ns and 45 ns after the last
                     sampling edge at 12 SCK phases, cut writes
-   ``spi_reset``    ``rst_n`` at its minimum length at every bit of a write and a
-                    read; test mode: reset bypass, chip select, one pulse; followed,
+   ``spi_reset``    chip select without SCK edges after a whole read and a cut
+                    write, cut writes and a cut read followed by 16 SCK edges with
+                    chip select high; ``rst_n`` at its minimum length at every bit
+                    of a write and a read; test mode: reset bypass, chip select,
+                    one pulse; followed,
                     after a chip reset, by ``clockstop``: chip resets with ``clk``
                     stopped in the merge of a frame that drops tracks
    ``frames``       128 one-pulse frames with four moving targets, track entry 3
@@ -79,13 +82,24 @@ and ``TRACKS_OPEN`` and every counter except ``EVENT_DROPS`` must read their
 reset values. A grouping unit copy without the reset of its drop strobe reads
 ``TRACK_DROPS`` as 1 after the third stop, on both parts.
 
-The ``clockstop`` case leaves test mode without a chip reset and drives chip
-select once without SCK edges before its first read. Such a select does
-nothing (interface specification, section 7.2), so the read is framed as
-any other.
+The ``spi_reset`` case opens with the chip select checks of the interface
+specification, sections 5 and 7.2. Four transfers follow a chip select
+without SCK edges, two after a whole read of ``ID`` and two after a write cut
+at 2 to 20 bits, and each write must read back and each read return its
+register. Writes cut after their command byte, after 9 to 15 and after 16 to
+23 bits, and a read of ``ID`` cut after 20 bits, are each followed by 16 SCK
+edges carrying 0x1234 with chip select high. No register may change, and
+``spi_miso`` must keep the cut read's last bit at every edge. On the slave
+of release 3.0 the case fails at seed 10 with 19 errors in the RTL simulation
+(``CLASS2`` reads 0x0000 after a chip select alone and 0x1234 after the
+clocked word, and ``spi_miso`` moves at the second edge), and each half of
+the repair alone fails it too.
+
+The ``clockstop`` case leaves test mode without a chip reset, and its first
+transfer is framed from its own chip select.
 
 The ``testexit`` case returns from a scan test as the interface
-specification requires (section 7.4), with no such pulse. Each of its two
+specification requires (section 7.4). Each of its two
 trials writes ``WARMUP``, sets ``test_mode`` and shifts for 48 to 79 cycles,
 with ``scan_en`` at 0 in every sixteenth cycle for a capture edge. ``din``,
 ``din_valid``, ``pulse_start``, ``spi_cs_n`` and ``spi_mosi`` are random, so
