@@ -71,13 +71,15 @@ $(LAYOUT_RESULTS)/5_3_fillcell.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(DETAIL_HOOKS
 # a routing violation remains after ECO_ROUNDS rounds. Hold delay cells
 # come out of paths from ECO_SAMPLE_PORTS while setup at slow is under
 # ECO_INPUT_SETUP_AIM (the bus plan's margin) and hold at fast keeps
-# ECO_TRIM_GUARD over the hold margin for the rerouted wire.
+# ECO_TRIM_GUARD over the hold margin for the rerouted wire, and hold at
+# slow at or above ECO_TRIM_SLOW_HOLD_FLOOR where a level gives it.
 ECO_REPORT          ?= $(LAYOUT_DIR)/eco.rpt
 ECO_HOLD_MARGIN     ?=
-ECO_ROUNDS          ?= 2
+ECO_ROUNDS          ?= 3
 ECO_SAMPLE_PORTS    ?= din[*] din_valid pulse_start
 ECO_INPUT_SETUP_AIM ?= 1.143
 ECO_TRIM_GUARD      ?= 0.05
+ECO_TRIM_SLOW_HOLD_FLOOR ?=
 
 eco: $(LAYOUT_RESULTS)/5_4_eco.odb
 
@@ -85,7 +87,8 @@ $(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(ECO_HOOKS)
 	$(ROUTE_RUN) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_INPUT=$< ECO_OUTPUT=$@ ECO_REPORT=$(abspath $(ECO_REPORT)) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SAMPLE_PORTS="$(ECO_SAMPLE_PORTS)" \
-	  ECO_INPUT_SETUP_AIM=$(ECO_INPUT_SETUP_AIM) ECO_TRIM_GUARD=$(ECO_TRIM_GUARD)
+	  ECO_INPUT_SETUP_AIM=$(ECO_INPUT_SETUP_AIM) ECO_TRIM_GUARD=$(ECO_TRIM_GUARD) \
+	  $(if $(ECO_TRIM_SLOW_HOLD_FLOOR),ECO_TRIM_SLOW_HOLD_FLOOR=$(ECO_TRIM_SLOW_HOLD_FLOOR))
 	$(call stage_timing,eco,5_4_eco.odb,extracted)
 
 # ----------------------------------------------------------------------------
