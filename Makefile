@@ -32,8 +32,11 @@ LEVEL_SUFFIX   := _100
 GRADE_RTL      := 1
 CAPTURE_SCAN_TIMING := selected
 # The sample input's hold cells come out while its setup is under the bus
-# bar of 1.0 ns and a 0.1 ns margin for extraction.
-ECO_INPUT_SETUP_AIM := 1.1
+# bar of 1.0 ns and a 0.1 ns margin for extraction, and while its hold at
+# slow, as the ECO reads it, keeps 0.65 ns. The window at the pins read
+# 0.44 ns less than that on din_valid (run R32).
+ECO_INPUT_SETUP_AIM      := 1.1
+ECO_TRIM_SLOW_HOLD_FLOOR := 0.65
 else
 $(error LEVEL must be anguilla, anguilla_lf, anguilla_eco, anguilla_lf_eco or anguilla_100)
 endif

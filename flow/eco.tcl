@@ -12,6 +12,14 @@ set max_rounds   $::env(ECO_ROUNDS)
 set input_aim    $::env(ECO_INPUT_SETUP_AIM)
 set trim_guard   $::env(ECO_TRIM_GUARD)
 
+# A trim keeps hold at slow at or above this floor where it is given. The
+# constraints time the sample inputs from the board's clock edge, so their
+# hold here reads more than the window at the pins allows.
+set slow_hold_floor ""
+if { [info exists ::env(ECO_TRIM_SLOW_HOLD_FLOOR)] } {
+  set slow_hold_floor $::env(ECO_TRIM_SLOW_HOLD_FLOOR)
+}
+
 # ECO_HOLD_MARGIN replaces the flow's hold margin for a trial
 if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) != "" } {
   set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -243,8 +251,10 @@ proc ::trim_candidate { in_pin out_pin last } {
 # margin elsewhere. The chain of delay cells is walked back from the
 # endpoint, and a cell is planned for removal only while the worst hold
 # at fast behind it, less the delay already taken out and its own,
-# stays at or above hold_floor. Returns one dict a chain.
-proc ::plan_trims { sample_ports input_aim setup_margin hold_floor } {
+# stays at or above hold_floor, and the same at slow above
+# slow_hold_floor where that is given. A cell that the slow floor keeps is
+# planned for a swap to a smaller delay cell. Returns one dict a chain.
+proc ::plan_trims { sample_ports input_aim setup_margin hold_floor {slow_hold_floor ""} } {
   set slow [::corner_scenes slow]
   set fast [::corner_scenes fast]
   set ends [find_timing_paths -from $sample_ports -path_delay max -scenes $slow \
@@ -274,7 +284,7 @@ proc ::plan_trims { sample_ports input_aim setup_margin hold_floor } {
       continue
     }
     lappend seen $key
-    set plan [dict create pins [list $endpoint] cells {} note "" \
+    set plan [dict create pins [list $endpoint] cells {} note "" swap {} \
       setup [get_property $end slack] hold 1e30 need 0.0 gained 0.0]
     if { [llength $chain] == 0 } {
       dict set plan note "no delay cell in front of it"
@@ -303,6 +313,11 @@ proc ::plan_trims { sample_ports input_aim setup_margin hold_floor } {
       dict set fast_arrival [get_full_name [get_property $point pin]] [get_property $point arrival]
     }
 
+    set slow_hold 1e30
+    if { $slow_hold_floor != "" } {
+      set slow_hold [::end_slack [::worst_through $last_out min $slow {}]]
+    }
+
     set gained 0.0
     set lost 0.0
     set cells {}
@@ -320,6 +335,18 @@ proc ::plan_trims { sample_ports input_aim setup_margin hold_floor } {
       if { $left < $hold_floor } {
         dict set plan note [format "kept %s, hold at fast would fall to %.3f, under %.3f" \
           [$inst getName] $left $hold_floor]
+        break
+      }
+      set slow_left [expr {$slow_hold - $gained - $slow_delay}]
+      if { $slow_hold_floor != "" && $slow_left < $slow_hold_floor } {
+        if { [$inst getName] in $::swaps_tried } {
+          dict set plan note [format "kept %s, hold at slow would fall to %.3f, under %.3f" \
+            [$inst getName] $slow_left $slow_hold_floor]
+        } else {
+          dict set plan note [format "swap %s, hold at slow would fall to %.3f, under %.3f" \
+            [$inst getName] $slow_left $slow_hold_floor]
+          dict set plan swap [list [$inst getName] [[$inst getMaster] getName]]
+        }
         break
       }
       lappend cells [list [$inst getName] [[$inst getMaster] getName] $slow_delay $fast_delay]
@@ -342,6 +369,9 @@ proc ::trim_count { plans } {
   set count 0
   foreach plan $plans {
     incr count [llength [dict get $plan cells]]
+    if { [llength [dict get $plan swap]] > 0 } {
+      incr count
+    }
   }
   return $count
 }
@@ -399,6 +429,32 @@ proc ::write_report { file lines } {
   close $stream
 }
 
+# Cells of this ECO whose output breaks the slew limit of a load pin, each
+# with that pin. A hold buffer that legalization left far from an SRAM pin
+# can drive the wire along the macro's edge.
+proc ::find_slew_moves { } {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set moves {}
+  foreach line [split $text "\n"] {
+    if { ![string match "*(VIOLATED)*" $line] } {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if { [llength $pin] != 1 } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    if { [string match eco_hold* $cell] } {
+      lappend moves [list $cell [get_full_name $pin]]
+    }
+  }
+  return $moves
+}
+
 # ----------------------------------------------------------------------------
 # Timing before
 # ----------------------------------------------------------------------------
@@ -418,7 +474,8 @@ set first_misses $misses
 lappend report "Violations and SRAM input hold under the margin before" \
   {*}[::miss_lines $misses] ""
 
-set trims [::plan_trims $sample_ports $input_aim $setup_margin $hold_floor]
+set ::swaps_tried {}
+set trims [::plan_trims $sample_ports $input_aim $setup_margin $hold_floor $slow_hold_floor]
 lappend report "Endpoints under their setup aim at slow, and the hold delay trimmed (ns)" \
   {*}[::trim_lines $trims] ""
 
@@ -456,9 +513,12 @@ set antenna_count 0
 set slow [::corner_scenes slow]
 set trimmed [dict create]
 set trim_removed {}
+set trim_swapped {}
+set moves {}
+set moved {}
 set round 0
 
-while { ([llength $misses] > 0 || [::trim_count $trims] > 0) && $round < $max_rounds } {
+while { ([llength $misses] > 0 || [::trim_count $trims] > 0 || [llength $moves] > 0) && $round < $max_rounds } {
   incr round
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -489,6 +549,42 @@ while { ([llength $misses] > 0 || [::trim_count $trims] > 0) && $round < $max_ro
       lappend trim_removed [format "  %-14s %-22s %-20s loads moved to %s" $name $master \
         [string map {\\/ /} $out_net] [string map {\\/ /} $in_net]]
     }
+  }
+
+  # Delay cells that the slow hold floor keeps, swapped for the one of least
+  # delay that keeps both floors at every endpoint behind it
+  foreach plan $trims {
+    if { [llength [dict get $plan swap]] == 0 } {
+      continue
+    }
+    lassign [dict get $plan swap] name master
+    lappend ::swaps_tried $name
+    set inst [get_cells $name]
+    set ends [lmap pin_name [dict get $plan pins] { get_pins $pin_name }]
+    foreach cell [lrange $delay_cells 0 [expr {[lsearch $delay_cells $master] - 1}]] {
+      replace_cell $inst $cell
+      set kept 1
+      foreach end $ends {
+        if { [::pin_slack $end min $slow] < $slow_hold_floor || [::pin_slack $end min $fast] < $hold_floor } {
+          set kept 0
+        }
+      }
+      if { $kept } {
+        lappend trim_swapped [format "  %-14s %-22s to %s" $name $master $cell]
+        break
+      }
+      replace_cell $inst $master
+    }
+  }
+
+  # ECO cells beside the load pin whose slew limit they break
+  foreach move $moves {
+    lassign $move cell_name pin_name
+    set load [sta::sta_to_db_pin [get_pins $pin_name]]
+    set box [$load getBBox]
+    set inst [$block findInst $cell_name]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend moved [format "  %-14s beside %s" $cell_name $pin_name]
   }
 
   # Hold at every endpoint that misses, and at SRAM inputs under the margin
@@ -584,7 +680,8 @@ while { ([llength $misses] > 0 || [::trim_count $trims] > 0) && $round < $max_ro
 
   ::extract_routed ${spef_stem}_round${round}.spef
   set misses [::find_misses $sram_inputs $hold_margin]
-  set trims [::plan_trims $sample_ports $input_aim $setup_margin $hold_floor]
+  set trims [::plan_trims $sample_ports $input_aim $setup_margin $hold_floor $slow_hold_floor]
+  set moves [::find_slew_moves]
   if { [::trim_count $trims] > 0 } {
     lappend report "Hold delay still to trim after round $round (ns)" {*}[::trim_lines $trims] ""
   }
@@ -641,6 +738,12 @@ lappend report "" "Hold delay cells removed" {*}$trim_removed
 if { [llength $trim_removed] == 0 } {
   lappend report "  none"
 }
+if { [llength $trim_swapped] > 0 } {
+  lappend report "" "Hold delay cells swapped" {*}$trim_swapped
+}
+if { [llength $moved] > 0 } {
+  lappend report "" "ECO cells moved beside a load over its slew limit" {*}$moved
+}
 lappend report "" "Trimmed endpoints, setup at slow and hold at fast before and after (ns)" \
   [format "  %8s %8s %8s %8s  %s" "setup" "after" "hold" "after" pin]
 set trim_misses 0
@@ -678,6 +781,9 @@ if { $trim_misses > 0 } {
 }
 if { $drc_count > 0 } {
   lappend failures "$drc_count detailed route violations"
+}
+if { [llength $moves] > 0 } {
+  lappend failures "[llength $moves] ECO cells over a load's slew limit"
 }
 if { $antenna_count > 0 } {
   lappend failures "$antenna_count antenna violations"
