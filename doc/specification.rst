@@ -468,8 +468,10 @@ budgets that follow from the constraints are listed below.
    SPI                          40 ns input, 35 ns output delay        inputs sampled on the rise 50 ns after the
                                                                        launching fall; MISO launched on the fall
    SRAM read                    9.0 ns access at the slow corner       about 1.1 ns for the register beside the macro
-   SRAM inputs                  hold up to 1.4 ns at the slow corner   hold repair on address, data and enables; bit
-                                                                       masks tied high
+   SRAM inputs                  hold up to 1.4 ns at the slow corner   hold repair on address, data and enables, with
+                                                                       a hold buffer moved beside its pin where its
+                                                                       slew would break the pin's limit; bit masks
+                                                                       tied high
    Tap latency                  nine periods pad to pad                launch at k+8; insertion, clock-to-output and
                                                                        pad at most 12.43 ns
    Bus stages                   10% of the period                      1.14 ns routed slack
@@ -941,8 +943,8 @@ Up to release 2.0 every clock gate takes ``test_mode`` on its test enable
 (``SCE`` of ``sg13g2_slgcp_1``). Scan capture then holds the gates open
 and does not observe their enables, and an enable stuck at 0 or at 1 escapes the
 scan test (section 9.3). In release 2.1 the gates take ``scan_en``
-instead. The base layers of both parts are released, so the change is made
-in metal alone on each part's released layout. It needs no new cell, and
+instead. The change is made in metal alone on each part's routed layout,
+so that the base layers stay those of the part. It needs no new cell, and
 the base part takes it as well as the derivative.
 
 11.1 Change and names
@@ -965,18 +967,16 @@ are listed below.
    ===================  ================================  ===============================  ====================  ===========================
    Level                Configuration                     Start                            Top and GDS cell      Build folder
    ===================  ================================  ===============================  ====================  ===========================
-   ``anguilla_eco``     ``signoff/anguilla_eco.toml``     routed layout of ``anguilla``,   ``anguilla_chip``     ``build/anguilla_eco``
-                                                          release 2.0 (equal to 1.1)
+   ``anguilla_eco``     ``signoff/anguilla_eco.toml``     routed layout of ``anguilla``    ``anguilla_chip``     ``build/anguilla_eco``
    ``anguilla_lf_eco``  ``signoff/anguilla_lf_eco.toml``  routed layout of                 ``anguilla_lf_chip``  ``build/anguilla_lf_eco``
-                                                          ``anguilla_lf``, release 2.0
+                                                          ``anguilla_lf``
    ===================  ================================  ===============================  ====================  ===========================
 
 Each configuration includes a locked limits file
 (``signoff/anguilla_eco.limits.toml``, ``signoff/anguilla_lf_eco.limits.toml``)
-that holds its part's limits. The start is the database that make rebuilds
-from the frozen RTL and scripts in the released part's own folder
-(``build/anguilla``, ``build/anguilla_lf``), and it is checked against
-release 2.0 before the ECO (section 11.5).
+that holds its part's limits. The start is the database that make builds
+at the part's own level in its folder (``build/anguilla``,
+``build/anguilla_lf``), before the ECO level in the same chain.
 
 11.2 Behaviour by mode
 ----------------------
@@ -1139,8 +1139,6 @@ and each check must reject the bad input named in its row.
    =================  =====================  ============================================  =========================================
    Check              Target                 Passes when                                   Bad input
    =================  =====================  ============================================  =========================================
-   Start digests      ``eco-start-check``    the rebuilt start's netlist, routed DEF and   a copy of the start's DEF with one
-                                             GDS match release 2.0                         comment line added
    Net comparison     ``eco-table``          components, pins and special nets equal the   a copy with another net's first wire
                                              start's, and exactly the ECO's nets differ    moved 9 um
    Test enable trace  ``sce-trace``          every gate's ``SCE`` reaches the ``scan_en``  a copy with one ``SCE`` on ``test_mode``
@@ -1155,10 +1153,11 @@ and each check must reject the bad input named in its row.
 
 The digest files ``eco/release_2.0_anguilla.sha256`` and
 ``eco/release_2.0_anguilla_lf.sha256`` hold the sha256 digests of each
-start's synthesized netlist, routed DEF and GDS from the release 2.0 build.
-``scripts/check_digests.py`` compares the rebuilt start with them, and make
-stops before the ECO on any difference. The new metal is then laid only
-over the released base layers. The GDS digest covers each
+start's synthesized netlist, routed DEF and GDS from the release 2.0 build,
+and ``make eco-start-check`` compares a rebuilt start with them
+(``scripts/check_digests.py``). The SPI slave's framing repair lays both
+parts out anew, so the check passes only at commit 589d3db (release 3.0),
+and ``make signoff`` leaves it out. The GDS digest covers each
 structure's elements in sorted order, with the stream's write dates read as
 zeros, because the fill step inserts its squares in the order in which its
 worker processes finish and the stream carries the time of writing. The

@@ -152,12 +152,15 @@ Each own check was seen to fail on a bad input, listed in the table.
                              misplaced
    ``make mutant-proof``     netlist with the delay line gate's test enable  netlist with that gate held shut
                              tied low against the RTL, ``test_mode`` free
-   ``equivalence-release``   synthesized netlist against the release 1.0     netlist with the register file's
-                             RTL, clock gates read as enables, register by   read clock gate held shut
-                             register with ``test_mode`` and ``scan_en`` at
-                             0
+   ``equivalence-release``   synthesized netlist against the release 1.1     netlist with the register file's
+                             RTL with the repaired SPI slave, clock gates    read clock gate held shut
+                             read as enables, register by register with
+                             ``test_mode`` and ``scan_en`` at 0
    ``make test-exit-reset``  ``testexit`` on the RTL, with the chip reset    the same run without the reset
                              after test mode                                 (``+exit_without_reset``)
+   ``make spi-framing``      ``spi_reset`` on the RTL, chip select checks    two SPI slave copies, each with
+                             included                                        half of the framing repair undone,
+                                                                             must fail those checks
    ``make capture-check``    every clock gate enable stuck at 0 and 1 on     at an ECO level, the released DEF
                              the routed netlist, scan loads, one capture     (exit code 2, run R26)
                              edge and an unload (section 6); figure only
@@ -166,7 +169,9 @@ Each own check was seen to fail on a bad input, listed in the table.
                              buffers and inverters to the ``scan_en`` port   tied low; figure only at the
                              at even polarity                                released levels
    ``eco-start-check``       the start's netlist, routed DEF and GDS         a DEF with one added comment line,
-                             against release 2.0's digests                   run by hand (run R26)
+                             against release 2.0's digests; passes at        run by hand (run R26)
+                             commit 589d3db only, not run by
+                             ``make signoff``
    ``equivalence-start``     the start's placed netlist must differ from     (the check is itself the bad case)
                              the patched RTL, ``scan_en`` at 0
    ``make eco-table``        only the ECO's nets differ from the start;      another net's wire moved by 9 um
@@ -243,12 +248,17 @@ cycles after its last SPI edge. The scan shift simulation runs without
 timing, on the placed netlist in CI and on the routed one in
 ``make signoff``, and capture mode (``scan_en`` 0 with ``test_mode`` 1)
 is tested only by one functional pulse. The simulation with delays covers
-the first two pulses and the tap words only, at a 50% duty cycle. The sign-off's comparison of the final netlist with the RTL pairs
-the band filter's registers, and the SRAM inputs they feed, only through
-its 64 random runs of 20,000 cycles, because synthesis names the bits of
-the filter's two-dimensional stage arrays otherwise than the sign-off's
-RTL reading; the equivalence check of the flow (``make equivalence``) proves
-those registers by name.
+the first two pulses and the tap words only, at a 50% duty cycle. The
+sign-off's comparison of the final netlist with the RTL leaves the band
+filter's stage valid flags to its 64 random runs of 20,000 cycles, because
+synthesis names the bits of that unpacked array by index while the
+sign-off's RTL reading counts from 0. At the derivative's levels the
+fraction port's bank enable register, which the RTL reading names after its
+output port, is left to them too. The equivalence check of the flow
+(``make equivalence``) proves those registers by name. The proof leaves
+undecided, and the random runs decide, the accumulator's eight cross
+product bits at every level and, at the derivative's, 64 bits of the
+filter's stage state register.
 
 5. Derivative Anguilla-DAS LF
 =============================
