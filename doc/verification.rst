@@ -257,8 +257,9 @@ fraction port's bank enable register, which the RTL reading names after its
 output port, is left to them too. The equivalence check of the flow
 (``make equivalence``) proves those registers by name. The proof leaves
 undecided, and the random runs decide, the accumulator's eight cross
-product bits at every level and, at the derivative's, 64 bits of the
-filter's stage state register.
+product bits at every level (runs R32 and R33). On the derivative's first
+layout with the SPI repair it left 64 bits of the filter's stage state
+register undecided too.
 
 5. Derivative Anguilla-DAS LF
 =============================
