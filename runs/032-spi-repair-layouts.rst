@@ -104,6 +104,11 @@ netlist is equivalent to release 1.1's RTL with the repaired SPI slave
 (``make equivalence-release``), and a copy with one clock gate held shut is
 not.
 
+The generated tables of this run say "with uncommitted changes" because
+the sign-off run with ``--record`` had already written ``runs/signoff.csv``
+in the clone when they were made. No source file of the clone differed from
+its commit.
+
 4. Not checked
 ==============
 
