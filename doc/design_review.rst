@@ -286,6 +286,12 @@ part, R26). A revision ``ID`` for 2.1 parts was raised and not taken. The
 integration notes say. The run time of four sign-off levels was not
 covered by the review.
 
+MR-1's digests describe release 3.0's layouts. The SPI slave's framing
+repair lays both parts out anew, and each ECO level now starts from its
+part's layout built before it in the same chain, so ``make
+eco-start-check`` passes only at commit 589d3db and ``make signoff`` no
+longer runs it.
+
 
 6. Speed grade review
 =====================
