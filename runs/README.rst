@@ -50,6 +50,11 @@ clock's latency. A record of each run follows in this folder.
    R29   7594f9d      sign-off    +0.075 / +6.440      0.000              +0.070     -         -          8.63 die     029-grade-closure (15)
    R30   7f01a2c      sign-off    +0.081 / +6.434      0.000              +0.081     -         0          8.63 die     030-grade-record (16)
    R31   589d3db      sign-off    +0.075 / +6.440      0.000              +0.070     -         0          8.63 die     031-release-3.0 (17)
+   R32   8a249f5      sign-off    +1.046 / +6.141      0.000              +0.093     -         0          8.63 die     032-spi-repair-layouts (18)
+   R32   8a249f5      sign-off    +1.046 / +6.149      0.000              +0.092     -         0          8.63 die     032-spi-repair-layouts (18)
+   R33   ec97272      sign-off    +1.062 / +5.939      0.000              +0.073     -         0          9.44 die     033-derivative-and-grade (19)
+   R33   ec97272      sign-off    +1.063 / +5.935      0.000              +0.073     -         0          9.44 die     033-derivative-and-grade (19)
+   R33   ec97272      sign-off    +0.119 / +6.430      0.000              +0.087     -         0          8.63 die     033-derivative-and-grade (19)
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that
@@ -90,11 +95,12 @@ part's figures equal R17's).
 Runs R13 to R16 are release 1.1's power recovery. Release 1.0 is commit
 d283f98, whose figures came from R11 and R12.
 
-``runs/signoff.csv`` holds the main figures of R16's layout (rows
-``anguilla``) and of R23's (rows ``anguilla_lf``) as the sign-off command
-wrote them; its ``record`` check compares every later run
-with them. For release 1.0 it held R11's (R11 and R12 rebuild R10's layout
-exactly).
+``runs/signoff.csv`` holds the main figures of R32's layouts (rows
+``anguilla`` and ``anguilla_eco``) and of R33's (rows ``anguilla_lf``,
+``anguilla_lf_eco`` and ``anguilla_100``) as the sign-off command wrote
+them; its ``record`` check compares every later run with them. Up to
+release 3.0 it held R16's, R23's, R26's and R30's, and for release 1.0
+R11's (R11 and R12 rebuild R10's layout exactly).
 
 (11) The base part's ECO level ``anguilla_eco``: the connectivity and route
 steps on the released layout, checks passed over a full run and a run of
@@ -121,3 +127,11 @@ faults that the last trial of R29 mends.
 
 (17) Release 3.0: the grade's row. The four levels of release 2.1 rebuilt
 equal to their release digests, with their R27 figures.
+
+(18) The SPI slave's framing repair: the base part's row, then its ECO
+level's, both SIGNOFF PASS. The derivative failed its slew limit and the
+grade its sample window at the pins, so their layouts were replaced in
+R33.
+
+(19) The derivative's, its ECO level's and the grade's rows, with the
+mended timing ECO.
