@@ -41,23 +41,23 @@ Earlier releases, their runs and figures are in `doc/releases.rst`.
 
 | Target | Limit | `anguilla` | `anguilla_lf` | `anguilla_eco` | `anguilla_lf_eco` | `anguilla_100` |
 |---|---|---|---|---|---|---|
-| Tap words per 1,000 cycles, tap latency | at least 250, at most 9 cycles | 250, 8 | 250, 8 | 250, 8 | @LFE_TAPW@ | 250, 8 |
-| Setup slack, `func` / `shift` | at least 0 | +1.046 / +6.141 ns | +1.062 / +5.939 ns | +1.046 / +6.149 ns | @LFE_SETUP@ | +0.119 / +6.430 ns |
-| Hold slack, both modes | at least 0 | +0.093 ns | +0.073 ns | +0.092 ns | @LFE_HOLD@ | +0.087 ns |
-| Tap latency pad to pad, slow / fast | nine periods, 102.85 ns (90.0 ns at `anguilla_100`) | 100.358 / 94.480 ns | 101.113 / 94.723 ns | 100.368 / 94.482 ns | @LFE_TAP@ | 89.076 / 83.090 ns |
-| Tap latency by simulation with delays | as above | 90.54 to 99.48 ns | 90.54 to 100.11 ns | 90.55 to 99.48 ns | @LFE_TAPSIM@ | 79.03 to 88.17 ns |
-| Bus stage slack, worst stage | at least 1.143 ns (1.0 ns at `anguilla_100`) | 1.803 ns | 1.556 ns | 1.803 ns | @LFE_BUS@ | 1.465 ns |
-| Host port at 45% to 55% duty, setup / hold | at least 0 | 5.789 / 1.091 ns | 5.072 / 1.016 ns | 5.779 / 1.100 ns | @LFE_HOST@ | 3.043 / 0.740 ns |
-| Sample window at the pins, hold at slow / fast | at least 0 | 1.078 / 1.028 ns | 1.174 / 1.059 ns | 1.078 / 1.028 ns | @LFE_PINS@ | 0.049 / 0.510 ns |
-| Clock insertion / tree's own skew, slow | at most 3.5 / 0.6 ns | 2.793 / 0.489 ns | 2.706 / 0.479 ns | 2.793 / 0.490 ns | @LFE_TREE@ | 2.659 / **0.732 ns, open** (0.445, 0.291 ns typical, fast) |
-| Static IR drop, VDD (estimate) | at most 3% | 0.37% | 0.47% | 0.37% | @LFE_IR@ | 0.42% |
-| DRC, LVS with seal ring and fill | clean | clean | clean | clean | @LFE_DRC@ | clean |
+| Tap words per 1,000 cycles, tap latency | at least 250, at most 9 cycles | 250, 8 | 250, 8 | 250, 8 | 250, 8 | 250, 8 |
+| Setup slack, `func` / `shift` | at least 0 | +1.046 / +6.141 ns | +1.062 / +5.939 ns | +1.046 / +6.149 ns | +1.063 / +5.935 ns | +0.119 / +6.430 ns |
+| Hold slack, both modes | at least 0 | +0.093 ns | +0.073 ns | +0.092 ns | +0.073 ns | +0.087 ns |
+| Tap latency pad to pad, slow / fast | nine periods, 102.85 ns (90.0 ns at `anguilla_100`) | 100.358 / 94.480 ns | 101.113 / 94.723 ns | 100.368 / 94.482 ns | 101.113 / 94.723 ns | 89.076 / 83.090 ns |
+| Tap latency by simulation with delays | as above | 90.54 to 99.48 ns | 90.54 to 100.11 ns | 90.55 to 99.48 ns | 90.54 to 100.11 ns | 79.03 to 88.17 ns |
+| Bus stage slack, worst stage | at least 1.143 ns (1.0 ns at `anguilla_100`) | 1.803 ns | 1.556 ns | 1.803 ns | 1.559 ns | 1.465 ns |
+| Host port at 45% to 55% duty, setup / hold | at least 0 | 5.789 / 1.091 ns | 5.072 / 1.016 ns | 5.779 / 1.100 ns | 5.075 / 1.013 ns | 3.043 / 0.740 ns |
+| Sample window at the pins, hold at slow / fast | at least 0 | 1.078 / 1.028 ns | 1.174 / 1.059 ns | 1.078 / 1.028 ns | 1.174 / 1.059 ns | 0.049 / 0.510 ns |
+| Clock insertion / tree's own skew, slow | at most 3.5 / 0.6 ns | 2.793 / 0.489 ns | 2.706 / 0.479 ns | 2.793 / 0.490 ns | 2.709 / 0.482 ns | 2.659 / **0.732 ns, open** (0.445, 0.291 ns typical, fast) |
+| Static IR drop, VDD (estimate) | at most 3% | 0.37% | 0.47% | 0.37% | 0.47% | 0.42% |
+| DRC, LVS with seal ring and fill | clean | clean | clean | clean | clean | clean |
 | Die area | at most 8,626,330 um2 (base part), 9,444,200 um2 (LF) | 8,626,321 um2 | 9,444,189 um2 | 8,626,321 um2 | 9,444,189 um2 | 8,626,321 um2 |
-| Line / branch coverage | 90% | 99.8% / 99.1% | 99.8% / 99.1% | 99.8% / 99.1% | @LFE_COV@ | **open**: two locked bench runs fail at 10 ns |
-| Mutants caught, all / control | 85% / 70% (26 of 30 / 14 of 20) | 27 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | @LFE_MUT@ | **open**, as coverage |
-| Capture check, clock gate enable faults | detected or listed | 0 of 54, reported | 0 of 60, reported | 30 of 54, 24 listed | @LFE_CAP@ | 30 of 54, 24 listed |
-| Cells added, removed, moved or resized / nets rerouted | 0 / recorded (ECO levels) | - | - | 0 / 19 | @LFE_ECO@ | - |
-| Power on the workload (estimate) | at most 50.37 mW at `anguilla` and `anguilla_eco`, recorded at the others | 48.98 mW | 52.93 mW | 48.99 mW | @LFE_POW@ | 55.95 mW (recorded) |
+| Line / branch coverage | 90% | 99.8% / 99.1% | 99.8% / 99.1% | 99.8% / 99.1% | 99.8% / 99.1% | **open**: two locked bench runs fail at 10 ns |
+| Mutants caught, all / control | 85% / 70% (26 of 30 / 14 of 20) | 27 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | **open**, as coverage |
+| Capture check, clock gate enable faults | detected or listed | 0 of 54, reported | 0 of 60, reported | 30 of 54, 24 listed | 33 of 60, 27 listed | 30 of 54, 24 listed |
+| Cells added, removed, moved or resized / nets rerouted | 0 / recorded (ECO levels) | - | - | 0 / 19 | 0 / 14 | - |
+| Power on the workload (estimate) | at most 50.37 mW at `anguilla` and `anguilla_eco`, recorded at the others | 48.98 mW | 52.93 mW | 48.99 mW | 52.93 mW | 55.95 mW (recorded) |
 
 ## Building and testing
 
