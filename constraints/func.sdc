@@ -110,8 +110,12 @@ set_output_delay -clock spi_sck -max 35.0 [get_ports spi_miso]
 # ============================================================================
 
 # rst_n enters the two-register synchronizers and the SPI slave's holding
-# and armed registers. Bound it to one core period and drop its hold check,
-# because its release is resynchronized in every domain.
+# and armed registers. Bound it to one core period and drop its hold check:
+# in the core clock's domain the release is resynchronized, and the SPI
+# slave's registers, which it releases directly, take no clock edge near the
+# release, since spi_cs_n may first fall 20 ns after rst_n rises (interface
+# specification, section 7.1) and until the armed flag is set by that edge
+# the other SPI registers take no spi_sck edge.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
