@@ -20,6 +20,16 @@ if { [info exists ::env(ECO_TRIM_SLOW_HOLD_FLOOR)] } {
   set slow_hold_floor $::env(ECO_TRIM_SLOW_HOLD_FLOOR)
 }
 
+# Where the layout schedules SRAM clocks ahead of their read registers
+# (SRAM_CLOCK_SKEW_BUDGET), the schedule was placed on the tree's
+# estimates; here it is judged on the extracted tree: the clock's skew
+# over its rising-edge registers and SRAM clock pins at slow must stay
+# within ECO_CLOCK_SKEW_LIMIT.
+set skew_limit ""
+if { [info exists ::env(SRAM_CLOCK_SKEW_BUDGET)] && $::env(SRAM_CLOCK_SKEW_BUDGET) != "" } {
+  set skew_limit $::env(ECO_CLOCK_SKEW_LIMIT)
+}
+
 # ECO_HOLD_MARGIN replaces the flow's hold margin for a trial
 if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) != "" } {
   set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -455,6 +465,82 @@ proc ::find_slew_moves { } {
   return $moves
 }
 
+# Clock arrivals at slow of clk's rising-edge registers and SRAM clock
+# pins, as {arrival pin} from the earliest. A falling-edge register's
+# arrival counts from the falling edge, after half the period.
+proc ::clock_arrivals { } {
+  set clock [get_clocks clk]
+  set half_period [expr {[get_property $clock period] / 2.0}]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if { [get_property $pin clocks] != $clock } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival < $half_period } {
+      lappend arrivals [list $arrival [get_full_name $pin]]
+    }
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+# SRAM clock pins earlier than the latest pin less the limit, as
+# {pin arrival latest}
+proc ::find_early_srams { limit } {
+  set arrivals [::clock_arrivals]
+  lassign [lindex $arrivals end] latest
+  set early {}
+  foreach item $arrivals {
+    lassign $item arrival pin
+    if { $arrival >= $latest - $limit } {
+      break
+    }
+    if { [string match */A_CLK $pin] || [string match */B_CLK $pin] } {
+      lappend early [list $pin $arrival $latest]
+    } 
+  }
+  return $early
+}
+
+# Leaf drivers (clock buffers and inverters) of rising-edge registers later
+# than the earliest pin plus the limit, as {driver latest top}
+proc ::find_late_drivers { limit } {
+  set arrivals [::clock_arrivals]
+  set top [expr {[lindex $arrivals 0 0] + $limit}]
+  set drivers [dict create]
+  foreach item [lreverse $arrivals] {
+    lassign $item arrival pin_name
+    if { $arrival <= $top } {
+      break
+    }
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [[$iterm getInst] getName]
+        if { ![dict exists $drivers $driver] } {
+          dict set drivers $driver [list $driver $arrival $top]
+        }
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
+proc ::clock_skew { } {
+  set arrivals [::clock_arrivals]
+  return [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
+}
+
+proc ::skew_lines { limit } {
+  set arrivals [::clock_arrivals]
+  lassign [lindex $arrivals 0] earliest earliest_pin
+  lassign [lindex $arrivals end] latest latest_pin
+  return [list \
+    [format "  latest   %.3f ns  %s" $latest $latest_pin] \
+    [format "  earliest %.3f ns  %s" $earliest $earliest_pin] \
+    [format "  skew     %.3f ns  limit %.3f ns" [expr {$latest - $earliest}] $limit]]
+}
+
 # ----------------------------------------------------------------------------
 # Timing before
 # ----------------------------------------------------------------------------
@@ -474,12 +560,26 @@ set first_misses $misses
 lappend report "Violations and SRAM input hold under the margin before" \
   {*}[::miss_lines $misses] ""
 
+set skew_over 0
+if { $skew_limit != "" } {
+  set skew_over [expr {[::clock_skew] > $skew_limit}]
+  lappend report "Clock skew at slow before (rising-edge registers and SRAM clock pins)" \
+    {*}[::skew_lines $skew_limit] ""
+}
+
 set ::swaps_tried {}
 set trims [::plan_trims $sample_ports $input_aim $setup_margin $hold_floor $slow_hold_floor]
 lappend report "Endpoints under their setup aim at slow, and the hold delay trimmed (ns)" \
   {*}[::trim_lines $trims] ""
 
-if { [llength $misses] == 0 && [::trim_count $trims] == 0 } {
+if { [llength $misses] == 0 && [::trim_count $trims] == 0 && !$skew_over } {
+  if { $skew_limit != "" && [::clock_skew] > $skew_limit } {
+    lappend report "Nothing that this ECO repairs, and the clock skew is over its limit." "" \
+      "Result: FAIL (clock skew over the limit)"
+    ::write_report $report_file $report
+    puts [join $report "\n"]
+    exit 1
+  }
   lappend report "Nothing to repair: the database is written unchanged." "" "Result: PASS"
   ::write_report $report_file $report
   file copy -force $input_odb $output_odb
@@ -518,7 +618,9 @@ set moves {}
 set moved {}
 set round 0
 
-while { ([llength $misses] > 0 || [::trim_count $trims] > 0 || [llength $moves] > 0) && $round < $max_rounds } {
+set delayed {}
+while { ([llength $misses] > 0 || [::trim_count $trims] > 0 || [llength $moves] > 0
+         || $skew_over) && $round < $max_rounds } {
   incr round
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -585,6 +687,178 @@ while { ([llength $misses] > 0 || [::trim_count $trims] > 0 || [llength $moves] 
     set inst [$block findInst $cell_name]
     $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     lappend moved [format "  %-14s beside %s" $cell_name $pin_name]
+  }
+
+  # Where the skew is over the limit, the leaf drivers of registers later
+  # than the earliest pin plus the limit less 0.02 ns are made larger, step
+  # by step, until their latest register is within it or the largest size
+  # is reached. An SRAM clock pin still before the latest pin less the
+  # limit is then delayed.
+  set early_srams {}
+  if { $skew_over } {
+    foreach item [::find_late_drivers [expr {$skew_limit - 0.02}]] {
+      lassign $item name latest top
+      set driver [get_cells $name]
+      set master [get_property $driver ref_name]
+      if { ![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size] } {
+        continue
+      }
+      set net [[[[ord::get_db_block] findInst $name] findITerm [expr {$kind == "buf" ? "X" : "Y"}]] getNet]
+      set sinks [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+      set best $master
+      set best_latest $latest
+      foreach step {2 4 8 16} {
+        if { $step <= $size } {
+          continue
+        }
+        replace_cell $driver sg13g2_${kind}_$step
+        set now 0.0
+        foreach sink $sinks {
+          set now [expr {max($now, [get_property $sink arrival_max_rise])}]
+        }
+        if { $now < $best_latest } {
+          set best sg13g2_${kind}_$step
+          set best_latest $now
+        }
+        if { $now <= $top } {
+          break
+        }
+      }
+      replace_cell $driver $best
+      if { $best != $master } {
+        lappend delayed [format "  %-22s %s %.3f ns to %.3f ns (within %.3f ns), from %s to %s" \
+          upsized $name $latest $best_latest $top $master $best]
+      }
+    }
+    set early_srams [::find_early_srams $skew_limit]
+  }
+
+  # An SRAM clock pin before the skew limit is delayed by the least that
+  # brings it within the limit less 0.02 ns for the new wires: its own clock
+  # buffer is made smaller, where the pin (and antenna diodes) are that
+  # buffer's only loads, and
+  # else, or where even the smallest is too early, the pin gets a clock
+  # buffer of its own beside it.
+  foreach item $early_srams {
+    lassign $item pin_name arrival latest
+    set pin [get_pins $pin_name]
+    set target [expr {$latest - $skew_limit + 0.02}]
+    set load [sta::sta_to_db_pin $pin]
+    set net [$load getNet]
+    set done 0
+    set driver_iterm {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver_iterm $iterm
+      }
+    }
+    set others 0
+    foreach iterm [$net getITerms] {
+      if { $iterm != $driver_iterm && $iterm != $load
+           && ![string match *antenna* [[[$iterm getInst] getMaster] getName]] } {
+        incr others
+      }
+    }
+    if { $driver_iterm != {} && $others == 0 } {
+      set driver [get_cells [[$driver_iterm getInst] getName]]
+      set master [get_property $driver ref_name]
+      set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+      set index [lsearch $sizes $master]
+      if { $index >= 0 } {
+        foreach cell [lrange $sizes [expr {$index + 1}] end] {
+          replace_cell $driver $cell
+          if { [get_property $pin arrival_max_rise] >= $target } {
+            set done 1
+            break
+          }
+        }
+        if { !$done } {
+          replace_cell $driver $master
+        } else {
+          lappend delayed [format "  %-22s %s %.3f ns to %.3f ns (latest %.3f ns), %s from %s" \
+            resized $pin_name $arrival [get_property $pin arrival_max_rise] $latest [get_full_name $driver] $master]
+        }
+      }
+    }
+    if { $done } {
+      continue
+    }
+    lassign [$load getAvgXY] found pin_x pin_y
+    set dbu [$block getDbUnitsPerMicron]
+    set box [[$load getInst] getBBox]
+    set buffer_y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - 15 * $dbu : [$box yMax] + 15 * $dbu}]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pin \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
+      -buffer_name eco_clock_delay -net_name eco_clock_delay_net]
+    foreach cell {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
+      replace_cell $buffer $cell
+      if { [get_property $pin arrival_max_rise] >= $target } {
+        break
+      }
+    }
+    lappend delayed [format "  %-22s %s %.3f ns to %.3f ns (latest %.3f ns), %s" \
+      added $pin_name $arrival [get_property $pin arrival_max_rise] $latest [get_property $buffer ref_name]]
+  }
+
+  # A setup miss of an SRAM read, where the skew limit applies, makes the
+  # leaf driver of its read register smaller, step by step, while the leaf's
+  # latest register stays within the earliest pin plus the limit less
+  # 0.02 ns, until the read meets its setup. This delays the capture, as the
+  # schedule's read offset, on the routed tree.
+  if { $skew_limit != "" } {
+    set read_ends {}
+    foreach miss $misses {
+      lassign $miss kind pin_name mode corner slack
+      if { $kind == "setup" && [regexp {/rdata\[\d+\]\$_DFF_P_/D$} $pin_name] } {
+        lappend read_ends $pin_name
+      }
+    }
+    set top [expr {[lindex [::clock_arrivals] 0 0] + $skew_limit - 0.02}]
+    set leaf_drivers [dict create]
+    foreach pin_name [lsort -unique $read_ends] {
+      set clock_iterm [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
+      set net [[$clock_iterm findITerm CLK] getNet]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          dict lappend leaf_drivers [[$iterm getInst] getName] $pin_name
+        }
+      }
+    }
+    dict for {name ends} $leaf_drivers {
+      set driver [get_cells $name]
+      set master [get_property $driver ref_name]
+      if { ![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size] } {
+        continue
+      }
+      set sinks [get_pins -of_objects [get_nets -of_objects [get_pins $name/[expr {$kind == "buf" ? "X" : "Y"}]]] \
+        -filter "direction == input"]
+      set kept $master
+      foreach step {8 4 2 1} {
+        if { $step >= $size } {
+          continue
+        }
+        replace_cell $driver sg13g2_${kind}_$step
+        set latest 0.0
+        foreach sink $sinks {
+          set latest [expr {max($latest, [get_property $sink arrival_max_rise])}]
+        }
+        if { $latest > $top } {
+          break
+        }
+        set kept sg13g2_${kind}_$step
+        set worst 1e9
+        foreach end $ends {
+          set worst [expr {min($worst, [::pin_slack [get_pins $end] max $all_scenes])}]
+        }
+        if { $worst >= 0 } {
+          break
+        }
+      }
+      replace_cell $driver $kept
+      if { $kept != $master } {
+        lappend delayed [format "  %-22s %s from %s to %s, for %d read(s)" downsized $name $master $kept [llength $ends]]
+      }
+    }
   }
 
   # Hold at every endpoint that misses, and at SRAM inputs under the margin
@@ -682,6 +956,9 @@ while { ([llength $misses] > 0 || [::trim_count $trims] > 0 || [llength $moves] 
   set misses [::find_misses $sram_inputs $hold_margin]
   set trims [::plan_trims $sample_ports $input_aim $setup_margin $hold_floor $slow_hold_floor]
   set moves [::find_slew_moves]
+  if { $skew_limit != "" } {
+    set skew_over [expr {[::clock_skew] > $skew_limit}]
+  }
   if { [::trim_count $trims] > 0 } {
     lappend report "Hold delay still to trim after round $round (ns)" {*}[::trim_lines $trims] ""
   }
@@ -744,6 +1021,13 @@ if { [llength $trim_swapped] > 0 } {
 if { [llength $moved] > 0 } {
   lappend report "" "ECO cells moved beside a load over its slew limit" {*}$moved
 }
+if { [llength $delayed] > 0 } {
+  lappend report "" "Clock schedule repair: leaf drivers resized, SRAM clock pins delayed" {*}$delayed
+}
+if { $skew_limit != "" } {
+  lappend report "" "Clock skew at slow after (rising-edge registers and SRAM clock pins)" \
+    {*}[::skew_lines $skew_limit]
+}
 lappend report "" "Trimmed endpoints, setup at slow and hold at fast before and after (ns)" \
   [format "  %8s %8s %8s %8s  %s" "setup" "after" "hold" "after" pin]
 set trim_misses 0
@@ -787,6 +1071,9 @@ if { [llength $moves] > 0 } {
 }
 if { $antenna_count > 0 } {
   lappend failures "$antenna_count antenna violations"
+}
+if { $skew_limit != "" && [::clock_skew] > $skew_limit } {
+  lappend failures "clock skew over the limit"
 }
 
 # A failed ECO leaves its database under another name, so that make does
