@@ -1326,22 +1326,48 @@ in the layout, by the steps below.
   150 um (``flow/clock_schedule.tcl``).
 * Each 2048x64 SRAM's clock pin is scheduled ahead of its read registers.
   The pin may move, with the same edge and behind the same clock root, to
-  a net above it or above its read registers, directly or through one or
-  two clock buffers of its own beside the pin. Each such place is timed,
-  and the one with the best read slack is kept, provided the pin is not
-  made later and stays within 0.55 ns of the latest rising-edge register.
+  a net above the read register of its worst read (above the pin where
+  that register does not share its root), through one to three clock
+  buffers of its own beside the pin. Each such place is timed, and the one
+  with the best read slack is kept, within 0.55 ns of the latest
+  rising-edge register in the timer's terms. A pin within that budget moves
+  only earlier; a pin before it moves later into it.
+* On the global routes the schedule is placed again, in two passes, each
+  followed by the repair of limits. A pass first sets the window's top: the
+  99th percentile of the rising-edge registers other than the 2048x64 read
+  registers, plus 0.05 ns. A leaf whose latest register lies after the top
+  moves up the tree to the net that brings it nearest the top without
+  passing it; a leaf of read registers more than 0.1 ns before the top gets
+  clock buffers of its own ahead of its leaf buffer that bring it nearest
+  the top; then the read registers are gathered and the SRAM clocks placed
+  as above.
 * ``out_clk_q``, which the tree check counts from the pad's later falling
   edge, is placed after the tree 0.25 ns ahead of the rising-edge median in
   the timer's terms, which puts it near their middle in the tree check's.
   Left where the falling-edge balance of the base part puts it, it is the
   latest pin by 0.08 ns (run R29).
+* The timing ECO judges the schedule on the extracted routed tree at slow:
+  the skew of the clock's rising-edge registers and SRAM clock pins must
+  stay within 0.58 ns in the timer's terms (``ECO_CLOCK_SKEW_LIMIT``).
+  Where it is over, the ECO makes the leaf drivers of registers later than
+  the earliest pin plus 0.56 ns larger, and delays an SRAM clock pin still
+  before the latest pin less 0.58 ns by making its own clock buffer
+  smaller, or by a buffer beside the pin where the pin shares its net.
+  Where an SRAM read then misses setup, the leaf driver of its read
+  register is made smaller while that leaf stays within the limit. The
+  ECO fails if the skew remains over the limit after its rounds.
 
-The offset counts in the tree's own skew. The latest rising-edge registers
-are the read registers themselves, so the scheduled SRAM clocks are the
-earliest pins and set the lower end of the skew. The 0.55 ns bound in the
-timer's terms is about 0.53 ns in the tree check's, which leaves a little
-of the 0.6 ns target to routing and extraction. The offsets and the skew of
-the routed grade at the three corners are given in the run records.
+The offset counts in the tree's own skew, so the scheduled SRAM clocks are
+the earliest pins and the read registers among the latest, and the read's
+slack rests on how closely the read registers sit at the window's top. The
+estimates after the tree and on the global routes differ from the routed
+tree by up to about 0.1 ns either way, most on clock paths that the SRAM
+and its read register do not share, which is why the pin is placed on its
+worst read register's branch and why the schedule is judged and mended
+once more on the routed tree. The timer reads the skew about 0.03 ns wider
+than the tree check, so the ECO's 0.58 ns leaves about 0.05 ns of the
+0.6 ns target. The offsets and the skew of the routed grade at the three
+corners are given in the run records.
 
 The read registers stay scan flops and the RTL is unchanged, since the
 scheduled offsets close the read without a two-cycle read.

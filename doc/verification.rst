@@ -199,6 +199,11 @@ takes its limits from the command line, and was seen to fail once with
 ``CLOCK_SKEW_LIMIT=0.3`` on R10's layout, where the slow corner's skew
 is 0.546 ns. The start check takes its files from the command line, and was
 seen to stop once on a changed copy of the base part's DEF (run R26).
+The timing ECO's judgement of the grade's clock schedule on the routed tree
+(design specification, section 12.3) takes its limit from
+``ECO_CLOCK_SKEW_LIMIT``, and was seen to fail once with 0.3 ns on the
+routed grade of commit e1ecec7 (0.611 ns before its repairs, 0.438 ns
+after, "clock skew over the limit"), run by hand.
 
 3. Coverage and mutants
 =======================

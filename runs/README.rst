@@ -55,6 +55,7 @@ clock's latency. A record of each run follows in this folder.
    R33   ec97272      sign-off    +1.062 / +5.939      0.000              +0.073     -         0          9.44 die     033-derivative-and-grade (19)
    R33   ec97272      sign-off    +1.063 / +5.935      0.000              +0.073     -         0          9.44 die     033-derivative-and-grade (19)
    R33   ec97272      sign-off    +0.119 / +6.430      0.000              +0.087     -         0          8.63 die     033-derivative-and-grade (19)
+   R34   e1ecec7      sign-off    +0.094 / +6.433      0.000              +0.083     -         0          8.63 die     034-grade-clock-schedule (20)
    ====  ===========  ==========  ===================  =================  =========  ========  =========  ===========  ======================
 
 (1) The RTL of the run, before the reset bypass and SPI changes that
@@ -135,3 +136,7 @@ R33.
 
 (19) The derivative's, its ECO level's and the grade's rows, with the
 mended timing ECO.
+
+(20) The grade's row, with its SRAM clock schedule placed again on the
+global routes and judged and mended on the routed tree; nine development
+builds of the grade before it are described in the record.

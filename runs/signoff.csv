@@ -18,19 +18,19 @@ anguilla,wire_length_um,1.92318e+06
 anguilla_100,bench_channel_samples_per_kcycle,250
 anguilla_100,bench_cycles,65112
 anguilla_100,bench_tap_latency_cycles,8
-anguilla_100,cell_area_um2,525585
+anguilla_100,cell_area_um2,527109
 anguilla_100,core_area_um2,5.08453e+06
 anguilla_100,die_area_um2,8.62632e+06
 anguilla_100,excepted_endpoints,5494
 anguilla_100,exceptions,20
-anguilla_100,hold_slack_ns,0.087494
+anguilla_100,hold_slack_ns,0.083035
 anguilla_100,max_delays_ns,30
 anguilla_100,period_ns,10
-anguilla_100,power_mw,55.9497
-anguilla_100,setup_slack_ns,0.118588
+anguilla_100,power_mw,56.1435
+anguilla_100,setup_slack_ns,0.09396
 anguilla_100,synth_cells,23985
 anguilla_100,timed_endpoints,24430
-anguilla_100,wire_length_um,1.93838e+06
+anguilla_100,wire_length_um,1.93867e+06
 anguilla_eco,bench_channel_samples_per_kcycle,250
 anguilla_eco,bench_cycles,64728
 anguilla_eco,bench_tap_latency_cycles,8

@@ -31,25 +31,29 @@ table and event queue in the south strip.
 
 The table below gives each level's targets and its figures. Every level was
 laid out anew with the SPI slave's framing repair: the base part and its
-ECO level in run R32 (commit 8a249f5), the derivative, its ECO level and the
-grade in run R33 (commit ec97272), after the timing ECO was mended for the
-derivative's slew and the grade's sample window. The base part's ECO stage
-gives a byte-identical database at ec97272, so R32's two levels stand for
-it. The grade `anguilla_100` runs at a 10 ns clock, with the limits in ns of
-its own where the table gives two. Setup is timed at slow, hold at fast.
+ECO level in run R32 (commit 8a249f5), the derivative and its ECO level in
+run R33 (commit ec97272), after the timing ECO was mended for the
+derivative's slew and the grade's sample window, and the grade in run R34
+(commit e1ecec7), whose SRAM clock schedule is placed again on the global
+routes and judged and mended on the routed tree. The base part's ECO stage
+gives a byte-identical database at ec97272 and at e1ecec7, and the
+derivative's at e1ecec7 equals R33's, so R32's and R33's levels stand for
+e1ecec7; its flow changes act at the grade alone. The grade `anguilla_100`
+runs at a 10 ns clock, with the limits in ns of its own where the table
+gives two. Setup is timed at slow, hold at fast.
 Earlier releases, their runs and figures are in `doc/releases.rst`.
 
 | Target | Limit | `anguilla` | `anguilla_lf` | `anguilla_eco` | `anguilla_lf_eco` | `anguilla_100` |
 |---|---|---|---|---|---|---|
 | Tap words per 1,000 cycles, tap latency | at least 250, at most 9 cycles | 250, 8 | 250, 8 | 250, 8 | 250, 8 | 250, 8 |
-| Setup slack, `func` / `shift` | at least 0 | +1.046 / +6.141 ns | +1.062 / +5.939 ns | +1.046 / +6.149 ns | +1.063 / +5.935 ns | +0.119 / +6.430 ns |
-| Hold slack, both modes | at least 0 | +0.093 ns | +0.073 ns | +0.092 ns | +0.073 ns | +0.087 ns |
-| Tap latency pad to pad, slow / fast | nine periods, 102.85 ns (90.0 ns at `anguilla_100`) | 100.358 / 94.480 ns | 101.113 / 94.723 ns | 100.368 / 94.482 ns | 101.113 / 94.723 ns | 89.076 / 83.090 ns |
-| Tap latency by simulation with delays | as above | 90.54 to 99.48 ns | 90.54 to 100.11 ns | 90.55 to 99.48 ns | 90.54 to 100.11 ns | 79.03 to 88.17 ns |
-| Bus stage slack, worst stage | at least 1.143 ns (1.0 ns at `anguilla_100`) | 1.803 ns | 1.556 ns | 1.803 ns | 1.559 ns | 1.465 ns |
-| Host port at 45% to 55% duty, setup / hold | at least 0 | 5.789 / 1.091 ns | 5.072 / 1.016 ns | 5.779 / 1.100 ns | 5.075 / 1.013 ns | 3.043 / 0.740 ns |
-| Sample window at the pins, hold at slow / fast | at least 0 | 1.078 / 1.028 ns | 1.174 / 1.059 ns | 1.078 / 1.028 ns | 1.174 / 1.059 ns | 0.049 / 0.510 ns |
-| Clock insertion / tree's own skew, slow | at most 3.5 / 0.6 ns | 2.793 / 0.489 ns | 2.706 / 0.479 ns | 2.793 / 0.490 ns | 2.709 / 0.482 ns | 2.659 / **0.732 ns, open** (0.445, 0.291 ns typical, fast) |
+| Setup slack, `func` / `shift` | at least 0 | +1.046 / +6.141 ns | +1.062 / +5.939 ns | +1.046 / +6.149 ns | +1.063 / +5.935 ns | +0.094 / +6.433 ns |
+| Hold slack, both modes | at least 0 | +0.093 ns | +0.073 ns | +0.092 ns | +0.073 ns | +0.083 ns |
+| Tap latency pad to pad, slow / fast | nine periods, 102.85 ns (90.0 ns at `anguilla_100`) | 100.358 / 94.480 ns | 101.113 / 94.723 ns | 100.368 / 94.482 ns | 101.113 / 94.723 ns | 89.001 / 83.072 ns |
+| Tap latency by simulation with delays | as above | 90.54 to 99.48 ns | 90.54 to 100.11 ns | 90.55 to 99.48 ns | 90.54 to 100.11 ns | 79.03 to 88.11 ns |
+| Bus stage slack, worst stage | at least 1.143 ns (1.0 ns at `anguilla_100`) | 1.803 ns | 1.556 ns | 1.803 ns | 1.559 ns | 1.473 ns |
+| Host port at 45% to 55% duty, setup / hold | at least 0 | 5.789 / 1.091 ns | 5.072 / 1.016 ns | 5.779 / 1.100 ns | 5.075 / 1.013 ns | 3.135 / 0.726 ns |
+| Sample window at the pins, hold at slow / fast | at least 0 | 1.078 / 1.028 ns | 1.174 / 1.059 ns | 1.078 / 1.028 ns | 1.174 / 1.059 ns | 0.113 / 0.574 ns |
+| Clock insertion / tree's own skew, slow | at most 3.5 / 0.6 ns | 2.793 / 0.489 ns | 2.706 / 0.479 ns | 2.793 / 0.490 ns | 2.709 / 0.482 ns | 2.585 / 0.532 ns (0.320, 0.211 ns typical, fast) |
 | Static IR drop, VDD (estimate) | at most 3% | 0.37% | 0.47% | 0.37% | 0.47% | 0.42% |
 | DRC, LVS with seal ring and fill | clean | clean | clean | clean | clean | clean |
 | Die area | at most 8,626,330 um2 (base part), 9,444,200 um2 (LF) | 8,626,321 um2 | 9,444,189 um2 | 8,626,321 um2 | 9,444,189 um2 | 8,626,321 um2 |
@@ -57,7 +61,7 @@ Earlier releases, their runs and figures are in `doc/releases.rst`.
 | Mutants caught, all / control | 85% / 70% (26 of 30 / 14 of 20) | 27 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | **open**, as coverage |
 | Capture check, clock gate enable faults | detected or listed | 0 of 54, reported | 0 of 60, reported | 30 of 54, 24 listed | 33 of 60, 27 listed | 30 of 54, 24 listed |
 | Cells added, removed, moved or resized / nets rerouted | 0 / recorded (ECO levels) | - | - | 0 / 19 | 0 / 14 | - |
-| Power on the workload (estimate) | at most 50.37 mW at `anguilla` and `anguilla_eco`, recorded at the others | 48.98 mW | 52.93 mW | 48.99 mW | 52.93 mW | 55.95 mW (recorded) |
+| Power on the workload (estimate) | at most 50.37 mW at `anguilla` and `anguilla_eco`, recorded at the others | 48.98 mW | 52.93 mW | 48.99 mW | 52.93 mW | 56.14 mW (recorded) |
 
 ## Building and testing
 
@@ -74,8 +78,8 @@ global placement with equivalence, the early sign-off run, the floorplan and
 scan checks, the scan shift simulation and `make spi-framing`. An ECO level adds the
 connectivity step, proves its start different from the patched RTL and runs
 the test enable trace and the capture check, which the grade runs too. `make
-ci LEVEL=anguilla_lf` runs one level. The five levels took 26.9 minutes from
-a clean checkout (commit 1efd21c) beside a sign-off run, and 11.9 minutes
+ci LEVEL=anguilla_lf` runs one level. The five levels took 25.5 minutes from
+a clean checkout (commit e1ecec7) beside a sign-off run, and 11.9 minutes
 (5bb060c, before `make spi-framing`) on an idle machine.
 
 `make signoff` builds every level from a clean checkout to GDS and runs the
@@ -86,7 +90,8 @@ chains, and a sign-off run takes up to 18 GB, so at most two run at once
 `CHAINS` on the command line picks chains, as in R33
 (`CHAINS="anguilla_lf:anguilla_lf_eco anguilla_100"`). The release run of
 3.0 took 138 minutes and up to 40.5 GB of the machine's 47, with a CI run
-beside it; R32 took 172 minutes beside a CI run and R33.
+beside it; R32 took 172 minutes beside a CI run and R33, and R34 (the grade
+alone, `CHAINS="anguilla_100"`) 94 minutes beside a CI run.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2
 kit at `$PDK_ROOT`, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, and the
@@ -112,13 +117,13 @@ are listed below.
 ## Closed and open
 
 The last release is 3.0, commit 589d3db (`doc/releases.rst`). Its layouts
-are replaced by those of runs R32 and R33, which carry the SPI slave's
+are replaced by those of runs R32, R33 and R34, which carry the SPI slave's
 framing repair; their figures are above and their records in `runs/`. In
 them `anguilla` and `anguilla_eco` (R32), and `anguilla_lf` and
 `anguilla_lf_eco` (R33), ended **SIGNOFF PASS** with every own check
 passed. The grade `anguilla_100` is **not signed off**: it ended SIGNOFF
-OPEN on the four items that its locked testbench leaves open, and its tree
-check failed (R33).
+OPEN on the four items that its locked testbench leaves open (R34), and
+every own check passed, the tree check among them.
 
 Closed since release 3.0:
 
@@ -138,18 +143,17 @@ Closed since release 3.0:
   alarm at a soft reset, the first chip select 20 ns after `rst_n`, and the
   points it left open.
 - The timing ECO moves a hold buffer beside an SRAM pin whose slew it would
-  break, and keeps the grade's sample window at the pins (0.049 ns of hold
-  at slow, R33).
+  break, and keeps the grade's sample window at the pins (0.113 ns of
+  hold at slow, R34).
+- The grade's clock tree meets its 0.6 ns own skew again (0.532 ns at
+  slow, R34; 0.732 ns in R32 and R33). Its SRAM clock schedule is placed
+  again on the global routes, with late leaves pulled in and the read
+  registers' leaves lifted to the window's top, and the timing ECO judges
+  it on the extracted tree and mends it there (design specification,
+  section 12.3).
 
 Open:
 
-- The grade's clock tree: its own skew at slow is 0.732 ns against 0.6 ns
-  (R32 and R33, 0.570 ns in release 3.0). The four 2048x64 SRAM clocks are
-  scheduled ahead of the registers on the tree's estimate just after it is
-  built (within 0.55 ns), and on the routed tree the spread SRAM's clock
-  pin reads 1.927 ns against 2.659 ns at the energy SRAM's latest read
-  register. The schedule is not judged again on the routed tree, and no
-  change was tried.
 - The grade's bench, gate-level runs, coverage and mutants (`tb/pending`):
   two runs of the locked testbench (`registers`, `softreset`) fail at
   10 ns because its locked scripts count the fixed-rate SPI transfers in
@@ -163,6 +167,9 @@ Open:
   `rst_n` than the 20 ns that the interface specification now asks, and the
   RTL simulation has no recovery time, so no run judges a chip select that
   comes too soon.
+- The timing ECO judges the grade's skew over the rising-edge registers and
+  the SRAM clock pins; `out_clk_q`, which the tree check counts from the
+  pad's later falling edge, is judged by the tree check alone.
 - The connectivity step connects no spare buffer; the tester's `scan_en`
   window combines the extremes of different pins; power and IR drop are
   estimates; the package's bond wires and paddle are unchecked; the
