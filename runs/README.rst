@@ -139,4 +139,7 @@ mended timing ECO.
 
 (20) The grade's row, with its SRAM clock schedule placed again on the
 global routes and judged and mended on the routed tree; nine development
-builds of the grade before it are described in the record.
+builds of the grade before it, the ECO's skew judgement failing on a
+0.3 ns limit, and a rebuild of ``anguilla`` and ``anguilla_lf`` through the
+timing ECO at e1ecec7 (databases byte-identical to R32's and R33's) are
+described in the record.
